@@ -1,0 +1,66 @@
+kind = "block"
+kit = "asap7"
+cells = 20000                      # twice the top's own estimate of 10,000
+
+[limits]
+ir_drop_pct = 1.5                  # top grid's share of 2.5% per rail; partitions carry 1.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[timing]
+max_delay_ns = 0.941               # crossings and asynchronous inputs: one adc_clk period
+
+[[timing.clock]]
+name = ["adc_clk"]
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func"]
+period_ns = 8.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.port]]
+name = ["adc_group*"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["mlse*"]
+modes = ["func"]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 100
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 46
