@@ -170,7 +170,7 @@ Addresses are word addresses. Unused bits read 0 and are ignored on writes.
 ===============  ============  ======  ===========  ===========================================
 Address          Name          Access  Reset        Description
 ===============  ============  ======  ===========  ===========================================
-0x000            ``ID``        RO      0x58420108  [31:16] 0x5842, [15:8] version 0x01,
+0x000            ``ID``        RO      see below    [31:16] 0x5842, [15:8] version 0x01,
                                                     [7:0] delay-line depth D.
 0x001            ``CONTROL``   WO      0            [0] writing 1 clears the sticky flags of
                                                     ``STATUS``. [1] writing 1 copies the frame
@@ -245,41 +245,41 @@ Each partition's ports are registered on its side, on ``adc_clk``.
 
 ``slice_group`` (four copies, ``u_group0`` to ``u_group3``):
 
-==================  =========  ===============================================================
-Port                Direction  Description
-==================  =========  ===============================================================
-``adc_clk``         in         Clock.
-``rst_n``           in         Synchronous reset from the top's reset pipeline, active low.
-``adc_data[181:0]`` in         Slices, as ``adc_groupN``.
-``slot_data[174:0]`` out       Slot s (sample 4s + g of the row) in bits 7s+6 to 7s. Row r is
-                               presented after edge D + 4 + r.
-``map_swap``        in         Sampled high at the edge at which the tap registers load row
-                               30: the shadow map becomes active for the next row 0.
-``cfg_write``       in         Writes ``cfg_wdata`` to the register at ``cfg_addr``. Sampled by
-                               the port register, so the write is made one edge later.
-``cfg_addr[6:0]``   in         Offset within the group (0x00 shadow, 0x20 active, 0x40 delay).
-``cfg_wdata[4:0]``  in         Write data. Values are checked by the top before the write.
-``cfg_rdata[4:0]``  out        The register at ``cfg_addr`` (0 if unused), valid after the
-                               second edge at which ``cfg_addr`` is held.
-``scan_en``         in         Shift enable.
-``scan_in[3:0]``    in         Chain inputs.
-``scan_out[3:0]``   out        Chain outputs.
-==================  =========  ===============================================================
+=====================  =========  ===============================================================
+Port                   Direction  Description
+=====================  =========  ===============================================================
+``adc_clk``            in         Clock.
+``rst_n``              in         Synchronous reset from the top's reset pipeline, active low.
+``adc_data[181:0]``    in         Slices, as ``adc_groupN``.
+``slot_data[174:0]``   out        Slot s (sample 4s + g of the row) in bits 7s+6 to 7s. Row r is
+                                  presented after edge D + 4 + 32f + r.
+``map_swap``           in         Sampled high at the edge at which the tap registers load row
+                                  30: the shadow map becomes active for the next row 0.
+``cfg_write``          in         Writes ``cfg_wdata`` to the register at ``cfg_addr``. Sampled by
+                                  the port register, so the write is made one edge later.
+``cfg_addr[6:0]``      in         Offset within the group (0x00 shadow, 0x20 active, 0x40 delay).
+``cfg_wdata[4:0]``     in         Write data. Values are checked by the top before the write.
+``cfg_rdata[4:0]``     out        The register at ``cfg_addr`` (0 if unused), valid after the
+                                  second edge at which ``cfg_addr`` is held.
+``scan_en``            in         Shift enable.
+``scan_in[3:0]``       in         Chain inputs.
+``scan_out[3:0]``      out        Chain outputs.
+=====================  =========  ===============================================================
 
 ``corner_turn`` (``u_turn``):
 
-====================  =========  =============================================================
-Port                  Direction  Description
-====================  =========  =============================================================
-``adc_clk``           in         Clock.
-``rst_n``             in         Synchronous reset from the top's reset pipeline, active low.
-``slot_data0[174:0]`` in         From the top's bus stations, group 0, as ``slot_data``.
+======================  =========  ===========================================================
+Port                    Direction  Description
+======================  =========  ===========================================================
+``adc_clk``             in         Clock.
+``rst_n``               in         Synchronous reset from the top's reset pipeline, active low.
+``slot_data0[174:0]``   in         From the top's bus stations, group 0, as ``slot_data``.
 to ``slot_data3``
-``frame_start``       in         Sampled high at the edge at which the input registers load row
-                                 0 of a frame (edge D + 6 + 32f).
-``mlse0_data`` to     out        The engine streams, as at the top.
+``frame_start``         in         Sampled high at the edge at which the input registers load
+                                   row 0 of a frame (edge D + 6 + 32f).
+``mlse0_data`` to       out        The engine streams, as at the top.
 ``mlse3_first``
-``scan_en``           in         Shift enable.
-``scan_in[3:0]``      in         Chain inputs.
-``scan_out[3:0]``     out        Chain outputs.
-====================  =========  =============================================================
+``scan_en``             in         Shift enable.
+``scan_in[3:0]``        in         Chain inputs.
+``scan_out[3:0]``       out        Chain outputs.
+======================  =========  ===========================================================

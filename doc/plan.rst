@@ -1,0 +1,433 @@
+Plan
+====
+
+Tallapoosa-XBAR sits between the ADC of one 224G receive lane and the lane's
+four MLSE engines. In every ``adc_clk`` cycle it takes 104 slice samples of 7
+bits from the ADC's four track-and-hold groups, delays each slice into
+alignment, maps 100 of them onto sample order and writes them into a
+corner-turn buffer. The four engines read that buffer as 800-sample segments,
+25 samples a cycle each, and together take 100 samples a cycle without
+gaps. It is built in ASAP7 at 1.0625 GHz (941 ps) as a hierarchy: four copies
+of a group partition, one corner-turn partition with 12 SRAM macros, and a top
+that holds the registers, the frame counter, the bus stations and the clock
+tree.
+
+The ports and registers are specified in the interface specification and are
+not repeated here. Sample, row and frame numbering follow it.
+
+Levels
+------
+
+=================  ===============  ============================  ==============  ===========  =============  =============
+Level              Module           Instances                     Cells at D = 8  Utilization  Signal layers  Supply straps
+=================  ===============  ============================  ==============  ===========  =============  =============
+top                ``xbar_top``     one                           10,000 own      57% (strip)  M1 to M7       M8, M9
+group partition    ``slice_group``  ``u_group0`` to ``u_group3``  20,000 each     52%          M1 to M5       M5
+corner-turn        ``corner_turn``  ``u_turn``                    19,000          50%          M1 to M6       M5, M6
+=================  ===============  ============================  ==============  ===========  =============  =============
+
+That is 49,000 unique and 109,000 placed standard cells, plus 12
+``fakeregfile_64x64`` macros in the corner-turn partition. M8 and M9 carry
+power only. Each level has its own sign-off configuration in ``signoff/``,
+named after its module.
+
+Data flow
+---------
+
+A group partition receives one 182-bit group port, which holds 26 slices of 7
+bits (25 in use and one spare). Its west edge holds an input register per
+slice. Behind it, each slice has a delay line of depth D (8 in this release, 6
+to 12 allowed), built as a D-entry circular buffer written at a common one-hot
+pointer. Each entry has its own clock gate, and only the entry being written is
+clocked. A (D+1):1 multiplexer per slice reads the line into the tap
+register. The input register itself is the tap for delay 0, which gives all
+D + 1 delay codes. The top refuses a code above D before it reaches the
+partition.
+
+The aligned slices then pass the 26-to-25 crossbar, in which slot s takes slice
+``map[s]``. It has two register stages. Stage 1 splits the 26 slices into four
+parts (7, 7, 6 and 6 slices) and selects within each part with one-hot selects
+that are registered from the active map. Because a select is one-hot across all
+slices, the parts that do not hold the slice are zero, and stage 2 is a plain
+OR of the four parts with no selects of its own. The slot output register on
+the east edge follows.
+
+The top carries the four 175-bit slot buses (700 bits) from the east edges of
+the groups to the corner-turn partition, through one bus station per bit in
+the strip between them.
+
+The corner-turn partition interleaves the four residues by wiring alone. A
+quarter-row (quarter q, samples 25q to 25q + 24) is a 175-bit word, and each
+quarter of every row is written to one of four banks. A bank is three
+``fakeregfile_64x64`` macros (1R1W, 64 words of 64 bits) behind a wrapper,
+with 175 of the 192 bits in use and the write masks tied high. Both macro
+clocks are ``adc_clk``. Read data are registered next to the macro before any
+logic, so that the macro's access time (218 ps, 240 ps with the 10% derate for
+a typical-only view, an estimate) does not share a cycle with a rotator.
+
+The platform's Verilog model of the macro has other ports than its LEF and ORs
+each write into the old word. We simulate with our own model, which has the
+LEF's pins and overwrites. A read on the edge that writes the same address
+returns the old word, and the schedule below does not ask for it.
+
+Pipeline and latency
+--------------------
+
+Latency is counted from the edge that captures a sample in the west input
+register to the edge that loads it into the east output register. The table
+follows the sample with the longest path, which has slice delay D and is in
+row 8e + 7, quarter 3 of its segment. The last column gives the edge at which
+each stage takes row 0 of frame 0, quarter 0, for a slice at delay D captured
+at edge 0. That word has no corner-turn wait.
+
+======================================  ===========  ========  =============
+Stage                                   Level        Cycles    Row 0 at edge
+======================================  ===========  ========  =============
+delay line and tap register             group        D + 1     D + 1
+crossbar stage 1                        group        1         D + 2
+crossbar stage 2                        group        1         D + 3
+slot output register                    group        1         D + 4
+bus station                             top          1         D + 5
+corner-turn input register              corner-turn  1         D + 6
+write rotator to bank write register    corner-turn  1         D + 7
+macro write                             macro        1         D + 8
+macro read                              macro        1         D + 9
+corner-turn wait (3j + q)               macro        0 to 24
+read data register                      corner-turn  1         D + 10
+read rotator to output register         corner-turn  1         D + 11
+total                                                D + 35
+======================================  ===========  ========  =============
+
+A sample with delay d in row 8e + j, quarter q therefore takes 11 + d + 3j + q
+cycles. The longest is D + 35, or 43 at D = 8. The specification's bound is
+38 + D (46 at D = 8), which leaves three spare cycles. They are kept for bus
+stations that placement may still need. A station added on one path is added
+on all of them, so the latency stays the same for every sample, and the edge
+numbers in the interface specification move with it.
+
+Corner-turn schedule
+--------------------
+
+A frame is 32 rows (32 cycles), and segment e is rows 8e to 8e + 7.
+
+Writes. In row r of frame f, quarter q goes to bank (q + r div 8) mod 4 at
+address 32 x (frame mod 2) + r. The four quarters of a row land in four
+different banks, and each bank takes one word a cycle. The two halves of each
+macro hold two frames.
+
+Reads. Engine e reads beat k (0 to 31) of its segment from row 8e + k div 4,
+quarter k mod 4. That word sits in bank (k mod 4 + e) mod 4 at address
+32 x (frame mod 2) + 8e + k div 4, and the macro read for it is made at edge
+D + 9 + 32f + 8e + k.
+
+No two engines read one bank in the same cycle. Engine e starts 8e
+cycles after engine 0 and reads one beat a cycle, so in any cycle the four
+engines hold beat numbers that are equal mod 4. They read the same quarter q,
+from banks (q + e) mod 4, which differ for the four engines. The argument
+holds across frames too (engine 3 in frame f overlaps engine 0 in frame f + 1).
+With one write and at most one read per bank per cycle, a 1R1W macro is
+enough.
+
+Row 8e + j is written at edge D + 8 + 32f + 8e + j, and beat 4j + q of
+segment e is read at edge D + 9 + 32f + 8e + 4j + q. The wait between the two
+is 3j + q cycles on top of one edge. Beat 0 of each segment (j = 0, q = 0) is
+the tight case. It is read one edge after the macro write, because a read on
+the write edge would return the word from frame f - 2.
+
+The last read of row r of frame f falls at edge D + 33 + 32f + r at the latest,
+and frame f + 2 overwrites that address at edge D + 72 + 32f + r, 39 edges
+later. Frame f + 1 uses the other half of the addresses.
+
+The write rotator of a band turns the four quarter words by r div 8 and
+changes every eight rows. The read rotator turns the four bank outputs by the
+common quarter q and changes every cycle.
+
+Map swap
+--------
+
+A swap moves the shadow map of every group into the active map, between row 31
+of one frame and row 0 of the next. The top drives ``map_swap`` to all four
+groups from one register, sampled at edge T, at which the tap registers load
+row 30.
+
+==========  ====================================================================
+Edge        Event
+==========  ====================================================================
+T           ``map_swap`` sampled, taps load row 30
+T + 1       active map loaded from the shadow map, taps load row 31
+T + 2       selects decoded from the new map, stage 1 takes row 31 with the old
+            selects, taps load row 0
+T + 3       stage 1 takes row 0 with the new selects
+==========  ====================================================================
+
+Row 31 is built entirely with the old map and row 0 entirely with the new one.
+Stage 2 has no selects, and no row can mix the two. A spare therefore replaces
+a failing slice without a gap, provided that its delay has been set before
+the commit (delay codes take effect at once). A commit made at or after edge
+T waits for the next frame, and shadow writes are held while a swap is
+pending.
+
+Register port
+-------------
+
+The register port runs on ``reg_clk``. The top takes each access into the
+``adc_clk`` domain with a four-phase handshake:
+
+* The request and acknowledge are single levels, each passed through a
+  two-flop synchronizer.
+* Address, write data and the write bit are held in ``reg_clk`` registers that
+  no reset clears. They are loaded only when a new access starts and stay
+  stable until its handshake has returned to idle.
+* Read data come back in an ``adc_clk`` register that holds still while the
+  acknowledge is high.
+* ``reg_ack`` is a ``reg_clk`` register.
+
+The held values are sampled only after the synchronized control says they are
+stable. Those crossing paths are bounded with a maximum delay of one
+``adc_clk`` period instead of being cut. A register block in the ``adc_clk``
+domain performs the access on the top's registers or on a group's narrow
+``cfg_*`` port, and checks map entries and delay codes before writing them.
+
+Clocks, resets and modes
+------------------------
+
+===========  ==========  =================  ===============================
+Clock        Func        Shift              Use
+===========  ==========  =================  ===============================
+``adc_clk``  941 ps      4 ns (250 MHz)     datapath and every partition
+``reg_clk``  8 ns        4 ns (250 MHz)     register port only
+===========  ==========  =================  ===============================
+
+The clocks are asynchronous to each other. The SDC names them ``adc_clk`` and
+``reg_clk`` at every level and in both modes. Setup is closed at SS (0.63 V,
+100 C) with 5% OCV and 28 ps of uncertainty, hold also at FF with 8 ps.
+
+Each domain has its own reset pin, asserted asynchronously into a two-flop
+reset synchronizer of that domain. Every other register is reset synchronously
+from the synchronizer's output, because the ASAP7 scan flops have no
+asynchronous reset. In the ``adc_clk`` domain the release then passes a
+two-stage pipeline whose last stage has one copy per partition, placed at the
+partition's ``rst_n`` pin, and one for the top's own logic. With edge A the
+first edge at which ``adc_rst_n`` is high, every ``adc_clk`` register leaves
+reset at edge 0 = A + 4, in all five partitions and the top alike. The two
+pipeline stages are themselves reset synchronizers, cleared by the output of
+the first one. Assertion therefore still reaches all logic at the first edge,
+and only the first synchronizer sees the raw reset.
+
+Neither reset is carried into the other domain. The ``adc_clk`` domain keeps a
+ready flag that is low while it is in reset and for 32 ``adc_clk`` cycles after
+the release (it rises at edge 31). The ``reg_clk`` domain sees it through a
+two-flop synchronizer and starts no access while it is low. The 32 cycles (30 ns, more than three
+``reg_clk`` periods) make sure that even the shortest ``adc_clk`` reset is seen
+on the register side. Nothing in one domain is cleared by the reset of the
+other.
+
+Registers that hold only data are not reset, for example ``reg_rdata``, the
+held address and data, and the delay-line entries. The control outputs
+(``reg_ack``, ``mlseN_valid`` and ``mlseN_first``) are defined after reset,
+which the four-state simulation checks.
+
+There are two modes. In ``func``, ``scan_en`` is 0. In ``shift``, ``scan_en``
+is 1 and both clocks run at 250 MHz.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+We take 0.135 um2 a cell, flip-flops included. A macro is 8.36 x 28 um
+(234 um2). Channels between partitions are 1.5 um, the strip is 10 um wide,
+and about 1 um is left between each partition and the die edge.
+
+=================  ===========================================  ============
+Outline            Arithmetic                                   Size (um)
+=================  ===========================================  ============
+group partition    20,000 x 0.135 / 0.52 = 5,190 um2            90 x 58
+corner-turn        (19,000 x 0.135 + 12 x 234) / 0.50           46 x 236
+                   = 10,750 um2
+group column       4 x 58 + 3 x 1.5 = 236.5                     90 x 236
+top strip          10,000 x 0.135 = 1,350 um2 in 10 x 236       10 x 236
+                   (57%)
+die                1 + 90 + 10 + 46 + 1 wide, 236.5 + 2 tall    148 x 238
+=================  ===========================================  ============
+
+The die is 1.61 times as tall as it is wide. If the first synthesis count of
+the top is well above 10,000, the strip widens toward its limit of 12 um
+(48% at 10,000 cells).
+
+The delay-line depth moves only the groups, by about 680 cells per group for
+each step of D (one more 182-bit entry, its clock gate and wider tap
+multiplexers). The floorplan script derives the group outline from the
+synthesized area at the chosen D, keeping the group's proportions, and gives
+the corner-turn partition the rest of the die height at its own area. The die
+then stays near 1.6 to 1.
+
+====  ===============  ==============  ===============  =========  ===========
+D     Cells per group  Group area      Group (um)       Die (um)   Latency
+====  ===============  ==============  ===============  =========  ===========
+6     18,640           4,840 um2       87 x 56          146 x 230  41 (bound 44)
+8     20,000           5,190 um2       90 x 58          148 x 238  43 (bound 46)
+12    22,720           5,900 um2       96 x 62          150 x 253  47 (bound 50)
+====  ===============  ==============  ===============  =========  ===========
+
+Placement
+~~~~~~~~~
+
+The four groups stack along the west edge, group 0 at the north end. The
+corner-turn partition runs the full height of the east edge, and the strip
+lies between them.
+
+Inside a group, the input registers and delay lines lie along the west edge in
+slice order, the crossbar fills the east half, and the slot registers lie
+along the east edge.
+
+The strip holds the bus stations, each at the height of the corner-turn pin
+that it feeds, the register block at the north end, and the frame counter,
+reset pipeline and clock root buffers near mid-height.
+
+Pins
+~~~~
+
+===================  =====  ====================================================
+Level                Edge   Pins
+===================  =====  ====================================================
+top                  west   ``adc_group0`` to ``adc_group3`` (group 0 north,
+                            slices in order), ``adc_clk`` at mid-height,
+                            ``adc_rst_n``
+top                  east   ``mlse0_*`` to ``mlse3_*``, engine 0 north
+top                  north  register port, ``reg_clk``, ``reg_rst_n``, scan
+``slice_group``      west   ``adc_data``, slices in order
+``slice_group``      east   ``slot_data`` in slot order, ``cfg_*``, ``map_swap``,
+                            ``rst_n``, scan, ``adc_clk`` at mid-height
+``corner_turn``      west   ``slot_data0`` to ``slot_data3`` by band,
+                            ``frame_start``, ``rst_n``, scan, ``adc_clk`` at
+                            mid-height
+``corner_turn``      east   engine streams in engine order, engine 0 north
+===================  =====  ====================================================
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Groups route on M1 to M5 and the corner-turn partition on M1 to M6. The top
+routes on M1 to M7 over the groups and the strip, but over the corner-turn
+partition only M7 is left to it. Each partition's supply straps stay within its
+own layers.
+
+Corner-turn bands
+~~~~~~~~~~~~~~~~~
+
+If the banks were stacked by height, every bank's write rotator would need all
+700 input bits and every engine all four banks. About 1,400 wires would cross
+the middle of the partition. A 46 um width gives about 1,280 M3 and 960 M5
+vertical tracks, the macros block M1 to M4 over about 17 um of that width, and
+the straps take more, which leaves about 1,600 tracks. That does not fit.
+
+We therefore slice the partition by bit into three horizontal bands of about
+79 um, one per macro position. Band k holds macro k (bits 64k to 64k + 63 of
+the word) of all four banks, in two columns of two macros that face a central
+channel. The west column is mirrored so that the pins of both columns face the
+channel, which holds the bank write registers and read data registers. The
+band's write rotator lies west of the macros and its read rotator east of
+them. Each rotator sees only its own band's bits, so neither needs vertical
+wiring.
+
+Every input bit is used in exactly one band, and its pin on the corner-turn
+west edge is placed in that band. The top moves the bits north and south over
+the group column on M7 (about 1,400 tracks over 90 um) and M6, because the
+strip alone has about 150 M7 tracks. On the read side about 240 bits cross any
+horizontal cut to reach the engine pins, against about 1,600 vertical tracks.
+Buses cross the macro columns on M6.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every partition data port is registered at the pin on the partition side, so
+most of a crossing path is the top's wire. Budgets count from the mean clock
+arrival at the port registers, as at the top.
+
+==========================  ==============================  =================
+Partition port              Budget outside the partition    Partition keeps
+==========================  ==============================  =================
+data and ``cfg_*`` inputs   input delay 659 ps (70%)        282 ps
+data and ``cfg_*`` outputs  output delay 659 ps (70%)       282 ps
+``rst_n``                   input delay 282 ps (30%)        659 ps
+==========================  ==============================  =================
+
+``rst_n`` is the exception because it fans out to every synchronous reset in
+the partition. Hold is closed flat on the assembled design.
+
+Clock tree
+----------
+
+The top builds a scripted H-tree on M6 (horizontal) and M7 (vertical). The
+root buffer sits near the ``adc_clk`` pin at mid-height of the west edge. A
+trunk runs east over the groups to the strip, splits north and south, and
+splits again to the four group taps, which are the ``adc_clk`` pins at the
+middle of each group's east edge. A fifth branch, matched in delay, feeds the
+corner-turn tap at the middle of its west edge, and the top's clock does not
+run over the corner-turn partition. The top's own registers hang on a sixth leaf
+in the strip.
+
+Each partition builds its own tree from its tap to a common insertion target.
+We budget 250 ps from the root to the taps and 300 ps from a tap to the sinks,
+which leaves 50 ps under the 600 ps limit. The post-tree clock report gives
+the real figures. The targets are:
+
+* tap arrivals within 20 ps of each other
+* insertion delay at most 600 ps
+* skew at most 100 ps across the hierarchy
+
+The 24 macro clock pins (``wclk`` and ``rclk`` of 12 macros, 25 fF each, an
+estimate) are sinks of the corner-turn tree from the start. They hang on leaf
+buffers of their own at each bank and are balanced with the bank's write and
+read registers to the common target. Sign-off also holds each edge's port
+registers close to their mean arrival, which is tighter than the 100 ps skew.
+Those registers are therefore balanced together.
+
+Power grid
+----------
+
+====================  ===================================================  ==========
+Level                 Grid                                                 IR share
+====================  ===================================================  ==========
+group partition       M1 and M2 rails, M5 straps                           1.0%
+corner-turn           M1 and M2 rails, M5 straps, M6 straps over the       1.0%
+                      macros' M4 supply pins
+top                   M8 and M9 straps over the die, via stacks to the     1.5%
+                      partitions' top straps and to rails in the strip
+====================  ===================================================  ==========
+
+The specification allows 2.5% static drop per rail, and the drops of the two
+levels add, so we give 1.5% to the top grid and 1.0% to the inside of each
+partition. The top is fed at the chip's supply bumps above the block. The
+analysis places the feeds on the M9 straps at four points per net, one near
+the centre of each quadrant of the die. Each macro is assumed to draw 1.5 mW,
+18 mW in all (an estimate).
+
+Test
+----
+
+The design is fully scanned with mux-D scan flops. Each partition has four
+chains, the top has three on ``adc_clk`` and one on ``reg_clk``, and the top
+brings out 24 chains in all, in the order that the interface specification
+gives. A chain stays within one partition and one clock domain and is stitched
+by placement. No lock-up latches are needed. Clock gates are integrated
+gates whose test enable is ``scan_en``. The reset synchronizers and the reset
+pipeline are not on any chain. No chain ends on the first stage of a
+synchronizer.
+
+Hold on the shift paths and at the macro inputs (50 ps, an estimate) is the
+main risk to the 8% limit on hold-buffer area.
+
+Estimates
+---------
+
+These figures rest on the macro's typical-only view and are estimates until a
+characterized model exists:
+
+* access time 218 ps, 240 ps with the 10% derate
+* hold at the macro inputs, 50 ps
+* clock pin load, 25 fF
+* power, 1.5 mW per macro, and the static IR drop that follows
+* every timing result on a path that starts or ends at a macro
