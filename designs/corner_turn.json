@@ -1,0 +1,73 @@
+{
+ "top": "corner_turn",
+ "files": [
+  "rtl/bank_ram.v",
+  "rtl/turn_schedule.v",
+  "rtl/turn_band.v",
+  "rtl/corner_turn.v"
+ ],
+ "inc": [
+  "rtl"
+ ],
+ "clocks": [
+  {
+   "port": "adc_clk",
+   "period_ns": 0.941,
+   "target_ns": 0.941
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "xbar_tb",
+  "files": [
+   "rtl/clock_gate.v",
+   "rtl/sync_2ff.v",
+   "rtl/reset_sync.v",
+   "rtl/group_delay_line.v",
+   "rtl/group_crossbar.v",
+   "rtl/group_cfg.v",
+   "rtl/slice_group.v",
+   "rtl/top_reset.v",
+   "rtl/top_frame_timer.v",
+   "rtl/top_bus_station.v",
+   "rtl/reg_port.v",
+   "rtl/reg_block.v",
+   "rtl/xbar_top.v",
+   "tb/xbar_model.sv",
+   "tb/xbar_tb.sv"
+  ],
+  "inc": [
+   "rtl"
+  ],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ],
+  "instance": "dut.u_turn"
+ },
+ "spec": "doc/interface.rst",
+ "model": "tb/xbar_model.sv",
+ "macros": [
+  "fakeregfile_64x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/corner_turn_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
