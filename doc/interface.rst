@@ -222,6 +222,15 @@ the same cycle                          the tap registers load row 30 of a frame
                                         the boundary after that frame.
 ======================================  ==================================================
 
+A commit is performed at the edge at which the ``adc_clk`` domain completes the
+``COMMIT`` write. A pending swap is made within 33 ``adc_clk`` cycles (31 ns),
+and the next access needs at least five ``reg_clk`` cycles (40 ns) at 125 MHz.
+So at the nominal clocks a ``SHADOW`` write or a second ``COMMIT`` meets a
+pending swap only when a ``reg_clk`` reset has cut the commit's handshake short,
+or when ``reg_clk`` runs faster than specified. The outcomes above hold in
+every case. A ``SHADOW`` write with a value above 25 is refused at once, even
+while a swap is pending.
+
 Scan ports
 ----------
 
