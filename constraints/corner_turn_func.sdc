@@ -1,0 +1,43 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCK
+create_clock -name adc_clk -period 941 [get_ports adc_clk]
+set_clock_uncertainty -setup 28 [get_clocks adc_clk]
+set_clock_uncertainty -hold 8 [get_clocks adc_clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+# The register file has a typical view only, so it carries twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# MODE
+# Functional mode: the scan muxes select functional data.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set outside [at_mean_arrival adc_clk]
+
+# SLOT DATA FROM THE BUS STATIONS AND FRAME START
+set_input_delay {*}$outside -max 659 [get_ports {slot_data* frame_start}]
+set_input_delay {*}$outside -min 0 [get_ports {slot_data* frame_start}]
+
+# RESET
+set_input_delay {*}$outside -max 282 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# ENGINE STREAMS
+set_output_delay {*}$outside -max 420 [get_ports mlse*]
+set_output_delay {*}$outside -min 0 [get_ports mlse*]
+
+# SCAN
+set_input_delay {*}$outside -max 659 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 659 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,47 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCK
+create_clock -name adc_clk -period 941 [get_ports adc_clk]
+set_clock_uncertainty -setup 28 [get_clocks adc_clk]
+set_clock_uncertainty -hold 8 [get_clocks adc_clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# MODE
+# Functional mode: the scan muxes select functional data.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set outside [at_mean_arrival adc_clk]
+
+# ADC SLICES
+set_input_delay {*}$outside -max 380 [get_ports adc_data*]
+set_input_delay {*}$outside -min 0 [get_ports adc_data*]
+
+# SLOT DATA TO THE BUS STATIONS
+set_output_delay {*}$outside -max 659 [get_ports slot_data*]
+set_output_delay {*}$outside -min 0 [get_ports slot_data*]
+
+# CONFIGURATION AND MAP SWAP
+set control_inputs [get_ports {map_swap cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay {*}$outside -max 659 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max 659 [get_ports cfg_rdata*]
+set_output_delay {*}$outside -min 0 [get_ports cfg_rdata*]
+
+# RESET
+set_input_delay {*}$outside -max 282 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# SCAN
+set_input_delay {*}$outside -max 659 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 659 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

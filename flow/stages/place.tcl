@@ -1,0 +1,34 @@
+source flow/lib/flow.tcl
+
+open_stage 2_floorplan
+set layers $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $layers -clock $layers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN STITCH
+scan_stitch
+
+# PORT BUFFERS
+# scan_en is held by case analysis in the functional constraints, so the port
+# buffers leave it out. It gets a buffer of its own, and its tree comes from
+# repair_design -case_ports.
+buffer_ports -buffer_cell $kit_port_buffer
+set enable_pin [[[ord::get_db_block] findBTerm scan_en] getBBox]
+insert_buffer -buffer_cell $kit_enable_buffer -net scan_en -buffer_name scan_en_buffer -net_name scan_en_tree \
+  -location [list [expr {[$enable_pin xMin] / 1000.0}] [expr {[$enable_pin yMin] / 1000.0}]]
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design -case_ports
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+check_constraints
+estimate_parasitics -placement
+report_stage 3_place
+save_stage 3_place
