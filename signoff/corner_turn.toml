@@ -23,3 +23,35 @@ reason = "scan chains are stitched after the first global placement"
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/fakeregfile_64x64.v"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["slot_data*", "frame_start", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.659]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.282]
+
+[[timing.port]]
+name = ["mlse*"]
+modes = ["func"]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.659]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0

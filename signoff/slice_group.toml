@@ -19,3 +19,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["adc_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.282]
+
+[[timing.port]]
+name = ["map_swap", "cfg_write", "cfg_addr*", "cfg_wdata*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.659]
+
+[[timing.port]]
+name = ["slot_data*", "cfg_rdata*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.659]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
