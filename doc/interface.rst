@@ -60,7 +60,7 @@ Delay alignment
 ~~~~~~~~~~~~~~~
 
 Each slice k of group g has a delay code d (register ``DELAY``, 0 to D, where D
-is the delay-line depth, 8 in this release). A row is formed at the group's tap
+is the delay-line depth, 12 in this release). A row is formed at the group's tap
 registers: the row that they load at edge t holds, from slice k, the sample that
 the input register captured at edge t - 1 - d. A new code takes effect at the
 next edge.
@@ -112,7 +112,7 @@ Latency is counted in ``adc_clk`` edges from the edge that captures a sample
 in the west input register to the edge that loads it into the engine's output
 register. A sample of slice delay d in row 8e + j, quarter q (samples 25q to
 25q + 24) has a latency of 11 + d + 3j + q. The longest, at d = D, j = 7, q = 3,
-is D + 35 edges (43 at D = 8). It is the same in every frame and after every
+is D + 35 edges (47 at D = 12). It is the same in every frame and after every
 reset.
 
 Register port
@@ -191,7 +191,7 @@ Address          Name          Access  Reset        Description
 + k                                                 in [3:0].
 ===============  ============  ======  ===========  ===========================================
 
-The ``ID`` reset value is 0x5842_0108 for D = 8. The frame counter counts the
+The ``ID`` reset value is 0x5842_010C for D = 12. The frame counter counts the
 frames started at the tap registers since the ``adc_clk`` reset. It reads 0
 until row 0 of frame 0 and 1 from then until row 0 of frame 1.
 

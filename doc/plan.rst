@@ -36,7 +36,7 @@ Data flow
 
 A group partition receives one 182-bit group port, which holds 26 slices of 7
 bits (25 in use and one spare). Its west edge holds an input register per
-slice. Behind it, each slice has a delay line of depth D (8 in this release, 6
+slice. Behind it, each slice has a delay line of depth D (12 in this release, 6
 to 12 allowed), built as a D-entry circular buffer written at a common one-hot
 pointer. Each entry has its own clock gate, and only the entry being written is
 clocked. A (D+1):1 multiplexer per slice reads the line into the tap
@@ -99,8 +99,8 @@ total                                                D + 35
 ======================================  ===========  ========  =============
 
 A sample with delay d in row 8e + j, quarter q therefore takes 11 + d + 3j + q
-cycles. The longest is D + 35, or 43 at D = 8. The specification's bound is
-38 + D (46 at D = 8), which leaves three spare cycles. They are kept for bus
+cycles. The longest is D + 35, or 47 at D = 12. The specification's bound is
+38 + D (50 at D = 12), which leaves three spare cycles. They are kept for bus
 stations that placement may still need. A station added on one path is added
 on all of them, so the latency stays the same for every sample, and the edge
 numbers in the interface specification move with it.
@@ -270,6 +270,27 @@ D     Cells per group  Group area      Group (um)       Die (um)   Latency
 8     20,000           5,190 um2       90 x 58          148 x 238  43 (bound 46)
 12    22,720           5,900 um2       96 x 62          150 x 253  47 (bound 50)
 ====  ===============  ==============  ===============  =========  ===========
+
+Choice of D
+~~~~~~~~~~~
+
+The first synthesis counted far fewer cells than the estimates, because the
+library's large AND-OR cells take whole multiplexer trees. The area came out
+near the plan. We chose D = 12, the depth within the allowed range that comes
+nearest to the planned 20,000 cells per group.
+
+=====  ===============  =========  ==============  =======
+D      Cells per group  Registers  Area (um2)      Latency
+=====  ===============  =========  ==============  =======
+8      11,679           4,135      2,020           43
+12     14,118           4,971      2,473           47
+=====  ===============  =========  ==============  =======
+
+The corner-turn partition synthesizes to 8,845 cells (12 macros included) and
+the top's own logic to 2,048. Counts are from the first synthesis of each
+level. At D = 12 the latency bound is 50 cycles. Note that the sign-off
+configuration still holds the latency to 46 cycles, the bound for D = 8, so
+that goal stays open until the limit follows D.
 
 Placement
 ~~~~~~~~~

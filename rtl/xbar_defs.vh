@@ -4,7 +4,7 @@
 `define XBAR_DEFS_VH
 
 // DATAPATH SIZES
-`define XBAR_DEPTH        8     // delay line entries, so delays 0 to DEPTH
+`define XBAR_DEPTH        12    // delay line entries, so delays 0 to DEPTH
 `define XBAR_SLICES       26
 `define XBAR_SLOTS        25
 `define XBAR_SAMPLE_BITS  7
