@@ -53,6 +53,10 @@ set_output_delay {*}$register_outside -max 1600 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
 # ASYNCHRONOUS RESETS
+# Each reset is referred to its own clock at the pin, so that no port is left
+# without a delay; the bound below is what times it.
+set_input_delay -clock adc_clk 0 [get_ports adc_rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 # adc_rst_n is asserted asynchronously and released through the adc_clk reset
 # synchronizer, so its path needs only a bound and no hold check.
 set_max_delay 941 -ignore_clock_latency -from [get_ports adc_rst_n]

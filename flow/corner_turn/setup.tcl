@@ -1,6 +1,8 @@
 # FLOORPLAN
 set core_utilization 0.50
-set die_height 236.0          ;# the die's height less the top's edges
+# The corner turn spans the group column: four group outlines and three channels.
+set group_channel 1.536
+set die_height [expr {4 * [lindex [level_die_size slice_group] 1] + 3 * $group_channel}]
 set core_margin 1.08
 set band_count 3
 set channel_share 0.40        ;# of the width beside the macro columns

@@ -17,6 +17,9 @@ proc read_kit {} {
   foreach macro $::env(MACROS) {
     read_lef [kit_macro_lef $macro]
   }
+  foreach partition [level_partitions] {
+    read_lef [partition_view $partition lef]
+  }
   define_corners {*}$kit_corners
   foreach corner $kit_corners {
     foreach lib [kit_libs $corner] {
@@ -25,7 +28,27 @@ proc read_kit {} {
     foreach macro $::env(MACROS) {
       read_liberty -corner $corner [kit_macro_lib $macro]
     }
+    foreach partition [level_partitions] {
+      read_liberty -corner $corner [partition_view $partition $corner]
+    }
   }
+}
+
+# PARTITION VIEWS
+proc level_partitions {} {
+  if {[info exists ::env(PARTITIONS)]} {
+    return $::env(PARTITIONS)
+  }
+  return {}
+}
+
+proc partition_view {partition view} {
+  global build_dir
+  set directory [file dirname $build_dir]/$partition/abstract
+  if {$view eq "lef"} {
+    return $directory/$partition.lef
+  }
+  return $directory/${partition}_$view.lib
 }
 
 # Constraints, wire values and cell bars of one mode
@@ -56,6 +79,18 @@ proc save_stage {stage} {
   write_def $build_dir/$stage.def
   write_verilog $build_dir/$stage.v
   file rename -force $build_dir/$stage.odb.tmp $build_dir/$stage.odb
+}
+
+# OUTLINES OF OTHER LEVELS
+# Die width and height in um, from another level's floorplan DEF in the same build.
+proc level_die_size {other} {
+  global build_dir
+  set file [open [file dirname $build_dir]/$other/2_floorplan.def]
+  set text [read $file]
+  close $file
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
+  regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> x0 y0 x1 y1
+  return [list [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}]]
 }
 
 # CELL QUERIES

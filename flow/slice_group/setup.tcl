@@ -1,6 +1,6 @@
 # FLOORPLAN
 set core_utilization 0.52
-set core_aspect 1.55          ;# width over height
+set core_aspect 1.64          ;# width over height, for a die about 1.6 times as tall as wide
 set core_margin 1.0
 set tap_distance 25
 
