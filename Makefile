@@ -82,3 +82,407 @@ place: place-slice_group $(if $(wildcard flow/corner_turn/setup.tcl),place-corne
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# The corner turn spans the group column, so its outline follows the group's.
+$(BUILD)/corner_turn/2_floorplan.sha: $(BUILD)/slice_group/2_floorplan.odb
+
+# CLOCK TREE, ROUTING AND FINAL
+# The partitions go on from placement through the clock tree and routing to a
+# filled layout with its GDS. The top reads the views of their final
+# databases. ABSTRACT_STAGE=3_place gives a trial top from the placed ones.
+HARDENED := slice_group corner_turn
+ABSTRACT_STAGE ?= 6_final
+LATE_STAGE_FILES = flow/stages/layout.tcl $(wildcard tools/layout.tcl)
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+
+# GDS
+# The register files have no layout of their own, so their cells stay empty.
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS = $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY_CELLS := fakeregfile.*
+
+define layout_rules
+$(BUILD)/$(1)/4_cts.sha: $(BUILD)/$(1)/3_place.odb FORCE
+	@$(STAMP) $$@ $$< flow/stages/cts.tcl $$(wildcard flow/$(1)/clock.tcl) $$(LATE_STAGE_FILES) $$(LEVEL_FILES_$(1))
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.sha
+	@echo "clock tree of $(1)"
+	$$(STAGE_ENV_$(1)) $$(PNR_RUN) flow/stages/cts.tcl > $(BUILD)/$(1)/logs/4_cts.log 2>&1
+	@cat $(BUILD)/$(1)/reports/4_cts_summary.txt
+
+$(BUILD)/$(1)/5_route.sha: $(BUILD)/$(1)/4_cts.odb FORCE
+	@$(STAMP) $$@ $$< flow/stages/route.tcl $$(LATE_STAGE_FILES) $$(LEVEL_FILES_$(1))
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.sha
+	@echo "routing of $(1)"
+	$$(STAGE_ENV_$(1)) $$(PNR_RUN) flow/stages/route.tcl > $(BUILD)/$(1)/logs/5_route.log 2>&1
+	@cat $(BUILD)/$(1)/reports/5_route_summary.txt
+
+$(BUILD)/$(1)/6_final.sha: $(BUILD)/$(1)/5_route.odb FORCE
+	@$(STAMP) $$@ $$< flow/stages/final.tcl $$(LATE_STAGE_FILES) $$(LEVEL_FILES_$(1))
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.sha
+	@echo "final stage of $(1)"
+	$$(STAGE_ENV_$(1)) $$(PNR_RUN) flow/stages/final.tcl > $(BUILD)/$(1)/logs/6_final.log 2>&1
+	@cat $(BUILD)/$(1)/reports/6_final_summary.txt
+
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final_SS.spef $(BUILD)/$(1)/6_final_FF.spef: \
+  $(BUILD)/$(1)/6_final.odb
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def
+	@echo "GDS of $(1)"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/6_final.lyt --reference-dir $(BUILD)/$(1) \
+	  --lef-files $(KIT_LEFS) $(foreach macro,$(MACROS_$(1)),$(KIT_DIR)/lef/$(macro).lef)
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/6_final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/$(1)/6_final.lyt \
+	  -rd out_file=$(BUILD)/$(1)/6_final.tmp.gds -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/6_final_gds.log 2>&1
+	mv $(BUILD)/$(1)/6_final.tmp.gds $$@
+
+.PHONY: cts-$(1) route-$(1) final-$(1) signoff-partial-$(1)
+cts-$(1): $(BUILD)/$(1)/4_cts.odb
+route-$(1): $(BUILD)/$(1)/5_route.odb
+final-$(1): $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,SS FF TT,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
+
+# The sign-off checks that bear on the layout, one run at a time.
+signoff-partial-$(1): $(BUILD)/$(1)/6_final.gds
+	signoff run signoff/$(1).toml --only slack,electrical,clocks,placement,routing -j $(THREADS) \
+	  --out $(BUILD)/signoff/$(1).partial
+endef
+
+$(foreach level,$(HARDENED),$(eval $(call layout_rules,$(level))))
+
+.PHONY: final
+final: $(addprefix final-,$(HARDENED))
+
+# ABSTRACTS AND TOP
+# A hardened partition hands the top one LEF and one timing view per corner,
+# each written in a session of its own from its placed database. A trial top
+# can start from the partitions' floorplans with ABSTRACT_STAGE=2_floorplan.
+ABSTRACT_STAGE ?= 3_place
+ABSTRACT_CORNERS := SS FF TT
+PARTITIONS_xbar_top := slice_group corner_turn
+
+define abstract_rules
+ABSTRACT_$(1) := $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
+
+$(BUILD)/$(1)/abstract.sha: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb FORCE
+	@$(STAMP) $$@ $$< flow/stages/abstract.tcl $$(LEVEL_FILES_$(1)) -s "$(ABSTRACT_STAGE)"
+
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract.sha
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "abstract of $(1)"
+	$$(STAGE_ENV_$(1)) ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW=lef $$(PNR_RUN) flow/stages/abstract.tcl \
+	  > $(BUILD)/$(1)/logs/4_abstract_lef.log 2>&1
+
+$(BUILD)/$(1)/abstract/$(1)_%.lib: $(BUILD)/$(1)/abstract.sha
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "timing view of $(1) at $$*"
+	$$(STAGE_ENV_$(1)) ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW=$$* $$(PNR_RUN) flow/stages/abstract.tcl \
+	  > $(BUILD)/$(1)/logs/4_abstract_$$*.log 2>&1
+
+.PHONY: abstract-$(1)
+abstract-$(1): $$(ABSTRACT_$(1))
+endef
+
+$(foreach partition,$(PARTITIONS_xbar_top),$(eval $(call abstract_rules,$(partition))))
+
+# The top reads the partitions' abstracts from its floorplan on.
+STAGE_ENV_xbar_top += PARTITIONS="$(PARTITIONS_xbar_top)"
+$(BUILD)/xbar_top/2_floorplan.odb: $(foreach partition,$(PARTITIONS_xbar_top),$(ABSTRACT_$(partition)))
+
+# LAYOUT PICTURE
+OPENROAD ?= openroad
+
+$(BUILD)/xbar_top/3_place.png: $(BUILD)/xbar_top/3_place.def flow/xbar_top/image.tcl
+	@echo "picture of xbar_top"
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/xbar_top PARTITIONS="$(PARTITIONS_xbar_top)" \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/xbar_top/image.tcl > $(BUILD)/xbar_top/logs/3_place_image.log 2>&1
+
+.PHONY: image-xbar_top
+image-xbar_top: $(BUILD)/xbar_top/3_place.png
+place-xbar_top: image-xbar_top
+
+# CHECKS AND CI
+# CI places the partitions and proves and checks their placed netlists and
+# DEFs. The top is judged on its synthesized netlist until CI places it.
+CI_PLACED := slice_group corner_turn
+CI_THREADS := 4
+CI_STEP_TIMEOUT := 3600
+OPENROAD ?= openroad
+
+CHECK_NETLIST = $(if $(filter $(1),$(CI_PLACED)),$(BUILD)/$(1)/3_place.v,$(BUILD)/$(1)/1_synth.v)
+CHECK_EARLY_INPUT = $(if $(filter $(1),$(CI_PLACED)),$(BUILD)/$(1)/3_place.def,$(BUILD)/$(1)/1_synth.v)
+CHECK_FLOORPLAN = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MACROS="$(MACROS_$(1))" \
+  ABSTRACT_LEFS="$(foreach box,$(BLACKBOXES_$(1)),$(BUILD)/$(box)/abstract/$(box).lef)" \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(CI_THREADS) scripts/check_floorplan.tcl
+
+include tools/equiv.mk
+
+define check_rules
+$(BUILD)/$(1)/3_place.v: $(BUILD)/$(1)/3_place.odb
+
+.PHONY: check-floorplan-$(1) ci-function-$(1) ci-early-$(1)
+check-floorplan-$(1): $(BUILD)/$(1)/3_place.def
+	@mkdir -p $(BUILD)/$(1)/reports
+	DEF_FILE=$$< $$(call CHECK_FLOORPLAN,$(1)) 2>&1 | tee $(BUILD)/$(1)/reports/check_floorplan.txt \
+	  | grep -E '^(pass|FAIL) |^[0-9]+ passed'
+
+ci-function-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench -j $(CI_THREADS) --out $(BUILD)/ci/$(1)
+
+ci-early-$(1): $$(call CHECK_EARLY_INPUT,$(1))
+	signoff run signoff/$(1).toml --early $$< -j $(CI_THREADS) --out $(BUILD)/ci/$(1).early
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# A copy of the placed DEF and settings with known faults must fail, with every
+# line of its list in tests/cases.
+define floorplan_selftest_rules
+.PHONY: check-floorplan-selftest-$(1)
+check-floorplan-selftest-$(1): $(BUILD)/$(1)/3_place.def
+	tclsh tests/cases/floorplan_faults.tcl $(1) $(BUILD)/$(1) $(BUILD)/$(1)/selftest
+	@if DEF_FILE=$(BUILD)/$(1)/selftest/3_place.def SETTINGS=$(BUILD)/$(1)/selftest/setup.tcl \
+	    $$(call CHECK_FLOORPLAN,$(1)) > $(BUILD)/$(1)/selftest/check_floorplan.txt 2>&1; then \
+	  echo "check-floorplan-selftest: $(1) with known faults passed"; \
+	  exit 1; \
+	fi
+	@while read -r expected; do \
+	  grep -qF -- "$$$$expected" $(BUILD)/$(1)/selftest/check_floorplan.txt \
+	    || { echo "check-floorplan-selftest: $(1) lacks the line '$$$$expected'"; exit 1; }; \
+	done < tests/cases/floorplan_$(1).expected
+	@echo "check-floorplan-selftest: $(1) failed as expected"
+endef
+
+$(foreach level,$(CI_PLACED),$(eval $(call floorplan_selftest_rules,$(level))))
+
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: $(addprefix check-floorplan-selftest-,$(CI_PLACED))
+
+# A floorplan without supply connection rules and with one supply pin cut must
+# stop placement.
+.PHONY: place-selftest
+place-selftest: $(BUILD)/slice_group/2_floorplan.odb
+	@mkdir -p $(BUILD)/slice_group/selftest/logs
+	SOURCE_DB=$< TARGET_DB=$(BUILD)/slice_group/selftest/2_floorplan.odb $(PNR_RUN) tests/cases/supply_pin_cut.tcl \
+	  > $(BUILD)/slice_group/selftest/logs/supply_pin_cut.log 2>&1
+	@if LEVEL=slice_group BUILD_DIR=$(BUILD)/slice_group/selftest MACROS= $(PNR_RUN) flow/stages/place.tcl \
+	    > $(BUILD)/slice_group/selftest/logs/3_place.log 2>&1; then \
+	  echo "place-selftest: placement passed a cell with a cut supply pin"; \
+	  exit 1; \
+	fi
+	@grep -qF "has its supply pin VDD on no net" $(BUILD)/slice_group/selftest/logs/3_place.log \
+	  || { echo "place-selftest: placement stopped for another reason"; tail -3 $(BUILD)/slice_group/selftest/logs/3_place.log; exit 1; }
+	@echo "place-selftest: placement stopped on the cut supply pin"
+
+# CI
+CI_STEPS := ci-tools ci-lock $(addprefix ci-function-,$(LEVELS)) \
+  $(foreach level,$(CI_PLACED),synth-$(level) place-$(level)) synth-xbar_top place-selftest \
+  $(addprefix equiv-,$(LEVELS)) equiv-selftest \
+  $(addprefix ci-early-,$(LEVELS)) \
+  check-floorplan-selftest $(addprefix check-floorplan-,$(CI_PLACED))
+
+.PHONY: ci ci-tools ci-lock
+ci-tools:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD) signoff tclsh; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not on the PATH, and only the machine image provides it"; exit 1; }; \
+	done
+
+ci-lock:
+	signoff lock
+
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
+	  if timeout $(CI_STEP_TIMEOUT) $(MAKE) --no-print-directory THREADS=$(CI_THREADS) $$step; then \
+	    passed=$$((passed + 1)); \
+	    echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
+	  else \
+	    echo "ci: $$step failed after $$(($$(date +%s) - start)) s"; \
+	    echo "ci: $$passed passed, 1 failed, $$(($(words $(CI_STEPS)) - passed - 1)) skipped"; \
+	    exit 1; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
+
+# OWN CHECKS
+# The scan flush, the four-state run, the targets that sign-off does not bound
+# and the clock tree targets. Each prints one line per item and a count, and
+# each has a selftest that passes only when the check fails on a known fault
+# from tests/cases. The simulator's command lines come from tools/sim.mk.
+-include tools/sim.mk
+
+CHECK_STAGE ?= 3_place
+CLOCK_STAGE ?= 4_cts
+CELL_MODELS := $(BUILD)/checks/cell_models.v
+MACRO_MODELS := tb/fakeregfile_64x64.v
+DESIGN_FILE_slice_group := designs/slice_group.json
+DESIGN_FILE_corner_turn := designs/corner_turn.json
+DESIGN_FILE_xbar_top := design.json
+
+SIM_READY = test -n '$(call sim_run,top,list)' \
+  || { echo "FAIL simulator: no command line, tools/sim.mk is missing"; echo "0 passed, 1 failed"; exit 1; }
+
+$(CELL_MODELS): scripts/scan_cell_models.tcl flow/lib/kit.tcl
+	@mkdir -p $(dir $@)
+	tclsh scripts/scan_cell_models.tcl $@
+
+# SCAN FLUSH
+# $(call scan_flush,LEVEL,BUILD FOLDER,WORK FOLDER)
+SCAN_FLUSH_ENV = LEVEL=$(1) BUILD=$(2) STAGE=$(CHECK_STAGE) WORK_DIR=$(3) RTL_DIR=$(RTL_DIR) \
+  BLACKBOXES="$(BLACKBOXES_$(1))" DESIGN_FILE=$(DESIGN_FILE_$(1)) MACRO_MODELS="$(MACRO_MODELS)" CELL_MODELS=$(CELL_MODELS)
+scan_flush = $(SIM_READY) && $(SCAN_FLUSH_ENV) tclsh scripts/scan_flush.tcl prepare && \
+  { status=0; $(call sim_gate_run,scan_flush_tb,$(3)/files.f) > $(3)/simulation.log 2>&1 || status=$$?; \
+    $(SCAN_FLUSH_ENV) tclsh scripts/scan_flush.tcl judge $(3)/simulation.log $$status; }
+
+define scan_rules
+.PHONY: check-scan-$(1)
+check-scan-$(1): $(CELL_MODELS) $(foreach level,$(1) $(BLACKBOXES_$(1)),$(BUILD)/$(level)/$(CHECK_STAGE).v)
+	@mkdir -p $(BUILD)/$(1)/reports
+	@{ $$(call scan_flush,$(1),$(BUILD),$(BUILD)/$(1)/scan_flush); } | tee $(BUILD)/$(1)/reports/check_scan.txt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+# Each line of the fault list names a fault, the chain it hits and the line
+# that the check must print for it.
+SCAN_SELFTEST_DIR := $(BUILD)/slice_group/scan_flush_selftest
+
+.PHONY: check-scan-selftest
+check-scan-selftest: $(CELL_MODELS) $(BUILD)/slice_group/$(CHECK_STAGE).v
+	@while read -r fault chain pattern; do \
+	  directory=$(SCAN_SELFTEST_DIR)/$$fault; \
+	  rm -rf $$directory; \
+	  tclsh tests/cases/scan_faults.tcl $$fault $(BUILD)/slice_group $$directory/slice_group $(CHECK_STAGE) $$chain; \
+	  if { $(call scan_flush,slice_group,$$directory,$$directory/work); } > $$directory/check_scan.txt 2>&1; then \
+	    echo "check-scan-selftest: the netlist with the $$fault fault passed"; \
+	    exit 1; \
+	  fi; \
+	  grep -qE -- "$$pattern" $$directory/check_scan.txt \
+	    || { echo "check-scan-selftest: the $$fault fault failed for another reason"; cat $$directory/check_scan.txt; exit 1; }; \
+	  echo "check-scan-selftest: the $$fault fault failed as expected"; \
+	done < tests/cases/scan_flush_faults.txt
+
+# FOUR-STATE RUN
+# The RTL and the netlists of CHECK_STAGE, the top with both partitions.
+FOUR_STATE_DIR := $(BUILD)/xbar_top/four_state
+FOUR_STATE_ENV = WORK_DIR=$(1) RTL_DIR=$(2) STAGE=$(3) CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)" \
+  BUILD=$(BUILD) LEVELS="$(LEVELS)"
+
+.PHONY: check-four-state
+check-four-state: $(CELL_MODELS) $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(CHECK_STAGE).v)
+	@mkdir -p $(FOUR_STATE_DIR) $(BUILD)/xbar_top/reports
+	@{ $(SIM_READY) && $(call FOUR_STATE_ENV,$(FOUR_STATE_DIR),$(RTL_DIR),$(CHECK_STAGE)) tclsh scripts/check_four_state.tcl files && \
+	  { rtl=0; $(call sim_run,four_state_tb,$(FOUR_STATE_DIR)/rtl.f) > $(FOUR_STATE_DIR)/rtl.log 2>&1 || rtl=$$?; \
+	    gates=0; $(call sim_gate_run,four_state_tb,$(FOUR_STATE_DIR)/$(CHECK_STAGE).f) > $(FOUR_STATE_DIR)/$(CHECK_STAGE).log 2>&1 || gates=$$?; \
+	    WORK_DIR=$(FOUR_STATE_DIR) tclsh scripts/check_four_state.tcl judge rtl $(FOUR_STATE_DIR)/rtl.log $$rtl \
+	      $(CHECK_STAGE) $(FOUR_STATE_DIR)/$(CHECK_STAGE).log $$gates; }; } | tee $(BUILD)/xbar_top/reports/check_four_state.txt
+
+# A scratch copy of the RTL whose stream flags lose their reset must fail.
+FOUR_STATE_SELFTEST_DIR := $(FOUR_STATE_DIR)/selftest
+
+.PHONY: check-four-state-selftest
+check-four-state-selftest: $(CELL_MODELS)
+	@rm -rf $(FOUR_STATE_SELFTEST_DIR)
+	@mkdir -p $(FOUR_STATE_SELFTEST_DIR)
+	@cp -r $(RTL_DIR) $(FOUR_STATE_SELFTEST_DIR)/rtl
+	patch -s -d $(FOUR_STATE_SELFTEST_DIR)/rtl -p1 < tests/cases/four_state_valid_reset.patch
+	@if { $(SIM_READY) && \
+	    $(call FOUR_STATE_ENV,$(FOUR_STATE_SELFTEST_DIR),$(FOUR_STATE_SELFTEST_DIR)/rtl,) tclsh scripts/check_four_state.tcl files && \
+	    { status=0; $(call sim_run,four_state_tb,$(FOUR_STATE_SELFTEST_DIR)/rtl.f) > $(FOUR_STATE_SELFTEST_DIR)/rtl.log 2>&1 || status=$$?; \
+	      WORK_DIR=$(FOUR_STATE_SELFTEST_DIR) tclsh scripts/check_four_state.tcl judge rtl $(FOUR_STATE_SELFTEST_DIR)/rtl.log $$status; }; \
+	  } > $(FOUR_STATE_SELFTEST_DIR)/check_four_state.txt 2>&1; then \
+	  echo "check-four-state-selftest: the RTL without the valid reset passed"; \
+	  exit 1; \
+	fi
+	@while read -r pattern; do \
+	  grep -qE -- "$$pattern" $(FOUR_STATE_SELFTEST_DIR)/check_four_state.txt \
+	    || { echo "check-four-state-selftest: no line matches '$$pattern'"; cat $(FOUR_STATE_SELFTEST_DIR)/check_four_state.txt; exit 1; }; \
+	done < tests/cases/four_state_valid_reset.expected
+	@echo "check-four-state-selftest: the RTL without the valid reset failed as expected"
+
+# TARGETS
+# The latency and throughput come from the design's own bench, run on the RTL
+# in the simulator. WORKLOAD_LOG may name a sign-off bench log instead.
+TARGETS_DIR := $(BUILD)/xbar_top/targets
+WORKLOAD_LOG ?= $(TARGETS_DIR)/workload.log
+TARGETS_ENV = LEVELS="$(1)" BUILD=$(2) RTL_DIR=$(RTL_DIR) BENCH_LOG=$(3)
+
+.PHONY: check-targets
+check-targets: $(CELL_MODELS) $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.v)
+	@mkdir -p $(TARGETS_DIR) $(BUILD)/xbar_top/reports
+	@{ $(SIM_READY) && \
+	  DESIGN_FILE=design.json MACRO_MODELS="$(MACRO_MODELS)" CELL_MODELS=$(CELL_MODELS) $(call TARGETS_ENV,$(LEVELS),$(BUILD),) \
+	    tclsh scripts/check_targets.tcl bench $(TARGETS_DIR) && \
+	  { $(call sim_run,$$(cat $(TARGETS_DIR)/bench.top),$(TARGETS_DIR)/bench.f) $$(cat $(TARGETS_DIR)/bench.plusargs) \
+	      > $(TARGETS_DIR)/workload.log 2>&1 || true; } && \
+	  $(call TARGETS_ENV,$(LEVELS),$(BUILD),$(WORKLOAD_LOG)) tclsh scripts/check_targets.tcl; } \
+	  | tee $(BUILD)/xbar_top/reports/check_targets.txt
+
+# A group netlist turned SLVT with hold buffers added, and a bench log with a
+# late and short stream, must fail every line of the list.
+.PHONY: check-targets-selftest
+check-targets-selftest: $(BUILD)/slice_group/3_place.v
+	@rm -rf $(TARGETS_DIR)/selftest
+	tclsh tests/cases/targets_faults.tcl $(BUILD)/slice_group $(TARGETS_DIR)/selftest/slice_group
+	@if $(call TARGETS_ENV,slice_group,$(TARGETS_DIR)/selftest,tests/cases/targets_bench_figures.txt) tclsh scripts/check_targets.tcl \
+	    > $(TARGETS_DIR)/selftest/check_targets.txt 2>&1; then \
+	  echo "check-targets-selftest: the faulty netlist and log passed"; \
+	  exit 1; \
+	fi
+	@while read -r pattern; do \
+	  grep -qE -- "$$pattern" $(TARGETS_DIR)/selftest/check_targets.txt \
+	    || { echo "check-targets-selftest: no line matches '$$pattern'"; cat $(TARGETS_DIR)/selftest/check_targets.txt; exit 1; }; \
+	done < tests/cases/targets_faults.expected
+	@echo "check-targets-selftest: the faulty netlist and log failed as expected"
+
+# CLOCK TREE
+# Every level's database of CLOCK_STAGE is read flat with its parasitics. A
+# level without extracted parasitics gets estimates in a session of its own
+# first. Only the item lines of each session are shown, and its log is kept.
+CLOCK_ENV = BUILD=$(BUILD) CLOCK_STAGE=$(1) WORK_DIR=$(BUILD)/xbar_top/clock_tree/$(1) LEVELS="$(LEVELS)"
+CLOCK_MACROS := $(sort $(foreach level,$(LEVELS),$(MACROS_$(level))))
+
+# $(call layout_check,ENVIRONMENT,LOG) runs on four threads, as every check
+# tool does.
+layout_check = status=0; $(1) $(let THREADS,4,$(PNR_RUN)) scripts/check_clock_tree.tcl > $(2) 2>&1 || status=$$?; \
+  grep -E '^(pass|FAIL) |^[0-9]+ passed' $(2) || test $$status -eq 0 \
+    || { echo "FAIL clock tree: no result, see $(2)"; echo "0 passed, 1 failed"; }; \
+  test $$status -eq 0
+
+clock_tree = mkdir -p $(BUILD)/xbar_top/clock_tree/$(1) && \
+  $(foreach level,$(LEVELS),{ $(call layout_check,CLOCK_STEP=parasitics $(STAGE_ENV_$(level)) $(call CLOCK_ENV,$(1)),$(BUILD)/xbar_top/clock_tree/$(1)/$(level).log); } &&) \
+  { $(call layout_check,CLOCK_STEP=flat MACROS="$(CLOCK_MACROS)" $(call CLOCK_ENV,$(1)),$(BUILD)/xbar_top/clock_tree/$(1)/flat.log); }
+
+.PHONY: check-clock-tree
+check-clock-tree:
+	@mkdir -p $(BUILD)/xbar_top/reports
+	@{ $(call clock_tree,$(CLOCK_STAGE)); } | tee $(BUILD)/xbar_top/reports/check_clock_tree.txt
+
+# A stage that was never built must read as no tree, and the placed design,
+# whose clock nets have no tree, must miss the skew target.
+.PHONY: check-clock-tree-selftest
+check-clock-tree-selftest: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
+	@mkdir -p $(BUILD)/xbar_top/clock_tree
+	@if { $(call clock_tree,9_none); } > $(BUILD)/xbar_top/clock_tree/selftest_none.txt 2>&1; then \
+	  echo "check-clock-tree-selftest: a stage that does not exist passed"; \
+	  exit 1; \
+	fi
+	@grep -q "no clock tree yet" $(BUILD)/xbar_top/clock_tree/selftest_none.txt \
+	  || { echo "check-clock-tree-selftest: the missing stage failed for another reason"; exit 1; }
+	@if { $(call clock_tree,3_place); } > $(BUILD)/xbar_top/clock_tree/selftest_placed.txt 2>&1; then \
+	  echo "check-clock-tree-selftest: the placed design without a tree passed"; \
+	  exit 1; \
+	fi
+	@grep -qE "^FAIL skew adc_clk: " $(BUILD)/xbar_top/clock_tree/selftest_placed.txt \
+	  || { echo "check-clock-tree-selftest: the placed design failed for another reason"; exit 1; }
+	@echo "check-clock-tree-selftest: both failed as expected"
+
+.PHONY: check-own check-own-selftest
+check-own: $(addprefix check-scan-,$(LEVELS)) check-four-state check-targets check-clock-tree
+check-own-selftest: check-scan-selftest check-four-state-selftest check-targets-selftest check-clock-tree-selftest

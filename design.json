@@ -64,7 +64,9 @@
  "spec": "doc/interface.rst",
  "model": "tb/xbar_model.sv",
  "macros": [
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "slice_group",
+  "corner_turn"
  ],
  "platform": "asap7",
  "flow": {

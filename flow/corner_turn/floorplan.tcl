@@ -193,10 +193,20 @@ set window_top [expr {$middle_y + $control_half}]
 set window_bottom [expr {$middle_y - $control_half}]
 place_ports_along west $control_pins $pin_layer [edge_share $window_top] [edge_share $window_bottom]
 
+# The engine pins take the whole east edge in engine order, so each engine's
+# bits leave their bands and run north or south inside the partition (about
+# 240 bits across any horizontal cut).
+set engine_pins {}
+for {set band 0} {$band < $band_count} {incr band} {
+  lappend engine_pins {*}$band_pins(east,$band)
+}
+set east_top [expr {$core_top - $pin_edge_margin}]
+set east_bottom [expr {$core_top - $band_count * $band_height + $pin_edge_margin}]
+place_ports_along east [engine_order $engine_pins] $pin_layer [edge_share $east_top] [edge_share $east_bottom]
+
 for {set band 0} {$band < $band_count} {incr band} {
   set top [expr {$core_top - $band * $band_height - $pin_edge_margin}]
   set bottom [expr {$core_top - ($band + 1) * $band_height + $pin_edge_margin}]
-  place_ports_along east [engine_order $band_pins(east,$band)] $pin_layer [edge_share $top] [edge_share $bottom]
   set west [quarter_order $band_pins(west,$band)]
   if {$middle_y < $bottom || $middle_y > $top} {
     place_ports_along west $west $pin_layer [edge_share $top] [edge_share $bottom]

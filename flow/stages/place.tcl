@@ -28,6 +28,17 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# SUPPLY PINS
+# The grid check of the floorplan sees only shapes, so a cell added since then
+# with a supply pin off the nets would pass it.
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "[$inst getName] has its supply pin [[$iterm getMTerm] getName] on no net"
+    }
+  }
+}
+
 check_constraints
 estimate_parasitics -placement
 report_stage 3_place

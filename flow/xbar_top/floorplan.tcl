@@ -142,6 +142,9 @@ for {set group 0} {$group < $group_count} {incr group} {
 }
 place_pin -pin_name adc_clk -layer $edge_pin_layer -location [list 0.0 [microns [expr {$die_height / 2}]]] \
   -force_to_die_boundary
+# The ADC's reset enters beside its clock.
+place_pin -pin_name adc_rst_n -layer $edge_pin_layer \
+  -location [list 0.0 [expr {[microns [expr {$die_height / 2}]] - 0.576}]] -force_to_die_boundary
 
 # EAST EDGE
 # Engine streams in engine order, each bit level with the corner-turn pin
@@ -151,8 +154,8 @@ for {set engine 0} {$engine < 4} {incr engine} {
 }
 
 # NORTH EDGE
-# Resets, register port and scan, centred over the strip
-set north_ports [concat adc_rst_n reg_rst_n reg_clk reg_req reg_write [bus_bits reg_addr] [bus_bits reg_wdata] \
+# Register port, its reset and scan, centred over the strip
+set north_ports [concat reg_rst_n reg_clk reg_req reg_write [bus_bits reg_addr] [bus_bits reg_wdata] \
                    reg_ack [bus_bits reg_rdata] scan_en [bus_bits scan_in] [bus_bits scan_out]]
 set north_span [expr {[llength $north_ports] * $north_pin_pitch}]
 set strip_middle [microns [expr {($strip_left + $strip_right) / 2}]]

@@ -1,0 +1,14 @@
+# TARGETS
+# Each entry is a bound (max or equal), a value and its unit. The latency
+# entries are offsets from the delay-line depth D, because the bound moves
+# with D cycle for cycle.
+set targets {
+  slvt_cell_share         {max   35  %}
+  hold_buffer_area_share  {max   8   %}
+  latency_bound           {max   38  {cycles over D}}
+  latency                 {equal 35  {cycles over D}}
+  samples_per_cycle       {equal 100 samples}
+  tap_arrival_spread      {max   20  ps}
+  insertion_delay         {max   600 ps}
+  clock_skew              {max   100 ps}
+}
