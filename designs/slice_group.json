@@ -46,7 +46,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload +seed=1",
+   "+test=swap +seed=2",
+   "+test=delays +seed=3",
+   "+test=adc_reset +seed=4",
+   "+test=reg_reset +seed=5",
+   "+test=collisions +seed=6 +adc_ns=3.7",
+   "+test=mixed +seed=7",
+   "+test=mixed +seed=8 +adc_ns=2.3",
+   "+test=mixed +seed=9 +adc_ns=4.1",
+   "+test=adc_reset +seed=10 +adc_ns=1.9",
+   "+test=swap +seed=11 +adc_ns=3.1",
+   "+test=reg_reset +seed=12 +adc_ns=1.7"
   ],
   "instance": "dut.u_group0"
  },

@@ -1,0 +1,181 @@
+Verification
+============
+
+The top-level testbench ``tb/xbar_tb.sv`` (module ``xbar_tb``) drives one
+``xbar_top``, instance ``dut``, and scores every output against the reference
+model in ``tb/xbar_model.sv``. The model is written from the interface
+specification alone. It knows nothing of the pipeline inside the block, only
+the edges at which the specification says rows are formed and beats are
+presented.
+
+Testbench
+---------
+
+We count ``adc_clk`` edges as the specification does, from edge 0 = A + 4
+after each release of ``adc_rst_n``. The bench keeps the value that each input
+register captures at every edge, and the model builds each expected beat from
+that history, the delay codes and the active map (Interface, sections Delay
+alignment, Slot mapping and Engine stream ports).
+
+* Every slice carries random 7-bit samples. The bench skews each slice by its
+  programmed delay code, so that the samples of one row meet at the tap
+  registers, as an aligned ADC would deliver them. A value never repeats
+  within 64 rows of one slice, which lets the bench find a sample again at the
+  output and measure its latency rather than assume it.
+* In every cycle after reset the model checks ``valid``, ``first`` and all 25
+  samples of each engine. ``valid`` must rise at edge D + 11 + 8e and stay
+  high until the next ``adc_clk`` reset, and must drop at the first edge of
+  that reset. No output may be unknown once its reset has acted.
+* The host follows Interface, section Register port. It presents an access
+  after a ``reg_clk`` edge, holds it until it samples ``reg_ack`` high, and in
+  the next cycle lowers ``reg_req`` or presents the next access. While idle it
+  drives random address, data and write bit.
+
+The specification does not fix how many edges an access takes, so the model
+knows each access by a window, from the ``adc_clk`` edge at which it is
+presented to the one at which its acknowledge is seen:
+
+* A delay write may change the tap rows inside its window, and either code is
+  accepted there. Outside it only one code is.
+* A commit may reach any frame that the row-30 rule allows for an edge inside
+  its window. The model keeps every such frame as a candidate and drops those
+  that the data contradict. A frame built from two maps, or a swap at a frame
+  the window does not allow, fails.
+* Reads of the pending flag, ``ACTIVE`` and ``SNAPSHOT`` are judged against the
+  values the window allows, with two edges of slack.
+
+The register port is also held to these rules:
+
+* ``reg_ack`` is never high for two cycles, never without an access, never
+  after an edge that sees ``reg_rst_n`` low, and never from the third
+  ``reg_clk`` edge after ``adc_rst_n`` falls until edge 0 has passed.
+* An access completes within 13 ``reg_clk`` cycles at nominal clocks. The
+  bound grows after a reset, and for a valid ``SHADOW`` write, which may wait
+  up to two frames for a swap.
+* ``reg_rdata`` changes only while a read is under way. It holds across
+  writes and across both resets.
+* An acknowledge within two ``reg_clk`` edges of an ``adc_rst_n`` fall comes
+  from before the reset, so the model clears what the access did. A later one
+  means the access was performed after the reset.
+* A ``reg_clk`` reset that falls more than a cycle after the edge that
+  accepted an access must leave that access performed exactly once. An
+  earlier fall is only used on ``SHADOW`` writes, and a read-back settles
+  whether the write was made.
+* A valid ``SHADOW`` write presented while a swap is certainly pending is
+  acknowledged only after the swap, and a refused one is not held.
+
+Runs
+----
+
+Every run applies ``reg_clk`` at 8 ns, and seven apply ``adc_clk`` at the
+0.941 ns that sign-off passes as ``+period_ns``. The others slow ``adc_clk``
+with ``+adc_ns``. A swap is made within 33 ``adc_clk`` cycles of a commit, so
+at nominal clocks a later access can meet a pending swap only after a cut
+handshake (Interface, section Where requests meet). A slower ``adc_clk`` gives
+the same ratio as a faster ``reg_clk`` and makes those meetings routine. It
+also narrows each access's window to a few edges, which tightens the row-30
+check, and shortens the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``+test=workload +seed=1``
+     - Random delays over half the slices (0 and D in every group), one slice
+       per group replaced by the spare and two slots exchanged, one commit,
+       then 24 frames of steady traffic. Prints ``FIGURE samples_per_cycle``
+       over whole frames and ``FIGURE latency_cycles`` measured on the sample
+       of row 8e + 7, quarter 3, from a slice at delay D, in every frame and
+       engine. The latency must equal D + 35 in all of them.
+     - Engine stream ports, Latency. Design review rows 1 and 6
+   * - ``+test=swap +seed=2``
+     - The spare replaces a slice in one group, then in all four at once, then
+       moves between groups with its delay set before each swap, and the map
+       returns to the identity. ``valid`` stays high throughout.
+     - Slot mapping. Design review row 7
+   * - ``+test=delays +seed=3``
+     - Neighbouring slots at delays 0 and D, then 40 delay writes in traffic:
+       0, D, random codes, codes above D and words with bits above [3:0].
+       Refused codes set ``STATUS[2]`` and keep the old code, and
+       ``CONTROL[0]`` clears the flag.
+     - Delay alignment, Where requests meet. Design review row 2
+   * - ``+test=adc_reset +seed=4``
+     - ``adc_rst_n`` alone in traffic, then 12 times in mid-handshake at half
+       a ``reg_clk`` cycle apart (delay, shadow, commit, snapshot and read
+       accesses), during a pending swap and a held shadow write, with an
+       access presented during the reset and one in the first cycle after
+       it, and a pulse shorter than a cycle. Streams restart as after power-up,
+       registers read back their reset values.
+     - Clocks and resets, Resets and the register port. Design review rows 5
+       and 12
+   * - ``+test=reg_reset +seed=5``
+     - ``reg_rst_n`` alone with the port idle, then cutting delay, shadow,
+       commit and control writes more than a cycle after acceptance (made
+       exactly once), cutting shadow writes earlier (made at most once),
+       cutting a commit so that the next access meets its pending swap, a
+       request held across the reset, one in the first cycle after it, and
+       both resets together. Streams and the map run on unchanged.
+     - Clocks and resets, Resets and the register port, Where requests meet.
+       Design review rows 5 and 12
+   * - ``+test=collisions +seed=6 +adc_ns=3.7``
+     - An access in the first cycle after ``reg_rst_n`` ends while
+       ``adc_clk`` is still in reset, the reset value of every register,
+       writes to read-only registers, unused addresses, map entries above 25,
+       ``COMMIT`` written with [0] = 0, snapshots, then 12 commits each met by
+       a shadow write, a second commit or a refused entry while pending.
+     - Registers, Where requests meet. Design review rows 2 and 7
+   * - ``+test=mixed +seed=7``
+     - Random accesses to every register and to random addresses, random
+       commits, and resets of either domain at random points of a handshake.
+     - All register rules, and both resets at random phases
+   * - ``+test=mixed +seed=8 +adc_ns=2.3``
+     - As seed 7, at another clock ratio.
+     - As seed 7
+   * - ``+test=mixed +seed=9 +adc_ns=4.1``
+     - As seed 7, with swaps met by random accesses.
+     - As seed 7
+   * - ``+test=adc_reset +seed=10 +adc_ns=1.9``
+     - As seed 4, with the reset landing at other handshake phases.
+     - As seed 4
+   * - ``+test=swap +seed=11 +adc_ns=3.1``
+     - As seed 2, with commit windows of a few edges, so the row-30 rule is
+       checked closely.
+     - As seed 2, and the frame-boundary case of Where requests meet
+   * - ``+test=reg_reset +seed=12 +adc_ns=1.7``
+     - As seed 5, at another clock ratio.
+     - As seed 5
+
+The twelve runs take about 6 s together in Verilator, and each ends with a
+``SUMMARY`` line that counts beats, accesses, swaps and cut accesses.
+
+Running the bench
+-----------------
+
+The bench needs ``rtl`` on the include path (for ``xbar_defs.vh``), the macro
+model ``tb/fakeregfile_64x64.v`` and the kit's model of the clock-gate cell:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -Irtl --top-module xbar_tb \
+     tb/xbar_model.sv tb/xbar_tb.sv rtl/*.v tb/fakeregfile_64x64.v \
+     -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+   obj_dir/Vxbar_tb +test=workload +seed=1 +period_ns=0.941
+
+``+verbose`` prints every access, acknowledge and reset edge.
+
+Limits
+------
+
+* The row-30 rule is checked only to the width of a commit's window, which
+  is about a frame at nominal clocks and a few edges in the slow runs.
+* ``data`` while ``valid`` is low and the scan outputs are not checked. The
+  specification leaves the first undefined, and the chains are stitched in
+  layout.
+* The frame counter is seen only up to about a thousand frames.
+* Both resets at once with an access under way is left out, because the
+  specification does not say what becomes of that access.
+* At D = 12 the measured latency is 47 cycles, as the specification states,
+  which is over the locked goal of 46 for ``bench_latency_cycles``.
