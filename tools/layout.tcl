@@ -1,0 +1,15 @@
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+proc tool_options {command} {
+  global clock_max_skew
+  switch $command {
+    clock_tree_synthesis { return [list -max_skew $clock_max_skew] }
+    default { return {} }
+  }
+}
+
+# With the kit's extraction rules read, laypnr's estimates on global routes
+# foretell extraction. -flow keeps them when setRC.tcl is sourced again.
+proc use_extraction_rules {} {
+  global kit_dir
+  set_extraction_rules_file -flow $kit_dir/rcx_patterns.rules
+}
