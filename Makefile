@@ -131,7 +131,7 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.sha
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final_SS.spef $(BUILD)/$(1)/6_final_FF.spef: \
   $(BUILD)/$(1)/6_final.odb
 
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
 	@echo "GDS of $(1)"
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/$(1)/6_final.lyt --reference-dir $(BUILD)/$(1) \
@@ -204,6 +204,107 @@ $(BUILD)/xbar_top/3_place.png: $(BUILD)/xbar_top/3_place.def flow/xbar_top/image
 .PHONY: image-xbar_top
 image-xbar_top: $(BUILD)/xbar_top/3_place.png
 place-xbar_top: image-xbar_top
+
+# TOP BACK END
+# The top goes on from placement like a partition, on the partitions' views,
+# which its clock tree is balanced to. Its own GDS leaves the partitions as
+# empty cells, and scripts/merge_gds.py fills them from their own GDS.
+TOP_VIEWS = $(foreach partition,$(PARTITIONS_xbar_top),$(ABSTRACT_$(partition)))
+TOP_STAGE_FILES = $(LATE_STAGE_FILES) $(LEVEL_FILES_xbar_top) $(TOP_VIEWS)
+
+$(BUILD)/xbar_top/4_cts.sha: $(BUILD)/xbar_top/3_place.odb FORCE
+	@$(STAMP) $@ $< flow/stages/cts.tcl flow/xbar_top/clock.tcl $(TOP_STAGE_FILES)
+
+$(BUILD)/xbar_top/4_cts.odb: $(BUILD)/xbar_top/4_cts.sha
+	@echo "clock tree of xbar_top"
+	$(STAGE_ENV_xbar_top) $(PNR_RUN) flow/stages/cts.tcl > $(BUILD)/xbar_top/logs/4_cts.log 2>&1
+	@grep -E "^(taps|leaf) at" $(BUILD)/xbar_top/logs/4_cts.log
+	@cat $(BUILD)/xbar_top/reports/4_cts_summary.txt
+
+$(BUILD)/xbar_top/5_route.sha: $(BUILD)/xbar_top/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/stages/route.tcl $(TOP_STAGE_FILES)
+
+$(BUILD)/xbar_top/5_route.odb: $(BUILD)/xbar_top/5_route.sha
+	@echo "routing of xbar_top"
+	$(STAGE_ENV_xbar_top) $(PNR_RUN) flow/stages/route.tcl > $(BUILD)/xbar_top/logs/5_route.log 2>&1
+	@cat $(BUILD)/xbar_top/reports/5_route_summary.txt
+
+$(BUILD)/xbar_top/6_final.sha: $(BUILD)/xbar_top/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/stages/final.tcl $(TOP_STAGE_FILES)
+
+$(BUILD)/xbar_top/6_final.odb: $(BUILD)/xbar_top/6_final.sha
+	@echo "final stage of xbar_top"
+	$(STAGE_ENV_xbar_top) $(PNR_RUN) flow/stages/final.tcl > $(BUILD)/xbar_top/logs/6_final.log 2>&1
+	@cat $(BUILD)/xbar_top/reports/6_final_summary.txt
+
+$(BUILD)/xbar_top/6_final.def $(BUILD)/xbar_top/6_final.v $(BUILD)/xbar_top/6_final_SS.spef \
+  $(BUILD)/xbar_top/6_final_FF.spef: $(BUILD)/xbar_top/6_final.odb
+
+TOP_EMPTY_CELLS := $(GDS_EMPTY_CELLS)|$(subst $(eval) ,|,$(PARTITIONS_xbar_top))
+
+$(BUILD)/xbar_top/6_final.gds: $(BUILD)/xbar_top/6_final.odb $(TOP_VIEWS)
+	@echo "GDS of xbar_top"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/xbar_top/6_final.lyt --reference-dir $(BUILD)/xbar_top \
+	  --lef-files $(KIT_LEFS) $(foreach partition,$(PARTITIONS_xbar_top),$(BUILD)/$(partition)/abstract/$(partition).lef)
+	GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=xbar_top \
+	  -rd in_def=$(BUILD)/xbar_top/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(BUILD)/xbar_top/6_final.lyt -rd out_file=$(BUILD)/xbar_top/6_final.tmp.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/xbar_top/logs/6_final_gds.log 2>&1
+	mv $(BUILD)/xbar_top/6_final.tmp.gds $@
+
+# The whole block: the top with the partitions' layouts in place
+$(BUILD)/xbar_top/xbar_top.gds: $(BUILD)/xbar_top/6_final.gds scripts/merge_gds.py \
+  $(foreach partition,$(PARTITIONS_xbar_top),$(BUILD)/$(partition)/6_final.gds)
+	@echo "merged GDS of xbar_top"
+	$(PYTHON_EXE) scripts/merge_gds.py --top $< --out $@.tmp --allow-empty '$(GDS_EMPTY_CELLS)' \
+	  $(foreach partition,$(PARTITIONS_xbar_top),$(BUILD)/$(partition)/6_final.gds) \
+	  | tee $(BUILD)/xbar_top/logs/merge_gds.log
+	mv $@.tmp $@
+
+.PHONY: cts-xbar_top route-xbar_top final-xbar_top gds-xbar_top signoff-partial-xbar_top
+cts-xbar_top: $(BUILD)/xbar_top/4_cts.odb
+route-xbar_top: $(BUILD)/xbar_top/5_route.odb
+final-xbar_top: $(BUILD)/xbar_top/6_final.gds
+gds-xbar_top: $(BUILD)/xbar_top/xbar_top.gds
+
+signoff-partial-xbar_top: $(BUILD)/xbar_top/6_final.gds
+	signoff run signoff/xbar_top.toml --only slack,electrical,clocks,placement,routing -j $(THREADS) \
+	  --out $(BUILD)/signoff/xbar_top.partial
+
+# FLAT TIMING
+# Both levels at once, each partition copy with its own parasitics. Every path
+# between registers of two levels is listed in WORK_DIR with its branches.
+FLAT_STAGE ?= 6_final
+FLAT_DIR := $(BUILD)/xbar_top/flat_timing
+FLAT_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FLAT_STAGE).v \
+  $(BUILD)/$(level)/$(FLAT_STAGE)_SS.spef $(BUILD)/$(level)/$(FLAT_STAGE)_FF.spef)
+flat_timing = BUILD=$(1) STAGE=$(FLAT_STAGE) WORK_DIR=$(2) LEVELS="$(LEVELS)" MODES="$(3)" \
+  MACROS="$(CLOCK_MACROS)" $(let THREADS,4,$(PNR_RUN)) scripts/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-selftest
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR) $(BUILD)/xbar_top/reports
+	@status=0; $(call flat_timing,$(BUILD),$(FLAT_DIR),func shift) > $(FLAT_DIR)/flat_timing.log 2>&1 || status=$$?; \
+	  grep -E '^(pass|FAIL) |^[0-9]+ passed' $(FLAT_DIR)/flat_timing.log | tee $(BUILD)/xbar_top/reports/flat_timing.txt; \
+	  test $$status -eq 0
+
+# A copy of the final files in which one slot net of group 0 has 10,000 times
+# its resistance must fail, with every line of the list in tests/cases.
+flat-timing-selftest: $(FLAT_INPUTS)
+	@rm -rf $(FLAT_DIR)/selftest
+	tclsh tests/cases/flat_slow_slot_net.tcl $(BUILD) $(FLAT_DIR)/selftest "$(LEVELS)" $(FLAT_STAGE)
+	@if $(call flat_timing,$(FLAT_DIR)/selftest,$(FLAT_DIR)/selftest/work,func) \
+	    > $(FLAT_DIR)/selftest/flat_timing.log 2>&1; then \
+	  echo "flat-timing-selftest: the slowed slot net passed"; \
+	  exit 1; \
+	fi
+	@while read -r pattern; do \
+	  grep -qE -- "$$pattern" $(FLAT_DIR)/selftest/flat_timing.log \
+	    || { echo "flat-timing-selftest: no line matches '$$pattern'"; \
+	         grep -E '^(pass|FAIL) ' $(FLAT_DIR)/selftest/flat_timing.log; exit 1; }; \
+	done < tests/cases/flat_slow_slot_net.expected
+	@echo "flat-timing-selftest: the slowed slot net failed as expected"
 
 # CHECKS AND CI
 # CI places the partitions and proves and checks their placed netlists and

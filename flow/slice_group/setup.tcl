@@ -13,9 +13,31 @@ set power_straps {
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M5
+set route_adjustment 0.25      ;# share of each layer that global routing keeps free
 
 # PLACEMENT
 set place_density 0.60
 
 # SCAN
 set scan_chains {adc_clk {0 1 2 3}}
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_insertion_target 185   ;# register mean at SS, common to every partition
+
+# TIMING REPAIR
+# Hold on global routes keeps 7 ps, because flat timing of the assembled top
+# reads hold inside a partition up to 6 ps worse than the partition alone.
+set setup_margin 0
+set hold_margin 5
+set route_hold_margin 7
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# FINAL
+# Fill without decap cells, whose M1 shapes could break spacing to the routed
+# wires. Each threshold's implant needs fill of its own.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -37,9 +37,33 @@ foreach line [split $text "\n"] {
   }
 }
 close $stripped
-read_sdc $view_sdc
 source $kit_rc_script
 
+# PARASITICS
+# The final database has its extracted SPEF. The kit has one set of
+# extraction rules, so a corner without a file of its own (TT) reads the SS one.
+set spef $build_dir/${source_stage}_$view.spef
+if {![file exists $spef]} {
+  set spef $build_dir/${source_stage}_SS.spef
+}
+if {[file exists $spef]} {
+  read_spef $spef
+} elseif {$source_stage eq "5_route"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# From the clock tree on, the port delays count from the tree's mean arrival,
+# which the constraints find once the parasitics are in.
+set after_tree [expr {[scan $source_stage %d] >= 4}]
+if {$after_tree} {
+  set ::clock_tree_built 1
+}
+read_sdc $view_sdc
+if {$after_tree} {
+  set_propagated_clock [all_clocks]
+}
+
 # TIMING VIEW
-estimate_parasitics -placement
 write_timing_model -corner $view -library_name ${level}_$view $abstract_dir/${level}_$view.lib

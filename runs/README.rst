@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is a layout run of a partition that decided something. Slacks are in
+ps, setup at SS and hold at FF, from the stage's own timing (placement or
+global-route estimates up to routing, extracted parasitics in the final
+stage) unless the row names sign-off. Overflow counts gcell edges over the
+real track capacity, with the edges over the 25% reserve in brackets. Area is
+the standard-cell area without fill and taps, and the last column the
+hold-buffer share of it. The first column names the record that tells the
+run.
+
+===========================  ===========  ========  =====  ===  ====  ========  ===  ==========  ==========
+Run                          Level        Stage     WNS    TNS  Hold  Overflow  DRC  Area (um2)  Hold cells
+===========================  ===========  ========  =====  ===  ====  ========  ===  ==========  ==========
+cts_hold_cells, first tree   corner_turn  4_cts     +53.6  0    +5.1  --        --   2,105       11.6%
+cts_hold_cells, delay cells  corner_turn  4_cts     +58.0  0    +6.4  --        --   1,971       6.0%
+cts_hold_cells, x12 leaves   corner_turn  4_cts     +44.5  0    +4.9  --        --   1,967       5.6%
+macro_clock_lead, skew 50    corner_turn  4_cts     +40.8  0    +5.1  --        --   1,970       5.6%
+cts_hold_cells, delay cells  slice_group  4_cts     +18.9  0    +5.7  --        --   3,099       3.2%
+route_hold, first route      corner_turn  sign-off  +50.4  0    +7.9  0 (13)    0    1,991       6.9%
+route_hold, new pin order    corner_turn  6_final   +68.1  0    -0.7  0 (428)   0    1,977       5.3%
+route_hold, margin 10        corner_turn  6_final   +71.6  0    +8.9  0 (428)   0    --          5.4%
+route_hold, margin 10        slice_group  6_final   +70.8  0    +9.4  0 (0)     0    --          5.1%
+signoff_partial, margin 7    corner_turn  sign-off  +71.1  0    +5.8  0 (428)   0    1,978       5.3%
+signoff_partial, margin 7    slice_group  sign-off  +71.2  0    +7.6  0 (0)     0    3,140       4.6%
+===========================  ===========  ========  =====  ===  ====  ========  ===  ==========  ==========
+
+The areas of the two runs with a 10 ps margin were not kept.
