@@ -13,3 +13,10 @@ proc use_extraction_rules {} {
   global kit_dir
   set_extraction_rules_file -flow $kit_dir/rcx_patterns.rules
 }
+
+# laypnr's repairs also buffer nets against crosstalk, which no limit asks
+# for. Over the hardened groups that added 4,400 buffers to the top and its
+# global route overflowed, so those cures are left out.
+proc limit_repairs {} {
+  set_signoff_parts -noise_cures 0
+}
