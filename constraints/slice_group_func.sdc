@@ -23,7 +23,10 @@ set outside [at_mean_arrival adc_clk]
 
 # ADC SLICES
 set_input_delay {*}$outside -max 380 [get_ports adc_data*]
-set_input_delay {*}$outside -min 0 [get_ports adc_data*]
+# At the top the ADC inputs count from the mean clock arrival over all port
+# registers of the die, which lies up to 6 ps from this partition's own. The
+# minimum is taken 6 ps early, so that the inputs keep their hold when timed flat.
+set_input_delay {*}$outside -min -6 [get_ports adc_data*]
 
 # SLOT DATA TO THE BUS STATIONS
 set_output_delay {*}$outside -max 659 [get_ports slot_data*]

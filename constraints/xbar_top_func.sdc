@@ -46,7 +46,7 @@ set_output_delay {*}$outside -max 470 [get_ports $adc_scan_outputs]
 set_output_delay {*}$outside -min 0 [get_ports $adc_scan_outputs]
 
 # REGISTER PORT
-set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata[0] reg_wdata[1] reg_wdata[2] reg_wdata[3] reg_wdata[4]}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
 set register_outside [at_mean_arrival reg_clk]
 set_input_delay {*}$register_outside -max 4400 $register_inputs
@@ -57,6 +57,17 @@ set_input_delay {*}$register_outside -max 4000 [get_ports {scan_in[23]}]
 set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$register_outside -max 4000 [get_ports {scan_out[23]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[23]}]
+
+# UNUSED DATA BITS
+# reg_wdata[31:5] reach no register. A delay from the mean arrival would name a
+# reference pin, and the timer would then count each bare port as an endpoint.
+set unused_inputs {}
+for {set bit 5} {$bit < 32} {incr bit} {
+  lappend unused_inputs "reg_wdata\[$bit\]"
+}
+set unused_inputs [get_ports $unused_inputs]
+set_input_delay -clock reg_clk -max 4400 $unused_inputs
+set_input_delay -clock reg_clk -min 0 $unused_inputs
 
 # ASYNCHRONOUS RESETS
 # Each reset is referred to its own clock at the pin, so that no port is left

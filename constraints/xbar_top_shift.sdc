@@ -45,12 +45,23 @@ set_output_delay {*}$outside -min 0 $adc_outputs
 
 # REG_CLK PORTS
 set register_outside [at_mean_arrival reg_clk]
-set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[23]}]
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata[0] reg_wdata[1] reg_wdata[2] reg_wdata[3] reg_wdata[4] scan_in[23]}]
 set register_outputs [get_ports {reg_ack reg_rdata* scan_out[23]}]
 set_input_delay {*}$register_outside -max 1600 $register_inputs
 set_input_delay {*}$register_outside -min 0 $register_inputs
 set_output_delay {*}$register_outside -max 1600 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
+
+# UNUSED DATA BITS
+# reg_wdata[31:5] reach no register. A delay from the mean arrival would name a
+# reference pin, and the timer would then count each bare port as an endpoint.
+set unused_inputs {}
+for {set bit 5} {$bit < 32} {incr bit} {
+  lappend unused_inputs "reg_wdata\[$bit\]"
+}
+set unused_inputs [get_ports $unused_inputs]
+set_input_delay -clock reg_clk -max 1600 $unused_inputs
+set_input_delay -clock reg_clk -min 0 $unused_inputs
 
 # ASYNCHRONOUS RESETS
 # Each reset is referred to its own clock at the pin, so that no port is left

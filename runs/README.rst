@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a layout run of a partition that decided something. Slacks are in
+Each row is a layout run of a level that decided something. Slacks are in
 ps, setup at SS and hold at FF, from the stage's own timing (placement or
 global-route estimates up to routing, extracted parasitics in the final
 stage) unless the row names sign-off. Overflow counts gcell edges over the
@@ -24,6 +24,18 @@ route_hold, margin 10        corner_turn  6_final   +71.6  0    +8.9  0 (428)   
 route_hold, margin 10        slice_group  6_final   +70.8  0    +9.4  0 (0)     0    --          5.1%
 signoff_partial, margin 7    corner_turn  sign-off  +71.1  0    +5.8  0 (428)   0    1,978       5.3%
 signoff_partial, margin 7    slice_group  sign-off  +71.2  0    +7.6  0 (0)     0    3,140       4.6%
+top_route, cure on           xbar_top     5_groute  --     --   --    GRT-0232  --   --          --
+top_clock_tree, signal nets  xbar_top     6_final   +64.8  0    -3.8  --        --   487         3.6%
+top_clock_tree, clock nets   xbar_top     6_final   +70.2  0    -1.3  --        --   485         3.2%
+top_clock_tree, none early   xbar_top     6_final   +60.6  0    +4.5  --        --   510         7.8%
+top_clock_tree, BUFx4 pads   xbar_top     6_final   +61.3  0    +8.9  --        --   514         8.2%
+top_clock_tree, BUFx2 pads   xbar_top     6_final   +56.8  0    +5.8  --        --   506         7.0%
+top_clock_tree, margin 5     xbar_top     6_final   +55.5  0    +5.1  0 (68)    0    498         5.4%
+top_clock_tree, FF lead 0    xbar_top     6_final   +40.2  0    +4.9  --        --   504         6.7%
+top_flat_timing, flat        all          6_final   +44.7  0    -0.6  --        --   --          --
+top_signoff, inputs named    xbar_top     sign-off  +54.8  0    +4.5  --        0    498         5.4%
 ===========================  ===========  ========  =====  ===  ====  ========  ===  ==========  ==========
 
-The areas of the two runs with a 10 ps margin were not kept.
+The areas of the two runs with a 10 ps margin were not kept. Of the top's
+runs, only the kept one recorded its overflow and router violations. The flat
+row times all levels together with the top's constraints.

@@ -9,6 +9,10 @@ proc tool_options {command} {
 # Has wire estimates foretell extraction, where the tool can.
 proc use_extraction_rules {} {
 }
+
+# Limits repairs to what the constraints ask for, where the tool repairs more.
+proc limit_repairs {} {
+}
 if {[file exists tools/layout.tcl]} {
   source tools/layout.tcl
 }

@@ -3,6 +3,7 @@ source flow/stages/layout.tcl
 
 set ::clock_tree_built 1
 open_stage 4_cts
+limit_repairs
 set layers $min_routing_layer-$max_routing_layer
 set_routing_layers -signal $layers -clock $layers
 

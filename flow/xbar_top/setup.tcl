@@ -41,7 +41,37 @@ set place_density 0.60
 set clock_trunk_cell BUFx16f_ASAP7_75t_L
 set clock_branch_cell BUFx12f_ASAP7_75t_L
 set clock_turn_cell BUFx6f_ASAP7_75t_L     ;# one tap where a group branch drives two
-set clock_leaf_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_leaf_cell BUFx12f_ASAP7_75t_L
+set clock_pad_cell BUFx2_ASAP7_75t_L       ;# delay steps ahead of the top's leaf
+set clock_pad_limit 12
+set clock_pad_trims {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                     BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# How far the top's registers may lead the partitions' at FF, in ps. The ADC
+# inputs keep only about 6 ps of hold inside the groups, while every ps that
+# the top comes later costs hold buffers on the stations' slot inputs.
+set clock_leaf_lead 3
+set clock_trunk_layers {M6 M7}
+set clock_wire_layer M7
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+# The top's registers are padded to the partitions' registers in clock.tcl.
+# Root buffers at the clock pin would delay every branch alike, so the
+# stage's own padding is left off.
+set clock_insertion_target 0
+
+# TIMING REPAIR
+set setup_margin 0
+set hold_margin 5
+set route_hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# ROUTING
+set route_adjustment 0.25
+
+# FINAL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # SCAN
 set scan_chains {adc_clk {20 21 22} reg_clk {23}}
