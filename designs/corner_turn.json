@@ -56,7 +56,7 @@
    "+test=mixed +seed=8 +adc_ns=2.3",
    "+test=mixed +seed=9 +adc_ns=4.1",
    "+test=adc_reset +seed=10 +adc_ns=1.9",
-   "+test=swap +seed=11 +adc_ns=3.1",
+   "+test=sweep +seed=11 +adc_ns=4.3",
    "+test=reg_reset +seed=12 +adc_ns=1.7"
   ],
   "instance": "dut.u_turn"

@@ -30,6 +30,9 @@ alignment, Slot mapping and Engine stream ports).
   after a ``reg_clk`` edge, holds it until it samples ``reg_ack`` high, and in
   the next cycle lowers ``reg_req`` or presents the next access. While idle it
   drives random address, data and write bit.
+* ``scan_in`` carries random values. ``scan_en`` is low, apart from one pulse
+  at power-up while both resets are asserted, after which both stay asserted
+  for a few more cycles.
 
 The specification does not fix how many edges an access takes, so the model
 knows each access by a window, from the ``adc_clk`` edge at which it is
@@ -67,11 +70,11 @@ The register port is also held to these rules:
 Runs
 ----
 
-Every run applies ``reg_clk`` at 8 ns, and seven apply ``adc_clk`` at the
-0.941 ns that sign-off passes as ``+period_ns``. The others slow ``adc_clk``
-with ``+adc_ns``. A swap is made within 33 ``adc_clk`` cycles of a commit, so
-at nominal clocks a later access can meet a pending swap only after a cut
-handshake (Interface, section Where requests meet). A slower ``adc_clk`` gives
+Every run applies ``reg_clk`` at 8 ns, and six apply ``adc_clk`` at the
+0.941 ns that sign-off passes as ``+period_ns``. The other six slow
+``adc_clk`` with ``+adc_ns``. A swap is made within 33 ``adc_clk`` cycles of a
+commit, so at nominal clocks a later access can meet a pending swap only after
+a cut handshake (Interface, section Where requests meet). A slower ``adc_clk`` gives
 the same ratio as a faster ``reg_clk`` and makes those meetings routine. It
 also narrows each access's window to a few edges, which tightens the row-30
 check, and shortens the run.
@@ -140,15 +143,19 @@ check, and shortens the run.
    * - ``+test=adc_reset +seed=10 +adc_ns=1.9``
      - As seed 4, with the reset landing at other handshake phases.
      - As seed 4
-   * - ``+test=swap +seed=11 +adc_ns=3.1``
-     - As seed 2, with commit windows of a few edges, so the row-30 rule is
-       checked closely.
-     - As seed 2, and the frame-boundary case of Where requests meet
+   * - ``+test=sweep +seed=11 +adc_ns=4.3``
+     - Seven rounds of new delays in every slice and a new map in every group,
+       each committed at a random phase. Over the rounds every slot takes
+       every slice and every slice every code, in some group. Commit windows
+       are a few edges wide, so the row-30 rule is checked closely. Every
+       map entry and delay code is read back.
+     - Delay alignment, Slot mapping, and the frame-boundary case of Where
+       requests meet. Design review rows 2 and 7
    * - ``+test=reg_reset +seed=12 +adc_ns=1.7``
      - As seed 5, at another clock ratio.
      - As seed 5
 
-The twelve runs take about 6 s together in Verilator, and each ends with a
+The twelve runs take about 9 s together in Verilator, and each ends with a
 ``SUMMARY`` line that counts beats, accesses, swaps and cut accesses.
 
 Running the bench

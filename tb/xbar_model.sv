@@ -194,7 +194,6 @@ package xbar_model_pkg;
     bit  live;
     bit  in_reset;
     int  now_t;
-    int  epoch;
     int  beats;
 
     // delay codes seen by the tap registers
@@ -221,7 +220,6 @@ package xbar_model_pkg;
     commit_rec commits [$];
     hyp        hyps    [$];
     int        swaps;
-    int        last_swap_frame;
 
     access cur;
 
@@ -233,7 +231,6 @@ package xbar_model_pkg;
       in_reset = 0;
       base = 0;
       now_t = 0;
-      epoch = 0;
       beats = 0;
       swaps = 0;
       rdata_known = 0;
@@ -283,7 +280,6 @@ package xbar_model_pkg;
       commits.delete();
       hyps.delete();
       hyps.push_back(empty);
-      last_swap_frame = -1;
     endfunction
 
     // Called at every adc_clk edge: effect if a reset acts at it, high if adc_rst_n is high at it.
@@ -292,7 +288,6 @@ package xbar_model_pkg;
         if (!in_reset) begin
           in_reset = 1;
           live = 0;
-          epoch++;
           clear_state();
           if (cur != null && !cur.done) begin
             cur.cut_adc = 1;
@@ -425,7 +420,6 @@ package xbar_model_pkg;
         recs[0].resolved = 1;
         tl_from.push_back(lo);
         tl_map.push_back(recs[0].map);
-        last_swap_frame = lo;
         swaps++;
         recs.pop_front();
         foreach (hyps[h])

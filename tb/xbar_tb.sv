@@ -79,6 +79,7 @@ module xbar_tb;
   int       first_row;
   int       g_edge;
   bit       adc_armed;
+  int       adc_grace;
   bit       adc_fell;
   real      edge0_time;
 
@@ -86,6 +87,7 @@ module xbar_tb;
   access host_q [$];
   access host_cur;
   bit    reg_armed;
+  int    reg_grace;
   bit    reg_fell;
   bit    prev_ack;
   logic [31:0] last_seen_rdata;
@@ -177,17 +179,20 @@ module xbar_tb;
 
     adc_clk = 0;
     reg_clk = 0;
-    adc_rst_n = 0;
-    reg_rst_n = 0;
-    adc_fell = 1;
-    reg_fell = 1;
+    adc_rst_n = 1;
+    reg_rst_n = 1;
+    adc_fell = 0;
+    reg_fell = 0;
     adc_armed = 0;
     reg_armed = 0;
+    adc_grace = 0;
+    reg_grace = 0;
     adc_window = 1;
     adc_fall_regs = 0;
     regs_since_fall = 0;
     edge0_time = -1.0;
     prev_ack = 0;
+    last_seen_rdata = 0;
     host_cur = null;
     g_edge = 0;
     accesses = 0;
@@ -239,9 +244,17 @@ module xbar_tb;
       end
     join_none
 
+    // Both resets fall just after time 0, so that the start is a true edge in every simulator.
+    #0.1;
+    adc_rst_n = 0;
+    reg_rst_n = 0;
+    adc_fell = 1;
+    reg_fell = 1;
+
     case (test_name)
       "workload":   test_workload();
       "swap":       test_swap();
+      "sweep":      test_sweep();
       "delays":     test_delays();
       "adc_reset":  test_adc_reset();
       "reg_reset":  test_reg_reset();
@@ -290,7 +303,10 @@ module xbar_tb;
     g_edge++;
     effect = !adc_rst_n || adc_fell;
     adc_fell = 0;
-    if (effect)
+    // From a random start, outputs are judged from the third edge of the first reset on.
+    if (effect && adc_grace < 3)
+      adc_grace++;
+    else if (effect)
       adc_armed = 1;
     if (adc_armed) begin
       model.edge_event(g_edge, effect, adc_rst_n);
@@ -448,7 +464,9 @@ module xbar_tb;
     bit blocked;
     effect = !reg_rst_n || reg_fell;
     reg_fell = 0;
-    if (effect)
+    if (effect && reg_grace < 3)
+      reg_grace++;
+    else if (effect)
       reg_armed = 1;
     if (regs_since_fall < 1000)
       regs_since_fall++;
@@ -613,7 +631,12 @@ module xbar_tb;
     reg_reset_off();
   endtask
 
+  // scan_en is pulsed while both domains are held in reset, and reset is held on after it.
   task automatic power_up(int order);
+    wait_reg(1);
+    scan_en = 1;
+    wait_reg(1);
+    scan_en = 0;
     wait_reg(3 + rng.below(3));
     case (order)
       0: begin
@@ -682,6 +705,20 @@ module xbar_tb;
         1: rd(active_addr(g, rng.below(SLOTS)));
         default: rd(delay_addr(g, rng.below(SLICES)));
       endcase
+    end
+  endtask
+
+  task automatic read_all(bit shadows, bit actives, bit delays);
+    for (int g = 0; g < 4; g++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (shadows)
+          rd(shadow_addr(g, s));
+        if (actives)
+          rd(active_addr(g, s));
+      end
+      if (delays)
+        for (int k = 0; k < SLICES; k++)
+          rd(delay_addr(g, k));
     end
   endtask
 
@@ -784,6 +821,27 @@ module xbar_tb;
     read_config_sample(4);
   endtask
 
+  // SWEEP
+  // Over the rounds every slot takes every slice and every slice every code, in some group.
+  task automatic test_sweep();
+    power_up(2);
+    wait_live();
+    for (int round = 0; round < 7; round++) begin
+      for (int g = 0; g < 4; g++) begin
+        for (int k = 0; k < SLICES; k++)
+          set_delay(g, k, (k + 4 * round + g) % (DEPTH + 1));
+        for (int s = 0; s < SLOTS; s++)
+          set_shadow(g, s, (s + 4 * round + g) % SLICES);
+      end
+      wait_adc(rng.below(32));
+      commit();
+      wait_quiet();
+      if (round == 3)
+        read_all(0, 0, 1);
+    end
+    read_all(1, 1, 1);
+  endtask
+
   // DELAYS
   task automatic test_delays();
     power_up(2);
@@ -828,6 +886,7 @@ module xbar_tb;
       wait_adc(rng.below(40));
     end
 
+    read_all(0, 0, 1);
     wr(delay_addr(0, 0), DEPTH + 1);
     rd(delay_addr(0, 0));
     rd(`XBAR_ADDR_STATUS);
@@ -864,6 +923,8 @@ module xbar_tb;
     wait_live();
     read_top();
     read_config_sample(8);
+    wr(`XBAR_ADDR_CONTROL, 2);
+    rd(`XBAR_ADDR_SNAPSHOT);
 
     // in mid-handshake, at steps of half a reg_clk cycle from the presenting edge
     for (int step = 0; step < 12; step++) begin
@@ -931,6 +992,8 @@ module xbar_tb;
     adc_reset_pulse(adc_ns * 0.3);
     wait_live();
     read_top();
+    wr(`XBAR_ADDR_CONTROL, 2);
+    rd(`XBAR_ADDR_SNAPSHOT);
     wait_frames(3);
   endtask
 
@@ -1244,6 +1307,7 @@ module xbar_tb;
     end
     wait_quiet();
     read_top();
+    read_config_sample(12);
   endtask
 
 endmodule
