@@ -4,29 +4,41 @@ Implementation flow
 Tallapoosa-XBAR is built level by level: the group partition ``slice_group``
 (four copies), the corner-turn partition ``corner_turn`` and the top
 ``xbar_top``. Each level goes through synthesis and then a layout flow of
-Tcl stages that the Makefile drives. Which tool runs each step is in
-``tools/README.rst``.
+Tcl stages that the Makefile drives, from floorplan to a filled, extracted
+layout and its GDS. The partitions hand the top a LEF and a timing view per
+corner, and the top is laid out on those views with its own clock tree. Which
+tool runs each step is in ``tools/README.rst``.
 
 Stages
 ------
 
 Every level has its build folder ``build/<level>/`` with one database per
-stage. Each layout stage also writes the database as DEF and Verilog, for
-tools that cannot read the layout database.
+stage. Each layout stage also writes the database as DEF and Verilog.
 
-==============  ===========================  ========================  ==========================================
-Stage           Target                       Output                    Work
-==============  ===========================  ========================  ==========================================
-synthesis       ``make synth-<level>``       ``1_synth.v``             RTL to gates at SS, partitions as black
-                                                                       boxes at the top
-floorplan       ``make floorplan-<level>``   ``2_floorplan.odb``       outline, pins, macros, taps, power grid,
-                                                                       scan swap
-placement       ``make place-<level>``       ``3_place.odb``           global placement, scan stitch, port
-                                                                       buffers, electrical repair, detailed
-                                                                       placement
-early check     ``make early-<level>``       ``3_place.def``           sign-off's early run on the placed DEF, or
-                                                                       on the netlist of a level without layout
-==============  ===========================  ========================  ==========================================
+==============  ============================  =============================  ============================================
+Stage           Target                        Output                         Work
+==============  ============================  =============================  ============================================
+synthesis       ``make synth-<level>``        ``1_synth.v``                  RTL to gates at SS, partitions as black
+                                                                             boxes at the top
+floorplan       ``make floorplan-<level>``    ``2_floorplan.odb``            outline, pins, macros, taps, power grid,
+                                                                             scan swap
+placement       ``make place-<level>``        ``3_place.odb``                global placement, scan stitch, port
+                                                                             buffers, electrical repair, detailed
+                                                                             placement
+clock tree      ``make cts-<level>``          ``4_cts.odb``                  the level's ``clock.tcl``, tree, root
+                                                                             buffers to the common insertion, setup
+                                                                             and hold repair
+routing         ``make route-<level>``        ``5_route.odb``                global route, repair on global routes,
+                                                                             detailed route
+final           ``make final-<level>``        ``6_final.odb``, SPEF at SS    fill, extraction, final timing in both
+                                              and FF                         modes
+GDS             ``make final-<level>``        ``6_final.gds``                stream-out of the final DEF with the kit's
+                                                                             cell layouts
+views           ``make final-<partition>``    ``abstract/<level>.lef``,      LEF and one timing view per corner, from
+                                              ``<level>_SS.lib`` and so on   the final database
+merge           ``make gds-xbar_top``         ``xbar_top.gds``               the top's GDS with the partitions' GDS in
+                                                                             their cells
+==============  ============================  =============================  ============================================
 
 A stage is redone when the content of its inputs changes, not their dates.
 Before each stage, ``scripts/stamp`` hashes the inputs (the previous stage's
@@ -36,11 +48,20 @@ differs. The stage's output depends on that file, so make restarts from the
 first stage whose inputs really changed. The RTL files of a level are found by
 ``scripts/rtl_files.tcl`` from the top module down, one module a file.
 
+The corner turn's floorplan waits for the group's, because its height is the
+group column. The top's floorplan waits for the partitions' views, and every
+top stage is redone when a view changes. ``ABSTRACT_STAGE`` picks the
+partition stage that the views are written from (``6_final`` by default,
+``3_place`` or ``2_floorplan`` for a trial top).
+
+Stage scripts
+-------------
+
 The stage scripts in ``flow/stages`` run in the place-and-route tool with
 ``LEVEL`` and ``BUILD_DIR`` set. They read the previous database, the
 functional constraints and ``flow/<level>/setup.tcl``, and source the
-level's own stage file where one exists (``floorplan.tcl`` now, ``clock.tcl``
-and ``eco.tcl`` later). Everything generic lies in ``flow/lib``:
+level's own ``floorplan.tcl`` and ``clock.tcl`` where they exist. Everything
+generic lies in ``flow/lib``:
 
 * ``kit.tcl`` holds the ASAP7 files, cells and bars, and is also read by
   synthesis.
@@ -49,28 +70,81 @@ and ``eco.tcl`` later). Everything generic lies in ``flow/lib``:
 * ``power.tcl`` builds a standard-cell grid from the level's strap list.
 * ``scan.tcl`` swaps and stitches the scan chains.
 
-A level's ``floorplan.tcl`` is responsible for the outline, the pins, the
-macros, the taps and the power grid, and may use the helpers above or its own
-code. The placement stage reads these settings from ``setup.tcl``:
+``flow/stages/layout.tcl`` holds what the later stages share: the clock
+figures, the hold-buffer count in each stage summary, the port constraints
+read again once the tree exists, and extraction. A few steps take options that
+the place-and-route tool has beyond OpenROAD's (a skew bound for the tree
+builder, extraction rules for estimates on global routes, and a limit on
+repairs). ``tools/layout.tcl`` gives them, and without it these steps run on
+OpenROAD's commands alone.
 
-=========================  ==============================================================
-Setting                    Meaning
-=========================  ==============================================================
-``min_routing_layer``      lowest signal layer
-``max_routing_layer``      highest signal layer, which is also the clock's
-``place_density``          target density of global placement
-``scan_chains``            each clock with the numbers of the chains on it, such as
-                           ``{adc_clk {0 1 2 3}}``
-=========================  ==============================================================
+The later stages do this:
+
+* Clock tree. The level's ``clock.tcl`` runs first. The corner turn puts a
+  leaf buffer at each macro there, and the top builds its H-tree (see Top
+  back end). The tree builder then works to a 30 ps skew bound. A partition
+  whose register mean at SS falls short of ``clock_insertion_target`` gets root
+  buffers at its clock pin, so that all partitions see the clock the same time
+  after their pins. Setup is repaired at SS, then hold at FF, where hold
+  repair may use the delay cells ``HB1xp67`` to ``HB4xp67`` that the kit's bar
+  on ``xp`` cells would otherwise take away.
+* Routing. Global routing keeps 25% of every layer free and stops on
+  overflow. Repairs on global routes use estimates that follow the kit's
+  extraction rules, and hold is repaired to ``route_hold_margin``. A second
+  electrical repair after hold repair buffers long nets that a hold cell now
+  drives, and a second hold pass takes back what that costs.
+* Final. Fill without decap cells, extraction with the kit's rules, and the
+  final timing in the functional and shift modes. The kit has one set of
+  extraction rules, so the SS and FF SPEF files hold the same values.
+* Views. Each view is written in a session of its own. The LEF blocks every
+  layer that the partition uses over its whole outline. The timing views come
+  from the final database with its SPEF and the functional constraints
+  without ``set_driving_cell``, which would otherwise add about 25 ps to every
+  arc.
+
+Settings
+--------
+
+A level's ``floorplan.tcl`` is responsible for the outline, the pins, the
+macros, the taps and the power grid. The common stages read these settings
+from ``setup.tcl``:
+
+==========================  ==============================================================
+Setting                     Meaning
+==========================  ==============================================================
+``core_utilization``        share of the core that the synthesized cells after the scan
+                            swap and the macros fill
+``core_aspect``             core width over height (group only)
+``min_routing_layer``,      signal layers, the highest also the clock's
+``max_routing_layer``
+``place_density``           target density of global placement
+``scan_chains``             each clock with the numbers of the chains on it, such as
+                            ``{adc_clk {0 1 2 3}}``
+``clock_wire_layer``        layer whose values estimate clock wires before routing
+``clock_buffers``,          cells of the tree and of its root
+``clock_root_buffer``
+``clock_max_skew``          skew bound of the tree builder, 30 ps
+``clock_insertion_target``  register mean at SS that each partition pads to, 185 ps on
+                            placement estimates (0 at the top)
+``hold_margin``,            hold margins at the tree and on global routes
+``route_hold_margin``
+``hold_cells``              delay cells that hold repair may use
+``route_adjustment``        share of each layer that global routing keeps free
+``fill_cells``              fill cells of the final stage
+==========================  ==============================================================
+
+The partitions route hold to 7 ps on global routes and the top to 5 ps.
+Flat timing of the assembled design reads hold inside a partition up to 6 ps
+worse than the partition alone, so each partition hands over about that much.
 
 Libraries
 ---------
 
 Setup is timed at SS (0.63 V, 100 C) and hold at FF. Synthesis reads the LVT,
-RVT and SLVT libraries, LVT first. Flip-flops are LVT only, and the clock
-buffers will be LVT. The small ``xp`` and ``x1p`` cells are barred to keep
-M1 to M3 routable. SLVT is counted at every stage and must stay under 35% of
-the cells.
+RVT and SLVT libraries, LVT first. Flip-flops and clock buffers are LVT only.
+The small ``xp`` and ``x1p`` cells are barred to keep M1 to M3 routable, apart
+from the delay cells in hold repair. SLVT is counted at every stage and must
+stay under 35% of the cells.
 
 The constraints carry 28 ps of setup and 8 ps of hold uncertainty, derates of
 5% early and late on cells and nets, and 10% on the register file, whose
@@ -79,38 +153,78 @@ view is typical only.
 Sizes
 -----
 
-Synthesis gives these counts. The synthesized cells are larger than the
-plan's 0.135 um2 estimate (0.172 um2 on average), because synthesis uses
-complex AND-OR cells, so the counts are lower at a similar area.
+The delay-line depth is D = 12. Synthesis gives these counts
+(``reports/synth_results.txt`` of each level). The plan compares them with
+D = 8 (Plan, section Choice of D).
 
-===============  ==========  =========  ============  ===========================
+===============  ==========  =========  ============  ==============================
 Level            Cells       Registers  Area (um2)    Note
-===============  ==========  =========  ============  ===========================
-``slice_group``  11,679      4,135      2,019.9       D = 8
-``slice_group``  14,118      4,971      2,472.6       D = 12, trial build
-``corner_turn``  8,845       3,037      4,180.8       12 macros, 2,809 um2
-``xbar_top``     2,048       914        331.2         partitions as black boxes
-===============  ==========  =========  ============  ===========================
+===============  ==========  =========  ============  ==============================
+``slice_group``  14,118      4,971      2,472.6
+``corner_turn``  8,845       3,037      4,180.8       12 macros included, 2,809 um2
+``xbar_top``     2,037       914        330.7         partitions as black boxes
+===============  ==========  =========  ============  ==============================
 
-One step of D adds about 610 cells and 113 um2 to a group.
+The synthesized cells are larger than the plan's 0.135 um2 estimate (0.175 um2
+on average in the group), because synthesis uses complex AND-OR cells, so the
+counts are lower at a similar area.
 
-The group outline is computed from the area that placement will hold, which
-is the synthesized area plus the growth of the scan swap. Each flip-flop
-becomes a scan cell 0.073 um2 larger, which adds 302 um2 at D = 8. At 52%
-utilization and 1.55 : 1 width to height:
+Utilization
+~~~~~~~~~~~
 
-* core area 2,321 / 0.52 = 4,464 um2
-* core height (4,464 / 1.55) ^ 0.5 = 53.7 um, or 200 rows of 0.27 um = 54.0 um
-* core width 4,464 / 54.0 = 82.7 um (1,531 sites)
-* die 84.7 x 56.2 um with a margin of about 1 um
+The floorplan sizes each partition's core so that the synthesized cells after
+the scan swap, plus the macros, fill the target (52% in the group, 50% in the
+corner turn) to within the rounding to whole rows and sites. Taps, port and
+repair buffers, the clock tree and the hold buffers come on top of that, so
+the final layouts stand at 58.0% and 55.1% (``runs/signoff_partial.rst``).
+The utilization target is a sizing rule, not a bound on the final layout.
 
-Four groups stacked with 1.5 um channels take 4 x 56.2 + 3 x 1.5 = 229 um of
-the 236.5 um column. At D = 12 the same rule gives a core of about
-91.8 x 59.4 um and a column of about 251 um, so the die has to grow, as the
-plan's table of depths says.
+Group outline
+~~~~~~~~~~~~~
 
-The measured utilization after placement is higher than 52% because port
-buffers, repair buffers and taps come on top (see Results).
+Each flip-flop becomes a scan cell about 0.073 um2 larger, which adds 362 um2
+to the group. The floorplan log reads 2,835.0 um2 of cells. At 52% and a core
+1.64 times as wide as tall:
+
+* core area 2,835.0 / 0.52 = 5,452 um2
+* core height (5,452 / 1.64) ^ 0.5 = 57.7 um, rounded up to an even 214 rows
+  of 0.27 um = 57.78 um
+* core width 5,452 / 57.78 = 94.36 um, rounded up to 1,748 sites of 0.054 um
+  = 94.392 um
+* die 96.444 x 59.940 um, with margins of 19 sites (1.026 um) and 4 rows
+  (1.08 um)
+
+The column is four group heights, and the die is about one and a half group
+widths wide. A group 1.64 times as wide as tall therefore gives a die about
+1.6 times as tall as wide.
+
+Corner-turn outline
+~~~~~~~~~~~~~~~~~~~
+
+The corner turn spans the group column, so its height is fixed and its width
+follows from its area:
+
+* die height 4 x 59.940 + 3 x 1.536 = 244.37 um, which holds 897 rows
+  (242.19 um) inside 1.08 um margins, so the die is 244.35 um tall
+* cells after the scan swap 1,650.3 um2 plus 12 macros of 234.1 um2, in all
+  4,459.3 um2, which at 50% needs 8,918.6 um2 of core
+* core width 8,918.6 / 242.19 = 36.83 um, rounded up to 682 sites = 36.828 um
+* die 38.988 x 244.350 um
+
+Top outline
+~~~~~~~~~~~
+
+The top's die follows from the outlines of the partitions' LEF views:
+
+* The groups sit on the M4 pitch (0.048 um) so that their edge pins fall on
+  the top's tracks. A group step of 59.940 + 1.536 um rounds up to 61.488 um,
+  and the column is 4 x 61.488 - 1.548 = 244.40 um.
+* Two pitches of slack give 906 rows (244.62 um) of core, and 1.08 um margins
+  a die 246.78 um tall.
+* The core is 96.444 + 10.0 + 38.988 = 145.43 um wide (group, strip, corner
+  turn), or 2,694 sites (145.476 um), and the die 147.64 um.
+
+The die is 147.6 x 246.8 um, 1.67 times as tall as it is wide.
 
 Placement inside the group
 --------------------------
@@ -128,10 +242,22 @@ Power grid
 
 The group has M1 and M2 rails and M5 straps (0.12 um wide, 4.32 um pitch,
 which is a multiple of the M5 track pitch). The straps are the block's supply
-pins, which the top reaches with its via stacks. The share of the static drop
-inside a partition is 1.0%. A first analysis at placement, with ideal clocks,
-an input activity of 0.2 and the straps as sources, read 15 mW at SS and a
-drop of 0.48% on VDD and 0.56% on VSS. The clock tree will add to the power.
+pins, which the top reaches with its via stacks. The corner turn adds M6
+straps, and M5 straps of its own over each macro pick up the macro's M4
+supply pins. The share of the static drop inside a partition is 1.0%.
+
+The partitions' whole sign-off runs (commit ``65a2abd``) read these at TT on
+the workload run:
+
+===============  ==========  ===========  ==========================
+Level            Power       Static drop  Note
+===============  ==========  ===========  ==========================
+``slice_group``  9.8 mW      0.13%        VSS, VDD 0.12%
+``corner_turn``  103.4 mW    0.57%        88.3 mW of it in the macros
+===============  ==========  ===========  ==========================
+
+The macro power and the drop that follows from it come from the register
+file's typical-only view and are estimates.
 
 Scan
 ----
@@ -152,9 +278,89 @@ build folder lists each chain in order with the polarity in which each flop
 holds the shifted bit (0 for the value of ``scan_in``). The ties on
 ``scan_out`` that the RTL holds are removed, with the logic that only fed them.
 
+The floorplan check reads these chain lengths on the placed DEF:
+
+===============  =========================================
+Level            Flops per chain
+===============  =========================================
+``slice_group``  1,243, 1,243, 1,243 and 1,242
+``corner_turn``  760, 760, 760 and 757
+``xbar_top``     281, 281 and 280 on ``adc_clk``, 56 on ``reg_clk``
+===============  =========================================
+
 ``scan_en`` is held by case analysis in the functional constraints, so the
 port buffers leave it out. It gets a buffer of its own at the pin, and the
 electrical repair builds its tree.
+
+Top back end
+------------
+
+The top goes on from placement like a partition, with the partitions as
+blocks whose LEF and timing views the make rules keep current. Its
+``clock.tcl`` builds the H-tree by script before the common tree stage runs:
+
+* The root (BUFx16f) sits in the middle of the strip at the mean height of the
+  four group clock pins. The clock pin's net crosses the groups in the middle
+  channel on M6.
+* An M7 spine runs one group pitch north and south to two BUFx12f branch
+  points, each of which drives two matched branches into two group pins.
+* A BUFx6f, one branch length north of the corner turn's clock pin, drives
+  that pin, so its branch is as long as each group branch.
+* The top's own registers hang on a sixth leaf below a BUFx12f beside the
+  root. BUFx2 pads go between the spine and that leaf until the top's
+  registers are no more than ``clock_leaf_lead`` (3 ps) ahead of the
+  partitions' at FF, and the last pad is trimmed with the fastest cell of
+  ``clock_pad_trims`` that still keeps them there.
+
+The trunk, leaf and pad nets are marked as clock nets, so that the stage's own
+estimate follows the clock layer. ``clock_insertion_target`` is 0 at the top,
+because root buffers at the pin would delay every branch alike. The tree is
+balanced on estimates, and ``runs/top_clock_tree.rst`` gives the extracted
+figures.
+
+The top's final GDS leaves the partitions' cells and the register files'
+cells empty. ``scripts/merge_gds.py`` then fills the partition cells from their
+own final GDS, checks that every cell they share with the top is equal, and
+writes ``xbar_top.gds``. The register file stays empty, as the kit has no
+layout for it.
+
+``make flat-timing`` reads the final netlists and SPEF of all three levels,
+with each group copy under its own instance, and times both modes at SS and
+FF with the top's constraints. It lists every path between registers of two
+levels with the tree branches at each end.
+
+Sign-off targets
+----------------
+
+==================================  ======================================================
+Target                              Work
+==================================  ======================================================
+``make early-<level>``              sign-off's early run on the placed DEF, or on the
+                                    netlist of a level without layout
+``make signoff-partial-<level>``    the layout part of sign-off (slack, electrical, clocks,
+                                    placement and routing) on the final layout
+``make signoff-<level>``            the whole sign-off run of one level
+``make flat-timing``                both levels timed together, as above
+``make check-own``                  scan flush through every chain, four-state run after
+                                    reset, the targets that sign-off does not bound, and
+                                    the clock-tree targets across the hierarchy
+``make check-floorplan-<level>``    pins, order, bands, macros, scan chains, layers and
+                                    utilization on the placed DEF
+``make signoff``                    all of the above, in order
+==================================  ======================================================
+
+``make signoff`` first builds every level to GDS (both partitions to their
+final stage and views, then the top and the merged GDS). It then runs sign-off
+one level at a time, the partitions first because the top's level check reads
+their runs, followed by flat timing, the project's own checks and the
+floorplan check of each level. Every step runs even after an earlier one has
+failed, so that one run lists every miss, and the target fails if any step
+failed. Each own check has a selftest that passes only when the check fails on
+a known fault from ``tests/cases``.
+
+``make ci`` is separate. It places the partitions, proves their placed
+netlists and the top's synthesized netlist equal to the RTL, and runs the
+early sign-off and the floorplan checks.
 
 Port budgets
 ------------
@@ -164,7 +370,7 @@ of a crossing path is the top's wire. The budgets follow the plan (Floorplan,
 Partition budgets): 70% of the period outside for data and configuration
 ports and 30% outside for ``rst_n``. Ports that lie on the die edge keep the
 top's own budgets. All delays count from the mean clock arrival at the port
-registers, and every minimum is 0.
+registers. Every minimum is 0 except on the group's ADC inputs (see below).
 
 =============================================  ========  ======  =============
 Port                                           Way       Max     Partition has
@@ -189,7 +395,10 @@ has 1,600 ps each way.
 The outside parts come from the top's paths:
 
 * ``adc_data`` enters the group straight from the die's west edge, where the
-  ADC's retiming flops abut, so it keeps the top's 380 ps.
+  ADC's retiming flops abut, so it keeps the top's 380 ps. Its minimum is
+  -6 ps. Timed flat, the ADC inputs count from the mean arrival over the
+  port registers of the whole die, which lies up to 6 ps from the group's own
+  mean, and the group closes hold against that (``runs/top_flat_timing.rst``).
 * ``slot_data`` runs from a group's slot register to a bus station in the
   strip at the height of the corner-turn pin that it feeds. In the worst case
   (group 0 to the southern band) that is about 200 um on M7 and M6. With the
@@ -218,42 +427,62 @@ At the top, ``adc_group*`` has 380 ps in and ``mlse*`` 420 ps out on
 asynchronous resets and every crossing between ``adc_clk`` and ``reg_clk``
 are bounded by one ``adc_clk`` period (941 ps) with
 ``set_max_delay -ignore_clock_latency`` and have no hold check. The top's
-scan ports take half the period of their chain's clock in the functional mode.
+scan ports take half the period of their chain's clock in the functional mode
+(470 ps on ``adc_clk``, 4 ns on ``reg_clk``). ``reg_wdata[31:5]`` reach no
+register and get plain delays on ``reg_clk``, because a delay from the mean
+arrival names a reference pin, and the timer would then count each bare input
+as an endpoint without a check.
 
 Results
 -------
 
-``slice_group`` at D = 8 after ``make place-slice_group``, timed at SS with
-ideal clocks and placement parasitics:
+The partitions' figures come from their whole sign-off runs on the final
+layouts (commit ``65a2abd``), which agree with ``runs/signoff_partial.rst``.
+The top's come from the sign-off subset in ``runs/top_signoff.rst``, which was
+run on a scratch layout with the partitions as views.
 
-==============================  =======================================
-Figure                          Value
-==============================  =======================================
-cells (without taps)            12,813
-cell area                       2,410 um2
-core                            82.7 x 54.0 um (4,464 um2)
-utilization with taps           54.4%
-thresholds                      LVT 4,522, RVT 8,291, SLVT 0 (0%)
-setup WNS, TNS                  +119 ps, 0
-scan chains                     1,034, 1,034, 1,034 and 1,033 flops
-run time                        synthesis 3 s, floorplan 3 s, placement 9 s
-==============================  =======================================
+================================  ===============  ===============  ===============
+Figure                            ``slice_group``  ``corner_turn``  ``xbar_top``
+================================  ===============  ===============  ===============
+placed cells                      18,111           13,336           3,224
+cell area (um2)                   3,139.5          1,978.3          497.6
+core (um)                         94.4 x 57.8      36.8 x 242.2
+utilization                       58.0%            55.1%
+setup WNS, SS                     +71.2 ps         +71.1 ps         +54.8 ps
+hold WNS, FF                      +7.6 ps          +5.8 ps          +4.5 ps
+shift setup WNS, SS               +1,911.6 ps      +1,947.6 ps      +623.1 ps
+clock arrival at SS               172.2 ps         167.3 ps         315.6 ps
+clock skew                        12.1 ps          13.0 ps          13.9 ps
+port register skew                5.8 ps           6.2 ps           6.2 ps
+SLVT cells                        8                17               9
+router violations                 0                0                0
+================================  ===============  ===============  ===============
 
-The worst endpoint is the slot output (+119 ps against its 254 ps). The
-tightest path between registers is the delay write through the
-configuration decode into the tap select: ``group_cfg`` ``addr_q`` to the
-``delay_next`` multiplexer, then the select decode of ``group_delay_line`` into
-``select_q``, 13 gates and +147 ps. It will be the first to watch after the
-clock tree.
+Clock arrivals are register means from each level's own clock pin, the top's
+for its own registers only. The worst hold path of both partitions is a scan
+input into its first flop. The corner turn's 12 macros are not counted among
+its cells.
+
+Since those runs the group has been rebuilt with its ADC minimum at -6 ps.
+Its final stage now reads 18,145 cells, +62.7 ps setup and +6.0 ps hold, and
+34 more hold buffers, 4.7% of the cell area against the corner turn's 5.3%.
+The rebuilt group has not been through sign-off.
 
 Open
 ----
 
-* Clock tree, routing and hold are not built yet, so the slacks above hold
-  only for ideal clocks. Hold on the shift paths is unchecked.
-* The early sign-off run on the placed DEF passes lock, placement,
-  exceptions and constrained. Its SDC check needs the partition budgets above
-  as port entries in the group's sign-off configuration.
-* The early run of the top needs views (or at least entries) of the two
-  partitions before it can link.
-* The drop figure above is a first estimate without the clock tree.
+* Both whole sign-off runs failed gate-level simulation (0 of 24 runs), because
+  the bench judged the outputs at edge 0, before reset had acted from a random
+  start. The bench has been fixed since, and the gate-level runs have not been
+  repeated.
+* Neither run is recorded yet, which sign-off's record check asks for. The
+  lock comparison did not take part, because those runs were made from a copy
+  outside the project's usual place.
+* DRC ran on 36 windows of each die (60 in the group, 100 in the corner
+  turn), and markers in rules that the kit's own blocks break were not judged.
+  ASAP7 has no LVS deck, so LVS traced the metal to the cells' pins without
+  extracting devices. The kit has no antenna rules.
+* The top's figures come from a scratch layout. A top built by ``make`` has
+  not been through sign-off, and ``make signoff`` has not been run end to end.
+* Sign-off's ``port_buffers`` check fails on the top, whose 1,436 ADC and
+  engine ports are wired straight to partition pins.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Tallapoosa-XBAR is delivered as one hard block of about 148 x 238 um in ASAP7,
+Tallapoosa-XBAR is delivered as one hard block of about 148 x 247 um in ASAP7,
 placed between the lane's ADC on its west side and the four MLSE engines on
 its east side. It runs on the ADC's divided clock at 1.0625 GHz and has a
 separate 125 MHz register port. These notes give what the chip needs to
@@ -29,7 +29,7 @@ Clocks and timing
 
 * ``adc_clk`` must be the ADC's divided clock, or its phase, the same clock
   that runs the ADC's retiming flops. It enters on the west edge at
-  mid-height, next to the root of the block's clock tree.
+  mid-height and crosses the groups to the root of the block's clock tree.
 * ``reg_clk`` runs at 125 MHz and is asynchronous to ``adc_clk``.
 * Both clocks must run while either reset is asserted.
 
@@ -37,12 +37,11 @@ The block's port budgets count from the mean clock arrival at its port
 registers, not from the ``adc_clk`` pin. The input registers of the ADC ports
 sit in the group partitions and the output registers of the engine streams in
 the corner-turn partition, both at the end of the block's clock tree, whose
-insertion delay is at most 600 ps. The neighbours' flops on these paths (the
+insertion delay may be up to 600 ps. The neighbours' flops on these paths (the
 ADC's retiming flops and the engines' capture flops) must therefore be clocked
-from a tree balanced to the block's insertion delay. The Liberty views and the
-SDC of the hand-off give the measured insertion delay at each corner. If a
-neighbour were clocked straight from the pin instead, up to 600 ps would move
-into its budget, and the engines' setup and the ADC inputs' hold would fail.
+from a tree balanced to the block's insertion delay. If a neighbour were
+clocked straight from the pin instead, the whole insertion would move into its
+budget, and the engines' setup and the ADC inputs' hold would fail.
 
 =======================  =======  ===============  ===============
 Ports                    Mode     Input delay      Output delay
@@ -56,6 +55,21 @@ every port               shift    0 to 1.6 ns      0 to 1.6 ns
 The ADC's retiming flops abut the west edge, which is why the input budget is
 short. Every port is timed with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF
 load. The resets are asynchronous and have no budget against either clock.
+
+The insertion measured on the final layouts, extracted and at SS, is as
+follows (``runs/top_clock_tree.rst`` and ``runs/signoff_partial.rst``):
+
+==========================================  ====================================
+Part of the tree                            Delay at SS
+==========================================  ====================================
+``adc_clk`` pin to the five partition pins  116.6 to 119.4 ps, within 2.8 ps
+partition pin to its register mean          172 ps (groups), 167 ps (corner turn)
+``adc_clk`` pin to the latest sink          about 334 ps
+==========================================  ====================================
+
+The skew across the block is 55 ps. The partitions' trees take 128 and 125 ps
+at TT and 104 and 102 ps at FF. The block has no timing view of its own yet, so
+these figures stand in for it.
 
 Resets
 ------
@@ -92,27 +106,37 @@ four points on its M9 straps, one near the centre of each quadrant of the
 die. Bumps placed far from those points need a new analysis. Any drop in the
 package and the chip's bump network comes on top and is the chip's to budget.
 
-Each of the 12 macros is assumed to draw 1.5 mW (18 mW in all). That figure
-comes from the macro's typical-only view and is an estimate, so the block's
-IR-drop figures are estimates as well.
+Each of the 12 macros is assumed to draw 1.5 mW (18 mW in all). Sign-off's
+power analysis of the corner turn reads 88.3 mW for the twelve from their
+typical-only view. Both are estimates, so the block's IR-drop figures are
+estimates as well.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a checkout of the block's repository.
+The Makefile builds these views from a checkout of the block's repository.
+``make final-xbar_top gds-xbar_top`` builds the top and, through its
+dependencies, both partitions.
 
-========  ==================================================================
-View      Contents
-========  ==================================================================
-GDS       merged layout of the top, the five partitions and the 12 macros
-LEF       outline, pins by edge, obstructions on M1 to M9, supply pins on M9
-Liberty   one model per corner (SS at 0.63 V and 100 C, FF, typical), with
-          port timing counted from the mean clock arrival and the clock
-          insertion delay
-netlist   hierarchical Verilog netlist, with the partitions as modules
-SPEF      extracted parasitics of the whole block
-SDC       clocks, modes and port budgets as above, in ``func`` and ``shift``
-========  ==================================================================
+==========  =================================================================
+View        Contents
+==========  =================================================================
+GDS         ``xbar_top.gds``, the top with the group and corner-turn layouts
+            in their cells. The 12 register-file cells are empty, because the
+            kit has no layout for them.
+netlist     the top's final Verilog with the partitions as instances, and
+            each partition's own final Verilog
+DEF         the final DEF of each level
+SPEF        extracted parasitics of each level at SS and FF. The kit has one
+            set of extraction rules, so both hold the same values.
+SDC         the top's constraints in ``func`` and ``shift``, as above. The
+            port delays take their reference from sign-off's
+            ``at_mean_arrival``.
+==========  =================================================================
+
+The partitions' LEF and Liberty views (SS, FF and typical) are built too, for
+the top's own flow. A LEF and Liberty model of the whole block are not built
+yet, so a chip flow has to read the block from its netlists and SPEF for now.
 
 Status
 ------

@@ -19,17 +19,37 @@ Levels
 ------
 
 =================  ===============  ============================  ==============  ===========  =============  =============
-Level              Module           Instances                     Cells at D = 8  Utilization  Signal layers  Supply straps
+Level              Module           Instances                     Planned cells   Utilization  Signal layers  Supply straps
 =================  ===============  ============================  ==============  ===========  =============  =============
 top                ``xbar_top``     one                           10,000 own      57% (strip)  M1 to M7       M8, M9
 group partition    ``slice_group``  ``u_group0`` to ``u_group3``  20,000 each     52%          M1 to M5       M5
 corner-turn        ``corner_turn``  ``u_turn``                    19,000          50%          M1 to M6       M5, M6
 =================  ===============  ============================  ==============  ===========  =============  =============
 
-That is 49,000 unique and 109,000 placed standard cells, plus 12
-``fakeregfile_64x64`` macros in the corner-turn partition. M8 and M9 carry
-power only. Each level has its own sign-off configuration in ``signoff/``,
-named after its module.
+The plan's estimates, made at D = 8, come to 49,000 unique and 109,000 placed
+standard cells, plus 12 ``fakeregfile_64x64`` macros in the corner-turn
+partition. M8 and M9 carry power only. Each level has its own sign-off
+configuration in ``signoff/``, named after its module.
+
+As built at D = 12 the levels measure as follows. The partitions' counts come
+from their whole sign-off runs (commit ``65a2abd``), the top's synthesized
+count from its synthesis stage and its placed count from
+``runs/top_signoff.rst``. The dies are those of the floorplan stages.
+
+=================  =================  ==================  ==============================
+Level              Synthesized cells  Final placed cells  Die (um)
+=================  =================  ==================  ==============================
+top                2,037              3,224               147.6 x 246.8 (1.67 to 1)
+group partition    14,118             18,111              96.4 x 59.9
+corner-turn        8,833              13,336              39.0 x 244.4
+=================  =================  ==================  ==============================
+
+The corner turn's counts leave out its 12 macros. That is 24,988 unique and
+89,004 placed standard cells. The synthesized counts are about half the plan's
+because synthesis uses the library's large AND-OR cells, while the area came
+out near the plan (Floorplan, Choice of D). The top's die is from its last
+floorplan. A change that gives the top's edge ports buffers of their own at
+the die edge may widen it by about 1 to 2 um.
 
 Data flow
 ---------
@@ -252,16 +272,17 @@ top strip          10,000 x 0.135 = 1,350 um2 in 10 x 236       10 x 236
 die                1 + 90 + 10 + 46 + 1 wide, 236.5 + 2 tall    148 x 238
 =================  ===========================================  ============
 
-The die is 1.61 times as tall as it is wide. If the first synthesis count of
-the top is well above 10,000, the strip widens toward its limit of 12 um
-(48% at 10,000 cells).
+The die is 1.61 times as tall as it is wide. The strip may widen toward 12 um
+(48% at 10,000 cells) if the top needs it. The top synthesized to about 2,000
+cells, so the strip stays at 10 um.
 
 The delay-line depth moves only the groups, by about 680 cells per group for
 each step of D (one more 182-bit entry, its clock gate and wider tap
 multiplexers). The floorplan script derives the group outline from the
 synthesized area at the chosen D, keeping the group's proportions, and gives
 the corner-turn partition the rest of the die height at its own area. The die
-then stays near 1.6 to 1.
+then stays near 1.6 to 1. The built outlines are in the Levels table, and the
+implementation flow notes derive them from the synthesized areas.
 
 ====  ===============  ==============  ===============  =========  ===========
 D     Cells per group  Group area      Group (um)       Die (um)   Latency
@@ -286,11 +307,11 @@ D      Cells per group  Registers  Area (um2)      Latency
 12     14,118           4,971      2,473           47
 =====  ===============  =========  ==============  =======
 
-The corner-turn partition synthesizes to 8,845 cells (12 macros included) and
-the top's own logic to 2,048. Counts are from the first synthesis of each
-level. At D = 12 the latency bound is 50 cycles. Note that the sign-off
-configuration still holds the latency to 46 cycles, the bound for D = 8, so
-that goal stays open until the limit follows D.
+The corner-turn partition synthesized to 8,845 cells (12 macros included) and
+the top's own logic to 2,048 in the first synthesis of each level. At D = 12
+the latency bound is 50 cycles. Note that the sign-off configuration still
+holds the latency to 46 cycles, the bound for D = 8, so that goal stays open
+until the limit follows D.
 
 Placement
 ~~~~~~~~~
@@ -305,7 +326,7 @@ along the east edge.
 
 The strip holds the bus stations, each at the height of the corner-turn pin
 that it feeds, the register block at the north end, and the frame counter,
-reset pipeline and clock root buffers near mid-height.
+reset pipeline and the clock's root buffer near mid-height.
 
 Pins
 ~~~~
@@ -324,7 +345,8 @@ top                  north  register port, ``reg_clk``, ``reg_rst_n``, scan
 ``corner_turn``      west   ``slot_data0`` to ``slot_data3`` by band,
                             ``frame_start``, ``rst_n``, scan, ``adc_clk`` at
                             mid-height
-``corner_turn``      east   engine streams in engine order, engine 0 north
+``corner_turn``      east   engine streams in engine order over the whole edge,
+                            engine 0 north
 ===================  =====  ====================================================
 
 Routing layers
@@ -340,12 +362,13 @@ Corner-turn bands
 
 If the banks were stacked by height, every bank's write rotator would need all
 700 input bits and every engine all four banks. About 1,400 wires would cross
-the middle of the partition. A 46 um width gives about 1,280 M3 and 960 M5
-vertical tracks, the macros block M1 to M4 over about 17 um of that width, and
-the straps take more, which leaves about 1,600 tracks. That does not fit.
+the middle of the partition. The planned 46 um width gives about 1,280 M3 and
+960 M5 vertical tracks, the macros block M1 to M4 over about 17 um of that
+width, and the straps take more, which leaves about 1,600 tracks. That does
+not fit.
 
 We therefore slice the partition by bit into three horizontal bands of about
-79 um, one per macro position. Band k holds macro k (bits 64k to 64k + 63 of
+80 um, one per macro position. Band k holds macro k (bits 64k to 64k + 63 of
 the word) of all four banks, in two columns of two macros that face a central
 channel. The west column is mirrored so that the pins of both columns face the
 channel, which holds the bank write registers and read data registers. The
@@ -355,10 +378,18 @@ wiring.
 
 Every input bit is used in exactly one band, and its pin on the corner-turn
 west edge is placed in that band. The top moves the bits north and south over
-the group column on M7 (about 1,400 tracks over 90 um) and M6, because the
-strip alone has about 150 M7 tracks. On the read side about 240 bits cross any
-horizontal cut to reach the engine pins, against about 1,600 vertical tracks.
-Buses cross the macro columns on M6.
+the group column on M7 (about 1,500 tracks over the 96 um group) and M6,
+because the strip alone has about 150 M7 tracks. Buses cross the macro columns
+on M6.
+
+The engine pins take the whole east edge in engine order, engine 0 at the
+north end, so the output bits of each engine leave their bands and run north
+or south inside the partition. About 240 bits cross any horizontal cut. The
+built partition has a core 36.8 um wide, which gives about 1,020 M3 and 770 M5
+vertical tracks before the macros and straps take their share, so these bits
+fit with room. Its global route kept every gcell edge within capacity. 428
+edges, next to the east edge of the middle band, used part of the 25% reserve
+(``runs/route_hold.rst``).
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -376,35 +407,58 @@ data and ``cfg_*`` outputs  output delay 659 ps (70%)       282 ps
 ==========================  ==============================  =================
 
 ``rst_n`` is the exception because it fans out to every synchronous reset in
-the partition. Hold is closed flat on the assembled design.
+the partition. Each partition closes hold against a minimum input delay of 0,
+or -6 ps on the ADC inputs, whose reference lies up to 6 ps away when the
+block is timed flat. Flat timing of the assembled design then checks hold
+across the levels.
 
 Clock tree
 ----------
 
-The top builds a scripted H-tree on M6 (horizontal) and M7 (vertical). The
-root buffer sits near the ``adc_clk`` pin at mid-height of the west edge. A
-trunk runs east over the groups to the strip, splits north and south, and
-splits again to the four group taps, which are the ``adc_clk`` pins at the
-middle of each group's east edge. A fifth branch, matched in delay, feeds the
-corner-turn tap at the middle of its west edge, and the top's clock does not
-run over the corner-turn partition. The top's own registers hang on a sixth leaf
-in the strip.
+The top builds an H-tree by script from the partitions' clock pins, which all
+face the strip: each group's at the middle of its east edge and the corner
+turn's at the middle of its west edge. The clock enters at mid-height of the
+west edge and crosses the groups in the middle channel on M6 to the root
+buffer, which sits in the middle of the strip at the mean height of the four
+group pins. An M7 spine runs one group pitch (61.5 um) north and south to two
+branch points, and each of these drives two 30.7 um branches into two group
+pins. A fifth buffer, one branch length north of the corner turn's pin, drives
+that pin through a branch of the same length. The top's clock does not run
+over the corner-turn partition. The top's own registers hang on a sixth leaf
+beside the root, padded until they are no more than 3 ps ahead of the
+partitions' registers at FF.
 
-Each partition builds its own tree from its tap to a common insertion target.
-We budget 250 ps from the root to the taps and 300 ps from a tap to the sinks,
-which leaves 50 ps under the 600 ps limit. The post-tree clock report gives
-the real figures. The targets are:
+Each partition builds its own tree from its pin to a common insertion target,
+with root buffers at the pin if its tree comes out short. We budgeted 250 ps
+from the root to the taps and 300 ps from a tap to the sinks, which leaves
+50 ps under the 600 ps limit. On the final layouts, extracted and at SS:
 
-* tap arrivals within 20 ps of each other
-* insertion delay at most 600 ps
-* skew at most 100 ps across the hierarchy
+=====================================  ==============  ======================================
+Figure                                 Target          Measured
+=====================================  ==============  ======================================
+tap arrival spread                     at most 20 ps   2.8 ps (116.6 to 119.4 ps)
+partition tree, pin to register mean   equal           172.2 ps group, 167.3 ps corner turn
+insertion, pin to latest sink          at most 600 ps  334 ps
+skew across the hierarchy              at most 100 ps  55 ps over 23,789 sinks
+=====================================  ==============  ======================================
+
+The partition trees are from ``runs/signoff_partial.rst`` and the rest from
+the flat check in ``runs/top_clock_tree.rst``. Sign-off also holds each edge's
+port registers within 5% of the period (47 ps) of their mean arrival, which is
+tighter than the 100 ps skew. Those registers are therefore balanced together,
+and they came within 5.8 ps (group) and 6.2 ps (corner turn).
 
 The 24 macro clock pins (``wclk`` and ``rclk`` of 12 macros, 25 fF each, an
-estimate) are sinks of the corner-turn tree from the start. They hang on leaf
-buffers of their own at each bank and are balanced with the bank's write and
-read registers to the common target. Sign-off also holds each edge's port
-registers close to their mean arrival, which is tighter than the 100 ps skew.
-Those registers are therefore balanced together.
+estimate) are sinks of the corner-turn tree from the start. Each macro has a
+leaf buffer of its own (BUFx12f) in the channel beside its pins, placed before
+the tree is built and kept as it is, and the tree builder balances the leaf
+with the bank's registers. A BUFx4 leaf gave 121 ps of slew at SS on the macro
+clock pins. The BUFx12f gives 48 ps there, and the worst clock pin of the
+partition reads 24 ps at TT in sign-off, against a limit of 60 ps.
+The builder does not quite meet the leaf's own delay, so the final layout
+clocks the macros 16.5 ps ahead of the register mean at SS and 12.4 ps at FF
+(``runs/macro_clock_lead.rst``). Hold repair covers the macro inputs that
+this leaves short.
 
 Power grid
 ----------
@@ -413,10 +467,11 @@ Power grid
 Level                 Grid                                                 IR share
 ====================  ===================================================  ==========
 group partition       M1 and M2 rails, M5 straps                           1.0%
-corner-turn           M1 and M2 rails, M5 straps, M6 straps over the       1.0%
-                      macros' M4 supply pins
-top                   M8 and M9 straps over the die, via stacks to the     1.5%
-                      partitions' top straps and to rails in the strip
+corner-turn           M1 and M2 rails, M5 and M6 straps, and M5 straps     1.0%
+                      over each macro that pick up its M4 supply pins
+top                   M8 and M9 straps over the die, M7 straps over the    1.5%
+                      corner turn, rails and M5 straps in the strip, and
+                      via stacks down to the partitions' straps
 ====================  ===================================================  ==========
 
 The specification allows 2.5% static drop per rail, and the drops of the two
@@ -425,6 +480,12 @@ partition. The top is fed at the chip's supply bumps above the block. The
 analysis places the feeds on the M9 straps at four points per net, one near
 the centre of each quadrant of the die. Each macro is assumed to draw 1.5 mW,
 18 mW in all (an estimate).
+
+The partitions' whole sign-off runs read a static drop of 0.13% in the group
+and 0.57% in the corner turn, inside the 1.0% share. The corner turn's run
+counts 88.3 mW at TT in its twelve macros, taken from their typical-only
+view, which is far above the 18 mW assumed here. Both figures are estimates.
+The top grid has not been analyzed yet.
 
 Test
 ----
@@ -438,8 +499,13 @@ gates whose test enable is ``scan_en``. The reset synchronizers and the reset
 pipeline are not on any chain. No chain ends on the first stage of a
 synchronizer.
 
-Hold on the shift paths and at the macro inputs (50 ps, an estimate) is the
-main risk to the 8% limit on hold-buffer area.
+Hold on the shift paths and at the macro inputs (50 ps, an estimate) was the
+main risk to the 8% limit on hold-buffer area. With delay cells allowed in
+hold repair, hold buffers take 4.7% of the group's cell area and 5.3% of the
+corner turn's in the final stages now built, and 5.4% of the top's
+(``runs/top_route.rst``). About 700 of the corner turn's hold cells sit on its
+data inputs, whose minimum input delay of 0 at the mean arrival sets a floor
+(``runs/cts_hold_cells.rst``).
 
 Estimates
 ---------
@@ -450,5 +516,6 @@ characterized model exists:
 * access time 218 ps, 240 ps with the 10% derate
 * hold at the macro inputs, 50 ps
 * clock pin load, 25 fF
-* power, 1.5 mW per macro, and the static IR drop that follows
+* power, 1.5 mW per macro as planned or 88.3 mW for all twelve as sign-off
+  reads it, and the static IR drop that follows
 * every timing result on a path that starts or ends at a macro
