@@ -311,6 +311,7 @@ flat-timing-selftest: $(FLAT_INPUTS)
 # DEFs. The top is judged on its synthesized netlist until CI places it.
 CI_PLACED := slice_group corner_turn
 CI_THREADS := 4
+CI_SIGNOFF_THREADS := 8
 CI_STEP_TIMEOUT := 3600
 OPENROAD ?= openroad
 
@@ -332,7 +333,7 @@ check-floorplan-$(1): $(BUILD)/$(1)/3_place.def
 	  | grep -E '^(pass|FAIL) |^[0-9]+ passed'
 
 ci-function-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench -j $(CI_THREADS) --out $(BUILD)/ci/$(1)
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) --out $(BUILD)/ci/$(1)
 
 ci-early-$(1): $$(call CHECK_EARLY_INPUT,$(1))
 	signoff run signoff/$(1).toml --early $$< -j $(CI_THREADS) --out $(BUILD)/ci/$(1).early
@@ -384,7 +385,8 @@ CI_STEPS := ci-tools ci-lock $(addprefix ci-function-,$(LEVELS)) \
   $(foreach level,$(CI_PLACED),synth-$(level) place-$(level)) synth-xbar_top place-selftest \
   $(addprefix equiv-,$(LEVELS)) equiv-selftest \
   $(addprefix ci-early-,$(LEVELS)) \
-  check-floorplan-selftest $(addprefix check-floorplan-,$(CI_PLACED))
+  check-floorplan-selftest $(addprefix check-floorplan-,$(CI_PLACED)) \
+  check-scan-selftest $(addprefix check-scan-,$(CI_PLACED)) check-four-state-selftest
 
 .PHONY: ci ci-tools ci-lock
 ci-tools:
@@ -587,3 +589,52 @@ check-clock-tree-selftest: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.o
 .PHONY: check-own check-own-selftest
 check-own: $(addprefix check-scan-,$(LEVELS)) check-four-state check-targets check-clock-tree
 check-own-selftest: check-scan-selftest check-four-state-selftest check-targets-selftest check-clock-tree-selftest
+
+# SIGN-OFF
+# Every level from its RTL to GDS, then sign-off one level at a time, the
+# partitions first because the top's level check reads their runs, then the
+# project's own checks. Each step runs even after a failure, so that one run
+# lists every miss, and the target fails if any step failed.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_STEPS = signoff-build signoff-slice_group signoff-corner_turn signoff-xbar_top \
+  flat-timing check-own check-floorplan-slice_group check-floorplan-corner_turn check-floorplan-xbar_top
+
+.PHONY: signoff signoff-build $(addprefix signoff-,$(LEVELS))
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
+
+signoff-build:
+	$(MAKE) --no-print-directory final-slice_group final-corner_turn
+	$(MAKE) --no-print-directory final-xbar_top gds-xbar_top handoff
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$*
+
+# HAND-OFF VIEWS
+# What chip integration takes from the whole block: the merged GDS, the top's
+# abstract and one timing view a corner, the netlists of every level, their
+# parasitics at both corners, and the constraints of both modes.
+$(eval $(call abstract_rules,xbar_top))
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(BUILD)/xbar_top/xbar_top.gds $(ABSTRACT_xbar_top) \
+  $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/6_final_SS.spef $(BUILD)/$(level)/6_final_FF.spef)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/xbar_top/xbar_top.gds $(ABSTRACT_xbar_top) constraints/xbar_top_func.sdc constraints/xbar_top_shift.sdc $(HANDOFF)/
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/6_final.v $(HANDOFF)/$(level).v;)
+	$(foreach level,$(LEVELS),$(foreach corner,SS FF,cp $(BUILD)/$(level)/6_final_$(corner).spef $(HANDOFF)/$(level)_$(corner).spef;))
+	@ls $(HANDOFF)
+
+# README PICTURE
+# doc/layout.png is drawn from the merged GDS and committed with the README.
+.PHONY: picture
+picture: $(BUILD)/xbar_top/xbar_top.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< doc/layout.png 300

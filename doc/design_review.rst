@@ -107,7 +107,7 @@ layout of the top (``runs/top_signoff.rst``).
      - The floorplan script sizes the outline from the synthesized area at the
        chosen D.
      - Synthesis gives 14,118 cells at D = 12. The group is 96.4 x 59.9 um,
-       the column 244.4 um and the die 147.6 x 246.8 um. The floorplan check
+       the column 244.4 um and the die 148.8 x 246.8 um. The floorplan check
        passes on all three levels.
    * - 9
      - Claim: an insertion delay of 600 ps leaves nothing of the 420 ps output

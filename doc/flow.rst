@@ -222,9 +222,12 @@ The top's die follows from the outlines of the partitions' LEF views:
 * Two pitches of slack give 906 rows (244.62 um) of core, and 1.08 um margins
   a die 246.78 um tall.
 * The core is 96.444 + 10.0 + 38.988 = 145.43 um wide (group, strip, corner
-  turn), or 2,694 sites (145.476 um), and the die 147.64 um.
+  turn), or 2,694 sites (145.476 um).
+* Each side adds a column of port buffers: 1.08 um from the die edge, 0.378 um
+  of column (one tap and one BUFx2) and a 0.216 um halo, 1.674 um in all, so
+  the die is 148.824 um wide.
 
-The die is 147.6 x 246.8 um, 1.67 times as tall as it is wide.
+The die is 148.8 x 246.8 um, 1.66 times as tall as it is wide.
 
 Placement inside the group
 --------------------------
@@ -482,7 +485,6 @@ Open
   turn), and markers in rules that the kit's own blocks break were not judged.
   ASAP7 has no LVS deck, so LVS traced the metal to the cells' pins without
   extracting devices. The kit has no antenna rules.
-* The top's figures come from a scratch layout. A top built by ``make`` has
-  not been through sign-off, and ``make signoff`` has not been run end to end.
-* Sign-off's ``port_buffers`` check fails on the top, whose 1,436 ADC and
-  engine ports are wired straight to partition pins.
+* The top built by ``make`` has been through the layout part of sign-off
+  (slack, electrical, clocks, placement, routing), which passed; see
+  ``runs/top_port_buffers.rst``.

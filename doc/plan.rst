@@ -39,7 +39,7 @@ count from its synthesis stage and its placed count from
 =================  =================  ==================  ==============================
 Level              Synthesized cells  Final placed cells  Die (um)
 =================  =================  ==================  ==============================
-top                2,037              3,224               147.6 x 246.8 (1.67 to 1)
+top                2,037              3,224               148.8 x 246.8 (1.66 to 1)
 group partition    14,118             18,111              96.4 x 59.9
 corner-turn        8,833              13,336              39.0 x 244.4
 =================  =================  ==================  ==============================

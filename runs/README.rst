@@ -34,8 +34,15 @@ top_clock_tree, margin 5     xbar_top     6_final   +55.5  0    +5.1  0 (68)    
 top_clock_tree, FF lead 0    xbar_top     6_final   +40.2  0    +4.9  --        --   504         6.7%
 top_flat_timing, flat        all          6_final   +44.7  0    -0.6  --        --   --          --
 top_signoff, inputs named    xbar_top     sign-off  +54.8  0    +4.5  --        0    498         5.4%
+top_port_buffers, HB cells   xbar_top     6_final   +67.0  0    +7.3  0 (38)    0    611         5.5%
+top_port_buffers, HB cells   xbar_top     sign-off  +53.4  0    +6.6  --        0    611         5.5%
+top_port_buffers, buffers    xbar_top     6_final   +53.4  0    +7.1  0 (43)    0    617         6.7%
+top_port_buffers, buffers    xbar_top     sign-off  +51.6  0    +6.5  --        0    617         6.7%
+top_port_buffers, flat       all          6_final   +51.5  0    +6.0  --        --   --          --
 ===========================  ===========  ========  =====  ===  ====  ========  ===  ==========  ==========
 
 The areas of the two runs with a 10 ps margin were not kept. Of the top's
 runs, only the kept one recorded its overflow and router violations. The flat
-row times all levels together with the top's constraints.
+rows time all levels together with the top's constraints. From
+top_port_buffers on, the top's area includes its 1,437 edge port buffers
+(104.8 um2).

@@ -33,11 +33,14 @@ set tap_pins [concat [lmap name $group_instances { get_pins $name/adc_clk }] [ge
 # height of the group taps, and each half of the spine ends at a branch point
 # halfway between the two taps that it serves, one group pitch from the root.
 # The corner turn's buffer sits one branch length from its pin, so that its
-# branch is as long as each group branch.
+# branch is as long as each group branch. The edge columns' rows are left out.
+set group_edge [[[$block findInst [lindex $group_instances 0]] getBBox] xMax]
+set turn_edge [[[$block findInst $turn_instance] getBBox] xMin]
 set row_left {}
 set row_right {}
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[$box xMin] < $group_edge || [$box xMax] > $turn_edge} continue
   lappend row_left [$box xMin]
   lappend row_right [$box xMax]
 }

@@ -29,15 +29,21 @@ set turn_height [$turn_master getHeight]
 # OUTLINE
 # Partitions sit on the pitch of the pin layer, so that their edge pins fall on
 # the top's tracks. Two pitches of slack keep them inside the core after that.
+# The core's west and east ends are the edge columns, each one tap and one port
+# buffer wide and kept off the partitions by the strip's halo.
 set site_width [dbu $kit_site_width]
 set row_height [dbu $kit_row_height]
 set pin_pitch [[[ord::get_db_tech] findLayer $edge_pin_layer] getPitch]
+set tap_width [[[ord::get_db] findMaster $kit_tap_cell] getWidth]
+set edge_width [expr {$tap_width + [[[ord::get_db] findMaster $edge_buffer_cell] getWidth]}]
+set halo_width [expr {int(ceil([dbu $strip_halo] / double($site_width))) * $site_width}]
+set edge_band [expr {$edge_width + $halo_width}]
 set group_step [expr {int(ceil(($group_height + [dbu $group_channel]) / double($pin_pitch))) * $pin_pitch}]
 set group_count [llength $group_instances]
 set column_height [expr {$group_count * $group_step - ($group_step - $group_height)}]
 set tallest [expr {max($column_height, $turn_height) + 2 * $pin_pitch}]
 set rows [expr {int(ceil($tallest / double($row_height)))}]
-set sites [expr {int(ceil(($group_width + [dbu $strip_width] + $turn_width) / double($site_width)))}]
+set sites [expr {int(ceil((2 * $edge_band + $group_width + [dbu $strip_width] + $turn_width) / double($site_width)))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set core_left [expr {int(round([dbu $core_margin] / double($site_width))) * $site_width}]
@@ -56,32 +62,36 @@ source $kit_tracks_script
 # Groups stack down the west side with group 0 at the north end, and the corner
 # turn takes the east side. Both are centred on the core's height.
 set column_bottom [snap [expr {$core_bottom + ($core_height - $column_height) / 2}] $pin_pitch]
+set group_left [expr {$core_left + $edge_band}]
 set index 0
 foreach name $group_instances {
   set y [expr {$column_bottom + ($group_count - 1 - $index) * $group_step}]
-  place_macro -macro_name $name -location [list [microns $core_left] [microns $y]] -orientation R0 -exact
+  place_macro -macro_name $name -location [list [microns $group_left] [microns $y]] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
   incr index
 }
 
-set turn_left [snap [expr {$core_right - $turn_width}] $site_width]
+set turn_left [snap [expr {$core_right - $edge_band - $turn_width}] $site_width]
 set turn_bottom [snap [expr {$core_bottom + ($core_height - $turn_height) / 2}] $pin_pitch]
 place_macro -macro_name $turn_instance -location [list [microns $turn_left] [microns $turn_bottom]] \
   -orientation R0 -exact
 [$block findInst $turn_instance] setPlacementStatus FIRM
 
-set strip_left [expr {$core_left + int(ceil(($group_width + [dbu $strip_halo]) / double($site_width))) * $site_width}]
+set strip_left [expr {$group_left + int(ceil(($group_width + [dbu $strip_halo]) / double($site_width))) * $site_width}]
 set strip_right [expr {$core_left + [snap [expr {$turn_left - [dbu $strip_halo] - $core_left}] $site_width]}]
 set strip_sites [expr {($strip_right - $strip_left) / $site_width}]
-puts [format "outline: die %.3f x %.3f um (%.3f to 1), groups %.3f x %.3f um with %.3f um channels,\
- corner turn %.3f x %.3f um, strip %.3f um" \
+set east_margin [expr {$die_width - $turn_left - $turn_width}]
+puts [format "outline: die %.3f x %.3f um (%.3f to 1), margins %.3f um west and %.3f um east with edge columns\
+ of %.3f um, groups %.3f x %.3f um with %.3f um channels, corner turn %.3f x %.3f um, strip %.3f um" \
         [microns $die_width] [microns $die_height] [expr {double($die_height) / $die_width}] \
+        [microns $group_left] [microns $east_margin] [microns $edge_width] \
         [microns $group_width] [microns $group_height] [microns [expr {$group_step - $group_height}]] \
-        [microns $turn_width] [microns $turn_height] [microns [expr {$turn_left - $core_left - $group_width}]]]
+        [microns $turn_width] [microns $turn_height] [microns [expr {$turn_left - $group_left - $group_width}]]]
 
 # STRIP ROWS
 # Every row is cut back to the strip between the group column and the corner
-# turn, so that no cell of the top lands in a channel or a margin.
+# turn, so that no cell of the top lands in a channel or over a partition.
+set row_orient [dict create]
 foreach row [$block getRows] {
   set name [$row getName]
   set site [$row getSite]
@@ -89,6 +99,7 @@ foreach row [$block getRows] {
   set y [lindex [$row getOrigin] 1]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site $strip_left $y $orient HORIZONTAL $strip_sites $site_width
+  dict set row_orient $y $orient
 }
 
 # TAPS
@@ -113,10 +124,7 @@ proc pin_height {iterm} {
   return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Puts each port on an edge level with the partition pin on its net. Such a
-# port gets no buffer or repair at the top, because the partition has its own
-# buffer behind that pin and a second one in the margin would only eat into the
-# ADC and engine budgets.
+# Puts each port on an edge level with the partition pin on its net.
 proc place_level_with_partition {ports edge} {
   global block edge_pin_layer die_width
   set x [expr {$edge eq "west" ? 0.0 : [microns $die_width]}]
@@ -127,7 +135,6 @@ proc place_level_with_partition {ports edge} {
       error "floorplan: port $port is not wired straight to a partition pin"
     }
     place_pin -pin_name $port -layer $edge_pin_layer -location [list $x [pin_height $iterm]] -force_to_die_boundary
-    $net setDoNotTouch 1
   }
 }
 
@@ -171,8 +178,78 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# EDGE COLUMNS
+# Every data port on the west and east edges, and the ADC reset, gets a buffer
+# of its own in a short row at that end of the core, level with its pin, so
+# that the wire from the port through the buffer to the partition pin stays on
+# one track. Each such row is one tap and one buffer wide, with the tap at the
+# die edge, so placement finds no free site in it. tapcell leaves rows this
+# short untapped. The partition pins lie at least 0.288 um apart, more than a
+# row, so no two ports share one.
+set edge_site [[lindex [$block getRows] 0] getSite]
+set edge_sites [expr {$edge_width / $site_width}]
+set west_column $core_left
+set east_column [expr {$core_right - $edge_width}]
+set edge_rows [dict create]
+
+# The buffers and their nets are held, because the repairs would otherwise
+# size a buffer out of its row or pad the ADC nets ahead of the groups.
+proc buffer_at_edge {port side} {
+  global block edge_buffer_cell edge_site edge_sites edge_rows row_orient kit_tap_cell
+  global core_bottom row_height site_width west_column east_column edge_width tap_width
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set row [expr {(([$box yMin] + [$box yMax]) / 2 - $core_bottom) / $row_height}]
+  if {[dict exists $edge_rows $side,$row]} {
+    error "floorplan: $port shares its $side edge row with [dict get $edge_rows $side,$row]"
+  }
+  dict set edge_rows $side,$row $port
+  set y [expr {$core_bottom + $row * $row_height}]
+  set orient [dict get $row_orient $y]
+  if {$side eq "west"} {
+    set row_x $west_column
+    set tap_x $west_column
+    set buffer_x [expr {$west_column + $tap_width}]
+  } else {
+    set row_x $east_column
+    set tap_x [expr {$east_column + $edge_width - $tap_width}]
+    set buffer_x $east_column
+  }
+  odb::dbRow_create $block EDGE_${side}_$row $edge_site $row_x $y $orient HORIZONTAL $edge_sites $site_width
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $kit_tap_cell] EDGE_TAP_${side}_$row]
+  $tap setOrient $orient
+  $tap setLocation $tap_x $y
+  $tap setPlacementStatus LOCKED
+
+  set buffer [insert_buffer -buffer_cell $edge_buffer_cell -net [[$bterm getNet] getName] \
+                -buffer_name ${side}_port_buffer -net_name ${side}_port_net \
+                -location [list [microns $buffer_x] [microns $y]]]
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setOrient $orient
+  $inst setLocation $buffer_x $y
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  [$bterm getNet] setDoNotTouch 1
+  return $inst
+}
+
+for {set group 0} {$group < $group_count} {incr group} {
+  foreach port [bus_bits adc_group$group] {
+    [[[buffer_at_edge $port west] findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+for {set engine 0} {$engine < 4} {incr engine} {
+  foreach port [concat [bus_bits mlse${engine}_data] mlse${engine}_valid mlse${engine}_first] {
+    [[[buffer_at_edge $port east] findITerm A] getNet] setDoNotTouch 1
+  }
+}
+# The reset's long net on to its synchronizer stays open to repair.
+buffer_at_edge adc_rst_n west
+puts "edge columns: [dict size $edge_rows] port buffers, each in a row of [microns $edge_width] um with its tap"
+
 # POWER GRID
-# Rails and M5 straps in the strip, M8 and M9 straps over the whole die
+# Rails and M5 straps in the strip and the edge columns, M8 and M9 straps over
+# the whole die
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -183,8 +260,15 @@ foreach layer $kit_rail_layers {
   add_pdn_stripe -grid top -layer $layer -width $kit_rail_width -followpins
 }
 add_pdn_connect -grid top -layers $kit_rail_layers
+# The strip's straps keep their place in the strip, whose offset from the core
+# grows by the west edge column. Each edge column gets one pair of its own.
 lassign $strip_straps layer width spacing pitch offset
-add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch \
+  -offset [expr {$offset + [microns $edge_band]}]
+set pair [expr {2 * [dbu $width] + [dbu $spacing]}]
+add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing \
+  -pitch [microns [expr {$east_column - $west_column}]] -offset [microns [expr {($edge_width - $pair) / 2}]] \
+  -number_of_straps 2
 add_pdn_connect -grid top -layers [list [lindex $kit_rail_layers end] $layer]
 foreach strap $top_straps {
   lassign $strap layer width spacing pitch offset
@@ -259,10 +343,6 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set row_orient [dict create]
-foreach row [$block getRows] {
-  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
 }
 
 # Fixes a cell in the free sites of the strip row nearest a height, searching
@@ -377,13 +457,16 @@ fence_modules register_block $register_modules $core_top
 fence_modules frame_timing $middle_modules [expr {$die_height / 2}]
 
 # STRIP USE
+# Every cell but the partitions and the edge columns' own goes to the strip.
 set strip_area [expr {double($strip_right - $strip_left) * $core_height}]
 set taken_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set taken_area [expr {$taken_area + [$master getWidth] * double([$master getHeight])}]
+  set box [$inst getBBox]
+  if {[$master isBlock] || ([$inst isPlaced] && ([$box xMax] <= $west_column + $edge_width || [$box xMin] >= $east_column))} {
+    continue
   }
+  set taken_area [expr {$taken_area + [$master getWidth] * double([$master getHeight])}]
 }
 puts [format "strip: %.3f x %.3f um of rows, %.1f %% taken by cells and taps" \
         [microns [expr {$strip_right - $strip_left}]] [microns $core_height] \

@@ -1,5 +1,6 @@
 # FLOORPLAN
-set core_margin 1.08
+set core_margin 1.08          ;# die edge to the edge columns
+set edge_buffer_cell BUFx2_ASAP7_75t_L
 set strip_width 10.0          ;# between the group column and the corner turn, at most 12
 set group_channel 1.536
 set strip_halo 0.216          ;# rows kept off the partitions' edges
@@ -64,7 +65,12 @@ set clock_insertion_target 0
 set setup_margin 0
 set hold_margin 5
 set route_hold_margin 5
-set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Hold is padded mostly at the stations' slot inputs, which lie at the far
+# end of long wires from the group pins, and the repair puts its cell at the
+# driver end. A delay cell there breaks the slew limit (HB2xp67 on 92 um read
+# 346 ps against 320 ps), so the top keeps the kit's bar on the delay cells and
+# pads with buffers.
+set hold_cells {}
 
 # ROUTING
 set route_adjustment 0.25
