@@ -196,6 +196,9 @@ package xbar_model_pkg;
     int  now_t;
     int  beats;
 
+    // register port: set from a reg_rst_n fall until the port can first accept again
+    bit  port_held;
+
     // delay codes seen by the tap registers
     int dl_lo   [4][SLICES][DLOG];
     int dl_hi   [4][SLICES][DLOG];
@@ -223,6 +226,12 @@ package xbar_model_pkg;
 
     access cur;
 
+    // sweep coverage: bits seen on each slot and slice pairing, and codes seen on each slice
+    bit       tally;
+    bit [6:0] seen_ones  [4][SLOTS][SLICES];
+    bit [6:0] seen_zeros [4][SLOTS][SLICES];
+    bit       seen_code  [4][SLICES][DEPTH+1];
+
     function new(string name_in);
       name = name_in;
       max_errors = 8;
@@ -235,6 +244,18 @@ package xbar_model_pkg;
       swaps = 0;
       rdata_known = 0;
       last_rdata = 0;
+      port_held = 1;
+      tally = 0;
+      for (int g = 0; g < 4; g++) begin
+        for (int s = 0; s < SLOTS; s++)
+          for (int k = 0; k < SLICES; k++) begin
+            seen_ones[g][s][k] = 0;
+            seen_zeros[g][s][k] = 0;
+          end
+        for (int k = 0; k < SLICES; k++)
+          for (int c = 0; c <= DEPTH; c++)
+            seen_code[g][k][c] = 0;
+      end
       for (int i = 0; i < HIST; i++)
         for (int g = 0; g < 4; g++)
           for (int k = 0; k < SLICES; k++)
@@ -303,7 +324,7 @@ package xbar_model_pkg;
         live = 1;
         base = g_edge + 4;
         now_t = -4;
-        if (cur != null && cur.waiting && !cur.done)
+        if (cur != null && cur.waiting && !cur.done && !port_held)
           arm(cur, 0);
         return;
       end
@@ -373,6 +394,11 @@ package xbar_model_pkg;
         for (int s = 0; s < SLOTS; s++)
           m.slot[g][s] = shadow[g][s];
       return m;
+    endfunction
+
+    // Active entry once every commit has settled.
+    function int active_slice(int g, int s);
+      return tl_map[tl_map.size() - 1].slot[g][s];
     endfunction
 
     function void range_of(int i, output int lo, output int hi);
@@ -588,10 +614,17 @@ package xbar_model_pkg;
       cur = a;
       a.armed = 0;
       a.waiting = 0;
-      if (live)
+      if (live && !port_held)
         arm(a, g_edge - base);
       else
         a.waiting = 1;
+    endfunction
+
+    // Called at the first reg_clk edge at which the port may accept after its reset.
+    function void port_release(int g_edge);
+      port_held = 0;
+      if (live && cur != null && cur.waiting && !cur.done)
+        arm(cur, g_edge - base < 0 ? 0 : g_edge - base);
     endfunction
 
     // Closes the windows that the access opened; x_hi is the last edge at which it can act.
@@ -817,8 +850,7 @@ package xbar_model_pkg;
           if (got !== v0 && !(two && got === v1)) begin
             ok = 0;
             if (first_err == "")
-              first_err = $sformatf({"engine %0d frame %0d beat %0d (row %0d, quarter %0d) sample %0d: ",
-                                     "got %0d, expected %0d%s from group %0d slot %0d slice %0d"},
+              first_err = $sformatf("engine %0d frame %0d beat %0d (row %0d, quarter %0d) sample %0d: got %0d, expected %0d%s from group %0d slot %0d slice %0d",
                                     e, f, k, 8 * e + j, q, i, got, v0,
                                     two ? $sformatf(" or %0d", v1) : "", g, s, sl);
           end
@@ -830,6 +862,49 @@ package xbar_model_pkg;
         fail(first_err);
       else
         hyps = keep;
+      // Every third edge is enough to see each pairing and costs a third of the time.
+      if (tally && hyps.size() == 1 && now_t % 3 == 0)
+        tally_beat(f, q, t_tap, data);
+    endfunction
+
+    // SWEEP COVERAGE
+    function void tally_beat(int f, int q, int t_tap, logic [174:0] data);
+      for (int i = 0; i < 25; i++) begin
+        int n = 25 * q + i;
+        int g = n % 4;
+        int s = n / 4;
+        int sl = slice_of(f, g, s, hyps[0]);
+        int code;
+        bit certain;
+        seen_ones[g][s][sl] |= data[7 * i +: 7];
+        seen_zeros[g][s][sl] |= ~data[7 * i +: 7];
+        code = code_at(g, sl, t_tap, certain);
+        if (certain)
+          seen_code[g][sl][code] = 1;
+      end
+    endfunction
+
+    // Pairings of slot and slice without both values on every bit, and codes never seen, in checked beats.
+    function int tally_gaps(output string first);
+      int gaps = 0;
+      first = "";
+      for (int g = 0; g < 4; g++) begin
+        for (int s = 0; s < SLOTS; s++)
+          for (int k = 0; k < SLICES; k++)
+            if (seen_ones[g][s][k] != 7'h7f || seen_zeros[g][s][k] != 7'h7f) begin
+              if (gaps == 0)
+                first = $sformatf("group %0d slot %0d slice %0d", g, s, k);
+              gaps++;
+            end
+        for (int k = 0; k < SLICES; k++)
+          for (int c = 0; c <= DEPTH; c++)
+            if (!seen_code[g][k][c]) begin
+              if (gaps == 0)
+                first = $sformatf("group %0d slice %0d code %0d", g, k, c);
+              gaps++;
+            end
+      end
+      return gaps;
     endfunction
 
     // Capture edge, within the last 64, of the value seen from slice k of group g; -1 if none.

@@ -94,6 +94,7 @@ module xbar_tb;
   bit    adc_window;                // from an adc_rst_n fall until edge 0 has passed
   int    adc_fall_regs;
   int    regs_since_fall;
+  int    port_edges;                // reg_clk edges with reg_rst_n high since its last fall
   int    base_limit;
   int    shadow_limit;
   int    reset_extra;               // the port sees the adc_clk domain ready some cycles after edge 0
@@ -190,6 +191,7 @@ module xbar_tb;
     adc_window = 1;
     adc_fall_regs = 0;
     regs_since_fall = 0;
+    port_edges = 0;
     edge0_time = -1.0;
     prev_ack = 0;
     last_seen_rdata = 0;
@@ -303,6 +305,12 @@ module xbar_tb;
     g_edge++;
     effect = !adc_rst_n || adc_fell;
     adc_fell = 0;
+    // Scan shift moves every flop of a stitched netlist, so outputs are judged
+    // again only from the third reset edge after scan_en falls.
+    if (scan_en) begin
+      adc_grace = 0;
+      adc_armed = 0;
+    end
     // From a random start, outputs are judged from the third edge of the first reset on.
     if (effect && adc_grace < 3)
       adc_grace++;
@@ -464,12 +472,26 @@ module xbar_tb;
     bit blocked;
     effect = !reg_rst_n || reg_fell;
     reg_fell = 0;
+    if (scan_en) begin
+      reg_grace = 0;
+      reg_armed = 0;
+    end
     if (effect && reg_grace < 3)
       reg_grace++;
     else if (effect)
       reg_armed = 1;
     if (regs_since_fall < 1000)
       regs_since_fall++;
+    // Two synchronizer flops and the synchronous reset hold the port until the third edge with
+    // reg_rst_n high, so the adc_clk domain cannot see an access before that edge.
+    if (!reg_rst_n)
+      port_edges = 0;
+    else if (effect)
+      port_edges = 1;
+    else if (port_edges < 3)
+      port_edges++;
+    if (port_edges == 3 && model.port_held)
+      model.port_release(g_edge);
     if (adc_window) begin
       adc_fall_regs++;
       if (edge0_time >= 0.0 && edge0_time < $realtime)
@@ -611,6 +633,7 @@ module xbar_tb;
     if (verbose)
       $display("%0.3f reg_rst_n falls", $realtime);
     reg_fell = 1;
+    model.port_held = 1;
     reg_resets++;
     if (drop || host_cur == null)
       reg_req = 0;
@@ -822,23 +845,38 @@ module xbar_tb;
   endtask
 
   // SWEEP
-  // Over the rounds every slot takes every slice and every slice every code, in some group.
+  // Slot s takes slice s + round in every group, so each slot meets every slice. Codes move on
+  // every second round, and a slice is left out of the map in one round only, so it carries
+  // every code in a mapped round.
   task automatic test_sweep();
+    string gap;
+    int gaps;
     power_up(2);
     wait_live();
-    for (int round = 0; round < 7; round++) begin
-      for (int g = 0; g < 4; g++) begin
-        for (int k = 0; k < SLICES; k++)
-          set_delay(g, k, (k + 4 * round + g) % (DEPTH + 1));
+    model.tally = 1;
+    for (int round = 0; round < SLICES; round++) begin
+      if (round % 2 == 0)
+        for (int g = 0; g < 4; g++)
+          for (int k = 0; k < SLICES; k++)
+            if (model.dcode[g][k] != (k + g + round / 2) % (DEPTH + 1))
+              set_delay(g, k, (k + g + round / 2) % (DEPTH + 1));
+      for (int g = 0; g < 4; g++)
         for (int s = 0; s < SLOTS; s++)
-          set_shadow(g, s, (s + 4 * round + g) % SLICES);
+          if (model.shadow[g][s] != (s + round) % SLICES)
+            set_shadow(g, s, (s + round) % SLICES);
+      if (round > 0) begin
+        wait_adc(rng.below(32));
+        commit();
+        wait_quiet();
       end
-      wait_adc(rng.below(32));
-      commit();
-      wait_quiet();
-      if (round == 3)
+      if (round == SLICES / 2)
         read_all(0, 0, 1);
     end
+    wait_frames(6);
+    model.tally = 0;
+    gaps = model.tally_gaps(gap);
+    if (gaps > 0)
+      model.fail($sformatf("sweep left %0d pairings or codes unchecked, first %s", gaps, gap));
     read_all(1, 1, 1);
   endtask
 
@@ -1094,15 +1132,17 @@ module xbar_tb;
     commit();
     wait_quiet();
 
-    // a request held across the reset is served after it
+    // A request held across the reset is served after it. The delay write goes to a mapped slice
+    // with a new code, so the data show the edge at which it was accepted.
     wait_idle();
     reg_reset_on(1);
     wait_reg(2);
-    a = post(1, delay_addr(3, 9), DEPTH);
+    k = model.active_slice(3, 9);
+    a = post(1, delay_addr(3, k), (model.dcode[3][k] + 1 + rng.below(DEPTH)) % (DEPTH + 1));
     wait_reg(4);
     reg_reset_off();
     finish_access(a);
-    rd(delay_addr(3, 9));
+    rd(delay_addr(3, k));
 
     // an access in the first cycle after the reset ends
     reg_reset_on(1);
@@ -1111,6 +1151,14 @@ module xbar_tb;
     a = post(1, shadow_addr(1, 12), 0);
     finish_access(a);
     rd(shadow_addr(1, 12));
+    wait_reg(10);
+    reg_reset_on(1);
+    wait_reg(3);
+    reg_reset_off();
+    k = model.active_slice(2, 17);
+    a = post(1, delay_addr(2, k), (model.dcode[2][k] + 1 + rng.below(DEPTH)) % (DEPTH + 1));
+    finish_access(a);
+    rd(delay_addr(2, k));
 
     // both resets together, and a request held across them
     wait_reg(10);
