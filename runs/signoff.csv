@@ -1,4 +1,18 @@
 name,figure,value
+corner_turn,bench_latency_cycles,47
+corner_turn,bench_samples_per_cycle,100
+corner_turn,cell_area_um2,1978.3
+corner_turn,core_area_um2,8919.37
+corner_turn,die_area_um2,9526.72
+corner_turn,excepted_endpoints,0
+corner_turn,exceptions,2
+corner_turn,hold_slack_ns,0.005785
+corner_turn,period_ns,0.941
+corner_turn,power_mw,103.427
+corner_turn,setup_slack_ns,0.071132
+corner_turn,synth_cells,8833
+corner_turn,timed_endpoints,15308
+corner_turn,wire_length_um,148323
 slice_group,bench_latency_cycles,47
 slice_group,bench_samples_per_cycle,100
 slice_group,cell_area_um2,3144.34
