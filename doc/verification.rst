@@ -32,7 +32,8 @@ alignment, Slot mapping and Engine stream ports).
   drives random address, data and write bit.
 * ``scan_in`` carries random values. ``scan_en`` is low, apart from one pulse
   at power-up while both resets are asserted, after which both stay asserted
-  for a few more cycles.
+  for a few more cycles. A shift moves every flop of a stitched netlist, so
+  outputs are judged only from the third reset edge after the pulse.
 
 The specification does not fix how many edges an access takes, so the model
 knows each access by a window, from the ``adc_clk`` edge at which it is
@@ -52,6 +53,10 @@ The register port is also held to these rules:
 * ``reg_ack`` is never high for two cycles, never without an access, never
   after an edge that sees ``reg_rst_n`` low, and never from the third
   ``reg_clk`` edge after ``adc_rst_n`` falls until edge 0 has passed.
+* After ``reg_rst_n`` rises, the two synchronizer flops and the synchronous
+  reset keep the port from accepting before the third ``reg_clk`` edge at
+  which ``reg_rst_n`` is high. The window of an access presented earlier opens
+  at that edge, so a delay write whose new code reaches the data sooner fails.
 * An access completes within 13 ``reg_clk`` cycles at nominal clocks. The
   bound grows after a reset, and for a valid ``SHADOW`` write, which may wait
   up to two frames for a swap.
@@ -120,7 +125,10 @@ check, and shortens the run.
        exactly once), cutting shadow writes earlier (made at most once),
        cutting a commit so that the next access meets its pending swap, a
        request held across the reset, one in the first cycle after it, and
-       both resets together. Streams and the map run on unchanged.
+       both resets together. The held request and a second one in the first
+       cycle are delay writes to mapped slices with new codes, so the data
+       show the edge at which each was accepted. Streams and the map run on
+       unchanged.
      - Clocks and resets, Resets and the register port, Where requests meet.
        Design review rows 5 and 12
    * - ``+test=collisions +seed=6 +adc_ns=3.7``
@@ -144,19 +152,55 @@ check, and shortens the run.
      - As seed 4, with the reset landing at other handshake phases.
      - As seed 4
    * - ``+test=sweep +seed=11 +adc_ns=4.3``
-     - Seven rounds of new delays in every slice and a new map in every group,
-       each committed at a random phase. Over the rounds every slot takes
-       every slice and every slice every code, in some group. Commit windows
-       are a few edges wide, so the row-30 rule is checked closely. Every
-       map entry and delay code is read back.
+     - 26 rounds. Round 0 keeps the identity map, and each later round is
+       committed at a random phase. In round r slot s of every group takes
+       slice (s + r) mod 26, and every second round sets slice k of group g to
+       code (k + g + r div 2) mod 13. Every slot of every group thus carries
+       every slice, and every slice carries every code in a round in which it
+       is mapped. The model tallies the checked beats, and the run fails
+       unless each pairing of slot and slice has shown both values on all
+       seven bits and each code has been seen. Commit windows are a few edges
+       wide, so the row-30 rule is checked closely. Every map entry and delay
+       code is read back.
      - Delay alignment, Slot mapping, and the frame-boundary case of Where
        requests meet. Design review rows 2 and 7
    * - ``+test=reg_reset +seed=12 +adc_ns=1.7``
      - As seed 5, at another clock ratio.
      - As seed 5
 
-The twelve runs take about 9 s together in Verilator, and each ends with a
+The twelve runs take 8 to 10 s together in Verilator, depending on the
+machine's load, and the sweep about 4 s of that. Each run ends with a
 ``SUMMARY`` line that counts beats, accesses, swaps and cut accesses.
+
+Mutant check
+------------
+
+Sign-off draws its mutants at each level and runs the twelve runs against
+them. The partitions' draws are made in ``u_group0`` and ``u_turn`` of the
+same bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Level
+     - Draw over all modules (26 of 30 needed)
+     - Control draw (14 of 20 needed)
+   * - ``xbar_top``
+     - 29 of 30
+     - 20 of 20, one more proved equivalent and replaced
+   * - ``slice_group``
+     - 30 of 30
+     - 20 of 20
+   * - ``corner_turn``
+     - 30 of 30
+     - 17 of 20
+
+The survivor at the top inverts the write clock of one corner-turn macro (see
+Limits). The three at the corner turn hold ``bank_enable`` high in one band,
+so the macros also run while the partition is in reset. Every word they write
+then is written again after the reset before a valid beat reads it, and their
+reads reach the engines only while ``valid`` is low.
 
 Running the bench
 -----------------
@@ -184,5 +228,15 @@ Limits
 * The frame counter is seen only up to about a thousand frames.
 * Both resets at once with an access under way is left out, because the
   specification does not say what becomes of that access.
+* After ``reg_rst_n`` the specification bounds only the earliest edge at
+  which the port can accept, through its two synchronizer flops. It gives no
+  exact count of ``reg_clk`` cycles from acceptance to ``reg_ack``, so the
+  release is checked through the data of a delay write and not through the
+  acknowledge.
+* A fault that moves a corner-turn macro's writes to the falling edge of
+  ``adc_clk`` cannot be seen in zero-delay simulation. The schedule never
+  reads bank 1, 2 or 3 at the address it writes on the same edge, and bank 0
+  does so only while the rows wait for the first frame after a reset, when
+  no output is valid. Such a fault is left to timing.
 * At D = 12 the measured latency is 47 cycles, as the specification states,
   which is over the locked goal of 46 for ``bench_latency_cycles``.

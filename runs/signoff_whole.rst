@@ -49,3 +49,23 @@ to the cells' pins without device extraction, since ASAP7 has no LVS deck;
 DRC ran on sampled windows of each die. The corner turn's power includes
 88.3 mW that sign-off gives the 12 macros, and its paths through the macros
 rest on their typical-only view, so both are estimates.
+
+Top
+---
+
+The top's whole run (commit 0f45511) passed 25 checks, among them slack,
+electrical, clocks, crossings, equivalence, gate-level runs, mutants (29 of
+30), power and IR drop, and failed three::
+
+    FAIL  drc   fail gds/cells: 2 cells differ between the GDS and the database:
+                slice_group is not drawn as in its library, corner_turn is not ...
+    FAIL  lvs   error run: the connections were not traced, since the cells differ
+    FAIL  levels  fail corner_turn: no run of its own has judged this GDS
+    OPEN  goals   fail bench_latency_cycles: 47 (at most 46) [open: ...]
+
+The configuration named the top's own GDS, in which the partitions are empty
+cells. It now names the merged GDS, and a run of DRC and LVS alone on it
+passed (``--only drc,lvs``, 25 minutes). The levels check found no corner-turn
+run on the corner turn's present GDS file, which was streamed again after that
+partition's whole run. The latency goal is the pending item. A whole top run on
+the mended configuration has not been made yet.

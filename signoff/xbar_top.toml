@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/xbar_top/1_synth.v"
 def = "build/xbar_top/6_final.def"
-gds = "build/xbar_top/6_final.gds"
+gds = "build/xbar_top/xbar_top.gds"
 
 [[mode]]
 name = "func"
