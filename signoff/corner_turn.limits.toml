@@ -23,3 +23,7 @@ uncertainty_ns = [0.008, 0.028]
 
 [power]
 macro_mw = { fakeregfile_64x64 = 1.5 }   # estimate for each macro, as the specification assumes
+
+[[goal]]
+figure = "die_area_um2"
+max = 9527                       # outline at RTL freeze, from 50% utilization

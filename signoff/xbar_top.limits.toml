@@ -63,4 +63,8 @@ min = 100
 
 [[goal]]
 figure = "bench_latency_cycles"
-max = 46
+max = 50                           # 38 + D at the frozen delay-line depth D = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 36727                        # outline at RTL freeze, from the partitions' utilization
