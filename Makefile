@@ -120,7 +120,17 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.sha
 	$$(STAGE_ENV_$(1)) $$(PNR_RUN) flow/stages/route.tcl > $(BUILD)/$(1)/logs/5_route.log 2>&1
 	@cat $(BUILD)/$(1)/reports/5_route_summary.txt
 
-$(BUILD)/$(1)/6_final.sha: $(BUILD)/$(1)/5_route.odb FORCE
+# The post-route ECO repairs what extraction shows still violated, on the
+# routed database, and saves the result as a stage of its own.
+$(BUILD)/$(1)/5_eco.sha: $(BUILD)/$(1)/5_route.odb FORCE
+	@$(STAMP) $$@ $$< flow/stages/eco.tcl $$(LATE_STAGE_FILES) $$(LEVEL_FILES_$(1))
+
+$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_eco.sha
+	@echo "post-route ECO of $(1)"
+	$$(STAGE_ENV_$(1)) $$(PNR_RUN) flow/stages/eco.tcl > $(BUILD)/$(1)/logs/5_eco.log 2>&1
+	@cat $(BUILD)/$(1)/reports/5_eco_summary.txt
+
+$(BUILD)/$(1)/6_final.sha: $(BUILD)/$(1)/5_eco.odb FORCE
 	@$(STAMP) $$@ $$< flow/stages/final.tcl $$(LATE_STAGE_FILES) $$(LEVEL_FILES_$(1))
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.sha
@@ -131,7 +141,12 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.sha
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final_SS.spef $(BUILD)/$(1)/6_final_FF.spef: \
   $(BUILD)/$(1)/6_final.odb
 
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
+# The GDS is streamed again only when the final DEF or the views it reads
+# change in content, so that a sign-off run stays on the file it judged.
+$(BUILD)/$(1)/6_final_gds.sha: $(BUILD)/$(1)/6_final.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/6_final.def -s "$$(KIT_LEFS) $$(KIT_GDS) $(MACROS_$(1)) $(GDS_EMPTY_CELLS)"
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final_gds.sha
 	@echo "GDS of $(1)"
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/$(1)/6_final.lyt --reference-dir $(BUILD)/$(1) \
@@ -141,9 +156,10 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
 	  -rd out_file=$(BUILD)/$(1)/6_final.tmp.gds -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/6_final_gds.log 2>&1
 	mv $(BUILD)/$(1)/6_final.tmp.gds $$@
 
-.PHONY: cts-$(1) route-$(1) final-$(1) signoff-partial-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) signoff-partial-$(1)
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
 route-$(1): $(BUILD)/$(1)/5_route.odb
+eco-$(1): $(BUILD)/$(1)/5_eco.odb
 final-$(1): $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,SS FF TT,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
 
 # The sign-off checks that bear on the layout, one run at a time.
@@ -229,7 +245,15 @@ $(BUILD)/xbar_top/5_route.odb: $(BUILD)/xbar_top/5_route.sha
 	$(STAGE_ENV_xbar_top) $(PNR_RUN) flow/stages/route.tcl > $(BUILD)/xbar_top/logs/5_route.log 2>&1
 	@cat $(BUILD)/xbar_top/reports/5_route_summary.txt
 
-$(BUILD)/xbar_top/6_final.sha: $(BUILD)/xbar_top/5_route.odb FORCE
+$(BUILD)/xbar_top/5_eco.sha: $(BUILD)/xbar_top/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/stages/eco.tcl $(TOP_STAGE_FILES)
+
+$(BUILD)/xbar_top/5_eco.odb: $(BUILD)/xbar_top/5_eco.sha
+	@echo "post-route ECO of xbar_top"
+	$(STAGE_ENV_xbar_top) $(PNR_RUN) flow/stages/eco.tcl > $(BUILD)/xbar_top/logs/5_eco.log 2>&1
+	@cat $(BUILD)/xbar_top/reports/5_eco_summary.txt
+
+$(BUILD)/xbar_top/6_final.sha: $(BUILD)/xbar_top/5_eco.odb FORCE
 	@$(STAMP) $@ $< flow/stages/final.tcl $(TOP_STAGE_FILES)
 
 $(BUILD)/xbar_top/6_final.odb: $(BUILD)/xbar_top/6_final.sha
@@ -242,7 +266,11 @@ $(BUILD)/xbar_top/6_final.def $(BUILD)/xbar_top/6_final.v $(BUILD)/xbar_top/6_fi
 
 TOP_EMPTY_CELLS := $(GDS_EMPTY_CELLS)|$(subst $(eval) ,|,$(PARTITIONS_xbar_top))
 
-$(BUILD)/xbar_top/6_final.gds: $(BUILD)/xbar_top/6_final.odb $(TOP_VIEWS)
+$(BUILD)/xbar_top/6_final_gds.sha: $(BUILD)/xbar_top/6_final.odb $(TOP_VIEWS) FORCE
+	@$(STAMP) $@ $(BUILD)/xbar_top/6_final.def $(foreach partition,$(PARTITIONS_xbar_top),$(BUILD)/$(partition)/abstract/$(partition).lef) \
+	  -s "$(KIT_LEFS) $(KIT_GDS) $(TOP_EMPTY_CELLS)"
+
+$(BUILD)/xbar_top/6_final.gds: $(BUILD)/xbar_top/6_final_gds.sha
 	@echo "GDS of xbar_top"
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/xbar_top/6_final.lyt --reference-dir $(BUILD)/xbar_top \
@@ -262,9 +290,10 @@ $(BUILD)/xbar_top/xbar_top.gds: $(BUILD)/xbar_top/6_final.gds scripts/merge_gds.
 	  | tee $(BUILD)/xbar_top/logs/merge_gds.log
 	mv $@.tmp $@
 
-.PHONY: cts-xbar_top route-xbar_top final-xbar_top gds-xbar_top signoff-partial-xbar_top
+.PHONY: cts-xbar_top route-xbar_top eco-xbar_top final-xbar_top gds-xbar_top signoff-partial-xbar_top
 cts-xbar_top: $(BUILD)/xbar_top/4_cts.odb
 route-xbar_top: $(BUILD)/xbar_top/5_route.odb
+eco-xbar_top: $(BUILD)/xbar_top/5_eco.odb
 final-xbar_top: $(BUILD)/xbar_top/6_final.gds
 gds-xbar_top: $(BUILD)/xbar_top/xbar_top.gds
 
@@ -591,30 +620,54 @@ check-own: $(addprefix check-scan-,$(LEVELS)) check-four-state check-targets che
 check-own-selftest: check-scan-selftest check-four-state-selftest check-targets-selftest check-clock-tree-selftest
 
 # SIGN-OFF
-# Every level from its RTL to GDS, then sign-off one level at a time, the
-# partitions first because the top's level check reads their runs, then the
-# project's own checks. Each step runs even after a failure, so that one run
-# lists every miss, and the target fails if any step failed.
+# Every level from its RTL to GDS, then sign-off: both partitions side by
+# side, then the top, whose level check reads the partitions' runs, beside the
+# project's own checks on the final netlists and databases and the hand-off
+# views. Each step runs even
+# after a failure, so that one run lists every miss, and the target fails if
+# any step failed. Each step's output goes to build/signoff/STEP.log, and its
+# last lines are shown. The runs write their figures to runs/signoff.csv.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_STEPS = signoff-build signoff-slice_group signoff-corner_turn signoff-xbar_top \
-  flat-timing check-own check-floorplan-slice_group check-floorplan-corner_turn check-floorplan-xbar_top
+SIGNOFF_PARTITION_THREADS ?= 7
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_CHECKS = flat-timing check-own check-floorplan-slice_group check-floorplan-corner_turn check-floorplan-xbar_top
+OWN_CHECK_STAGE := CHECK_STAGE=6_final CLOCK_STAGE=6_final
 
-.PHONY: signoff signoff-build $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff signoff-build signoff-checks $(addprefix signoff-,$(LEVELS))
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	@mkdir -p $(BUILD)/signoff
+	@step() { \
+	  if $(MAKE) --no-print-directory $$1 > $(BUILD)/signoff/$$1.log 2>&1; then echo "signoff: $$1 passed"; \
+	  else echo "signoff: $$1 failed"; echo $$1 >> $(BUILD)/signoff/failed.txt; fi; \
+	  grep -E '^(SIGNOFF|ci:|[0-9]+ passed|signoff-checks:)' $(BUILD)/signoff/$$1.log | tail -n 12 | sed 's/^/  /'; }; \
+	rm -f $(BUILD)/signoff/failed.txt; \
+	echo "signoff: signoff-build"; \
+	$(MAKE) --no-print-directory signoff-build || echo signoff-build >> $(BUILD)/signoff/failed.txt; \
+	step signoff-slice_group & step signoff-corner_turn & wait; \
+	step signoff-xbar_top & step signoff-checks & step handoff & wait; \
+	if [ -s $(BUILD)/signoff/failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(BUILD)/signoff/failed.txt)"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
 
 signoff-build:
-	$(MAKE) --no-print-directory final-slice_group final-corner_turn
-	$(MAKE) --no-print-directory final-xbar_top gds-xbar_top handoff
+	$(MAKE) --no-print-directory -j 2 final-slice_group final-corner_turn
+	$(MAKE) --no-print-directory final-xbar_top gds-xbar_top
 
-$(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$*
+signoff-slice_group signoff-corner_turn: signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_PARTITION_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+
+signoff-xbar_top:
+	signoff run signoff/xbar_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/xbar_top
+
+# The own checks, one after another on four threads, each run even after a
+# failure.
+signoff-checks:
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff-checks: $$check"; \
+	  $(MAKE) --no-print-directory $(OWN_CHECK_STAGE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
+	echo "signoff-checks: every own check passed"
 
 # HAND-OFF VIEWS
 # What chip integration takes from the whole block: the merged GDS, the top's

@@ -2,7 +2,7 @@ source flow/lib/flow.tcl
 source flow/stages/layout.tcl
 
 set ::clock_tree_built 1
-open_stage 5_route
+open_stage 5_eco
 
 # FILL
 filler_placement $fill_cells
