@@ -672,19 +672,24 @@ signoff-checks:
 # HAND-OFF VIEWS
 # What chip integration takes from the whole block: the merged GDS, the top's
 # abstract and one timing view a corner, the netlists of every level, their
-# parasitics at both corners, and the constraints of both modes.
+# parasitics at both extraction corners, the constraints of both modes written
+# out on the final layout, and the partitions' abstracts.
 $(eval $(call abstract_rules,xbar_top))
 HANDOFF := $(BUILD)/handoff
+HANDOFF_ENV = $(STAGE_ENV_xbar_top) HANDOFF_DIR=$(HANDOFF)
 
 .PHONY: handoff
-handoff: $(BUILD)/xbar_top/xbar_top.gds $(ABSTRACT_xbar_top) \
+handoff: $(BUILD)/xbar_top/xbar_top.gds $(ABSTRACT_xbar_top) $(foreach partition,$(HARDENED),$(ABSTRACT_$(partition))) \
   $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/6_final_SS.spef $(BUILD)/$(level)/6_final_FF.spef)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/xbar_top/xbar_top.gds $(ABSTRACT_xbar_top) constraints/xbar_top_func.sdc constraints/xbar_top_shift.sdc $(HANDOFF)/
+	mkdir -p $(HANDOFF)/partitions $(BUILD)/xbar_top/logs
+	$(foreach view,func shift lef,$(HANDOFF_ENV) VIEW=$(view) $(PNR_RUN) flow/stages/handoff.tcl \
+	  > $(BUILD)/xbar_top/logs/handoff_$(view).log 2>&1 &&) true
+	cp $(BUILD)/xbar_top/xbar_top.gds $(filter %.lib,$(ABSTRACT_xbar_top)) $(HANDOFF)/
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/6_final.v $(HANDOFF)/$(level).v;)
 	$(foreach level,$(LEVELS),$(foreach corner,SS FF,cp $(BUILD)/$(level)/6_final_$(corner).spef $(HANDOFF)/$(level)_$(corner).spef;))
-	@ls $(HANDOFF)
+	cp $(foreach partition,$(HARDENED),$(ABSTRACT_$(partition))) $(HANDOFF)/partitions/
+	@cd $(HANDOFF) && find . -type f | sort | sed 's|^\./||'
 
 # README PICTURE
 # doc/layout.png is drawn from the merged GDS and committed with the README.
