@@ -673,7 +673,8 @@ signoff-checks:
 # What chip integration takes from the whole block: the merged GDS, the top's
 # abstract and one timing view a corner, the netlists of every level, their
 # parasitics at both extraction corners, the constraints of both modes written
-# out on the final layout, and the partitions' abstracts.
+# out on the final layout, the partitions' abstracts, and the clock insertion
+# of every level at each corner.
 $(eval $(call abstract_rules,xbar_top))
 HANDOFF := $(BUILD)/handoff
 HANDOFF_ENV = $(STAGE_ENV_xbar_top) HANDOFF_DIR=$(HANDOFF)
@@ -685,6 +686,8 @@ handoff: $(BUILD)/xbar_top/xbar_top.gds $(ABSTRACT_xbar_top) $(foreach partition
 	mkdir -p $(HANDOFF)/partitions $(BUILD)/xbar_top/logs
 	$(foreach view,func shift lef,$(HANDOFF_ENV) VIEW=$(view) $(PNR_RUN) flow/stages/handoff.tcl \
 	  > $(BUILD)/xbar_top/logs/handoff_$(view).log 2>&1 &&) true
+	$(foreach level,$(LEVELS),$(foreach corner,SS TT FF,$(STAGE_ENV_$(level)) HANDOFF_DIR=$(HANDOFF) VIEW=clock_$(corner) \
+	  $(PNR_RUN) flow/stages/handoff.tcl > $(BUILD)/$(level)/logs/handoff_clock_$(corner).log 2>&1 &&)) true
 	cp $(BUILD)/xbar_top/xbar_top.gds $(filter %.lib,$(ABSTRACT_xbar_top)) $(HANDOFF)/
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/6_final.v $(HANDOFF)/$(level).v;)
 	$(foreach level,$(LEVELS),$(foreach corner,SS FF,cp $(BUILD)/$(level)/6_final_$(corner).spef $(HANDOFF)/$(level)_$(corner).spef;))

@@ -2,7 +2,7 @@ source flow/lib/flow.tcl
 source flow/stages/layout.tcl
 
 set handoff_dir $::env(HANDOFF_DIR)
-file mkdir $handoff_dir
+file mkdir $handoff_dir/reports
 
 # CONSTRAINTS
 # The project's SDC finds its reference register when it is read. The chip
@@ -21,6 +21,34 @@ if {$view in {func shift}} {
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $handoff_dir/${level}_$view.sdc
   puts "hand-off: constraints of $view"
+  exit
+}
+
+# CLOCK INSERTION
+# The mean rising-edge arrival at the registers and at the partition and macro
+# clock pins, at one corner a session. A corner without SPEF of its own (TT)
+# reads the SS one, since the kit has one set of extraction rules.
+if {[regexp {^clock_(SS|TT|FF)$} $view -> corner]} {
+  set kit_corners [list $corner]
+  set ::clock_tree_built 1
+  read_kit
+  read_db $build_dir/6_final.odb
+  set spef $build_dir/6_final_$corner.spef
+  if {![file exists $spef]} {
+    set spef $build_dir/6_final_SS.spef
+  }
+  read_spef $spef
+  read_constraints func
+  set_propagated_clock [all_clocks]
+  set file [open $handoff_dir/reports/${level}_clock_$corner.txt w]
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    puts $file "$name at $corner"
+    puts $file [spread_line "  registers" [clock_arrivals $name $corner [register_clock_pins $name]]]
+    puts $file [spread_line "  macro clock pins" [clock_arrivals $name $corner [macro_clock_pins]]]
+  }
+  close $file
+  puts "hand-off: clock insertion of $level at $corner"
   exit
 }
 
