@@ -370,6 +370,17 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
+# PIN ORDER
+# doc/pin_order.rst is written from the placed DEF of every level and
+# committed, and the floorplan check holds each layout to it.
+PIN_STAGE ?= 3_place
+
+.PHONY: pin-order
+pin-order: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(PIN_STAGE).def)
+	BUILD=$(BUILD) STAGE=$(PIN_STAGE) OUTPUT=doc/pin_order.rst LEVELS="$(LEVELS)" \
+	  $(foreach level,$(LEVELS),MACROS_$(level)="$(MACROS_$(level))" BLACKBOXES_$(level)="$(BLACKBOXES_$(level))") \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(CI_THREADS) scripts/pin_order.tcl 2>&1 | grep -v '^\[INFO'
+
 # A copy of the placed DEF and settings with known faults must fail, with every
 # line of its list in tests/cases.
 define floorplan_selftest_rules
