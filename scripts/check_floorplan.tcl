@@ -13,6 +13,13 @@ set chain_spread 4
 set slice_bits 7
 set group_slices 26
 
+# Pins are fixed in the floorplan and no later stage moves them, so a row end
+# may differ from the table only by its rounding. The slack is about a tenth of
+# the M4 pitch (0.048 um), so a row end moved by one track fails.
+source scripts/pin_table.tcl
+set pin_table doc/pin_order.rst
+set pin_table_slack 0.005
+
 set passed 0
 set failed 0
 
@@ -410,6 +417,76 @@ if {[catch {
       check_order "group and slice order" [ports_matching adc_group*] group_slice_key group_slice_label
       check_order "engine order" [ports_matching mlse*] engine_key engine_label
     }
+  }
+
+  # PIN TABLE
+  if {[catch {
+    set rows [read_pin_rows $pin_table $level]
+    set expected {}
+    set order {}
+    set ends {}
+    foreach row $rows {
+      lassign $row edge number buses count from to layer
+      set names [row_pins $row]
+      foreach name $names {
+        dict set expected $name [list $edge $layer]
+        dict lappend order $edge $name
+      }
+      dict set ends [lindex $names 0] $from
+      dict set ends [lindex $names end] $to
+    }
+
+    set pins [edge_pins $block]
+    set placed {}
+    set position {}
+    foreach pin $pins {
+      lassign $pin edge name layer at
+      dict set placed $name [list $edge $layer]
+      dict set position $name $at
+    }
+
+    set wrong {}
+    foreach name [dict keys $expected] {
+      if {![dict exists $placed $name]} {
+        lappend wrong "$name is not placed"
+      }
+    }
+    dict for {name place} $placed {
+      lassign $place edge layer
+      if {![dict exists $expected $name]} {
+        lappend wrong "$name is not in the table"
+        continue
+      }
+      lassign [dict get $expected $name] table_edge table_layer
+      if {$edge ne $table_edge} {
+        lappend wrong "$name on the $edge edge, not $table_edge"
+      } elseif {$layer ne $table_layer} {
+        lappend wrong "$name on $layer, not $table_layer"
+      }
+    }
+    dict for {edge names} $order {
+      set along [lmap pin $pins {
+        if {[lindex $pin 0] ne $edge} continue
+        lindex $pin 1
+      }]
+      foreach name [out_of_order $along $names] {
+        lappend wrong "$name out of order on the $edge edge"
+      }
+    }
+    dict for {name at} $ends {
+      if {[dict exists $position $name] && abs([dict get $position $name] - $at) > $pin_table_slack} {
+        lappend wrong [format "%s at %.3f um, not %.3f" $name [dict get $position $name] $at]
+      }
+    }
+
+    if {[llength $wrong]} {
+      report 0 "pin table" [first $wrong]
+    } else {
+      report 1 "pin table" "all [dict size $placed] signal pins on the edge and layer and in the order of\
+        $pin_table ([llength $rows] rows), row ends within $pin_table_slack um"
+    }
+  } error]} {
+    report 0 "pin table" $error
   }
 
   # PIN BANDS

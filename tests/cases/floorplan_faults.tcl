@@ -132,6 +132,11 @@ switch $level {
 
     # SLOT BITS IN EACH OTHER'S BAND
     swap_pins {slot_data0[0]} {slot_data0[174]}
+
+    # SLOT BITS OF TWO BUSES SWAPPED
+    # Both lie in band 0 with nine pins between them, so only the pin table
+    # sees the swap.
+    swap_pins {slot_data0[3]} {slot_data2[89]}
   }
 }
 
