@@ -347,8 +347,8 @@ Target                              Work
 ``make check-own``                  scan flush through every chain, four-state run after
                                     reset, the targets that sign-off does not bound, and
                                     the clock-tree targets across the hierarchy
-``make check-floorplan-<level>``    pins, order, bands, macros, scan chains, layers and
-                                    utilization on the placed DEF
+``make check-floorplan-<level>``    pins, order, the pin table, bands, macros, scan chains,
+                                    layers and utilization on the placed DEF
 ``make signoff``                    all of the above, in order
 ==================================  ======================================================
 
@@ -360,6 +360,16 @@ floorplan check of each level. Every step runs even after an earlier one has
 failed, so that one run lists every miss, and the target fails if any step
 failed. Each own check has a selftest that passes only when the check fails on
 a known fault from ``tests/cases``.
+
+The pin order of every level is generated into ``doc/pin_order.rst`` by
+``make pin-order`` from the placed DEF of each level (``PIN_STAGE`` picks
+another stage), and the file is committed. The floorplan check holds each
+placed layout to it. A pin on another edge or layer or out of the table's
+order fails the check, and so does the first or last pin of a row that lies
+more than 0.005 um from its listed position. No stage after the floorplan
+moves a pin, so that slack only covers the table's rounding, and a row end
+moved by one M4 track (0.048 um) fails. When the pins are changed on purpose,
+the table is generated again and committed with the change.
 
 ``make ci`` is separate. It places the partitions, proves their placed
 netlists and the top's synthesized netlist equal to the RTL, and runs the

@@ -82,6 +82,7 @@ Other targets:
 | `make synth-<level>` ... `final-<level>` | one stage of a level's flow, rerun only when its inputs' content changes |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own checks |
 | `make check-own` | scan flush through every chain, four-state run, targets, clock-tree figures |
+| `make pin-order` | writes `doc/pin_order.rst` from the placed DEF of every level |
 
 `build/` may be a link to a folder with room (the flow writes several GB).
 
@@ -102,4 +103,5 @@ GDS merge. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `doc/verification.rst` | the testbench and its runs |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/integration.rst` | notes for the chip that instantiates the block |
+| `doc/pin_order.rst` | pins of every level in order along each edge, generated, and held by the floorplan check |
 | `runs/README.rst` | the table of layout runs and a record of each run that decided something |
