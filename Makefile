@@ -707,6 +707,9 @@ handoff: $(BUILD)/xbar_top/xbar_top.gds $(ABSTRACT_xbar_top) $(foreach partition
 
 # README PICTURE
 # doc/layout.png is drawn from the merged GDS and committed with the README.
+# The top's DEF gives the bus and clock nets, the corner turn's DEF its macros.
+PICTURE_INPUTS := $(BUILD)/xbar_top/xbar_top.gds $(BUILD)/xbar_top/6_final.def $(BUILD)/corner_turn/6_final.def
+
 .PHONY: picture
-picture: $(BUILD)/xbar_top/xbar_top.gds scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py $< doc/layout.png 300
+picture: $(PICTURE_INPUTS) scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_INPUTS) $(KIT_DIR)/lef/$(MACROS_corner_turn).lef doc/layout.png 720
