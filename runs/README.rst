@@ -41,6 +41,10 @@ top_port_buffers, buffers    xbar_top     sign-off  +51.6  0    +6.5  --        
 top_port_buffers, flat       all          6_final   +51.5  0    +6.0  --        --   --          --
 signoff_whole, whole run     slice_group  sign-off  +58.0  0    +5.5  0 (0)     0    3,144       4.7%
 signoff_whole, whole run     corner_turn  sign-off  +71.1  0    +5.8  0 (428)   0    1,978       5.3%
+signoff_closure, first       slice_group  sign-off  +58.0  0    +5.5  0 (0)     0    3,144       4.7%
+signoff_closure, first       corner_turn  sign-off  +71.1  0    +5.8  0 (428)   0    1,978       5.3%
+signoff_closure, first       xbar_top     sign-off  +51.6  0    +6.5  --        0    617         6.7%
+signoff_closure, first       all          flat      +51.5  0    +6.0  --        --   --          --
 ===========================  ===========  ========  =====  ===  ====  ========  ===  ==========  ==========
 
 The areas of the two runs with a 10 ps margin were not kept. Of the top's

@@ -27,3 +27,18 @@ slice_group,setup_slack_ns,0.05798
 slice_group,synth_cells,14118
 slice_group,timed_endpoints,20276
 slice_group,wire_length_um,105258
+xbar_top,bench_latency_cycles,47
+xbar_top,bench_samples_per_cycle,100
+xbar_top,cell_area_um2,616.996
+xbar_top,core_area_um2,35876.9
+xbar_top,die_area_um2,36726.8
+xbar_top,excepted_endpoints,228
+xbar_top,exceptions,18
+xbar_top,hold_slack_ns,0.006467
+xbar_top,max_delays_ns,0.941
+xbar_top,period_ns,0.941
+xbar_top,power_mw,147.514
+xbar_top,setup_slack_ns,0.051585
+xbar_top,synth_cells,2032
+xbar_top,timed_endpoints,8202
+xbar_top,wire_length_um,102823
