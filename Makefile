@@ -626,6 +626,35 @@ check-clock-tree-selftest: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.o
 	  || { echo "check-clock-tree-selftest: the placed design failed for another reason"; exit 1; }
 	@echo "check-clock-tree-selftest: both failed as expected"
 
+# PORT BUDGETS
+# Each partition's constraints are read in a session on its own database and
+# written out as the timer holds them. The top's database of BUDGET_STAGE is
+# then timed against them, one session a mode, and the table of every budget
+# and its margin goes to doc/budgets.rst. The databases are in the
+# place-and-route tool's format, so the sessions run in that tool, on a few
+# threads as the other checks do.
+BUDGET_STAGE ?= 3_place
+BUDGET_DIR ?= $(BUILD)/xbar_top/budgets
+BUDGET_THREADS ?= 4
+BUDGET_MODES := func shift
+BUDGET_ENV = BUILD=$(BUILD) STAGE=$(BUDGET_STAGE) WORK_DIR=$(1) CONSTRAINTS=$(2)
+
+# $(call budget_session,ENVIRONMENT,LOG)
+budget_session = status=0; $(1) $(let THREADS,$(BUDGET_THREADS),$(PNR_RUN)) scripts/budget_table.tcl > $(2) 2>&1 || status=$$?; \
+  test $$status -eq 0 || { echo "FAIL budgets: no result, see $(2)"; echo "0 passed, 1 failed"; false; }
+
+# $(call budget_table,WORK FOLDER,CONSTRAINTS FOLDER,TABLE)
+budget_table = mkdir -p $(1) && \
+  $(foreach mode,$(BUDGET_MODES),$(foreach partition,$(PARTITIONS_xbar_top), \
+    { $(call budget_session,BUDGET_STEP=budgets MODE=$(mode) $(STAGE_ENV_$(partition)) $(call BUDGET_ENV,$(1),$(2)),$(1)/$(partition)_$(mode).log); } &&) \
+    { $(call budget_session,BUDGET_STEP=measure MODE=$(mode) $(STAGE_ENV_xbar_top) $(call BUDGET_ENV,$(1),$(2)),$(1)/xbar_top_$(mode).log); } &&) \
+  BUDGET_STEP=table MODES="$(BUDGET_MODES)" PARTITIONS="$(PARTITIONS_xbar_top)" TABLE=$(3) $(call BUDGET_ENV,$(1),$(2)) \
+    tclsh scripts/budget_table.tcl
+
+.PHONY: budget-table
+budget-table:
+	@{ $(call budget_table,$(BUDGET_DIR)/$(BUDGET_STAGE),constraints,doc/budgets.rst); }
+
 .PHONY: check-own check-own-selftest
 check-own: $(addprefix check-scan-,$(LEVELS)) check-four-state check-targets check-clock-tree
 check-own-selftest: check-scan-selftest check-four-state-selftest check-targets-selftest check-clock-tree-selftest
