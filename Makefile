@@ -651,9 +651,30 @@ budget_table = mkdir -p $(1) && \
   BUDGET_STEP=table MODES="$(BUDGET_MODES)" PARTITIONS="$(PARTITIONS_xbar_top)" TABLE=$(3) $(call BUDGET_ENV,$(1),$(2)) \
     tclsh scripts/budget_table.tcl
 
-.PHONY: budget-table
+.PHONY: budget-table budget-table-selftest
 budget-table:
 	@{ $(call budget_table,$(BUDGET_DIR)/$(BUDGET_STAGE),constraints,doc/budgets.rst); }
+
+# A copy of the constraints in which the group's slot data budget is cut to
+# 20 ps, cfg_rdata has no delays, and the top times no path to one group's
+# cfg_write must fail, with every line of the list in tests/cases.
+BUDGET_SELFTEST_DIR = $(BUDGET_DIR)/selftest
+
+budget-table-selftest:
+	@rm -rf $(BUDGET_SELFTEST_DIR)
+	@mkdir -p $(BUDGET_SELFTEST_DIR)/constraints
+	@cp constraints/*.sdc $(BUDGET_SELFTEST_DIR)/constraints/
+	patch -s -d $(BUDGET_SELFTEST_DIR)/constraints -p1 < tests/cases/budget_cut.patch
+	@if { $(call budget_table,$(BUDGET_SELFTEST_DIR),$(BUDGET_SELFTEST_DIR)/constraints,$(BUDGET_SELFTEST_DIR)/budgets.rst); } \
+	    > $(BUDGET_SELFTEST_DIR)/budget_table.txt 2>&1; then \
+	  echo "budget-table-selftest: the cut budgets passed"; \
+	  exit 1; \
+	fi
+	@while read -r pattern; do \
+	  grep -qE -- "$$pattern" $(BUDGET_SELFTEST_DIR)/budget_table.txt \
+	    || { echo "budget-table-selftest: no line matches '$$pattern'"; cat $(BUDGET_SELFTEST_DIR)/budget_table.txt; exit 1; }; \
+	done < tests/cases/budget_cut.expected
+	@echo "budget-table-selftest: the cut budgets failed as expected"
 
 .PHONY: check-own check-own-selftest
 check-own: $(addprefix check-scan-,$(LEVELS)) check-four-state check-targets check-clock-tree
