@@ -446,6 +446,11 @@ register and get plain delays on ``reg_clk``, because a delay from the mean
 arrival names a reference pin, and the timer would then count each bare input
 as an endpoint without a check.
 
+The generated table *Partition port budgets at the top* sets each of these
+budgets against what the top's side of the same paths takes on the placed
+top, bus by bus in both modes, and marks every negative margin. It is written
+again by ``make budget-table``, which fails on any such row.
+
 Results
 -------
 
