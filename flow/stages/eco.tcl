@@ -53,10 +53,20 @@ if {$count == 0} {
   set old [masters]
   use_extraction_rules
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $route_hold_margin
+
+  # Only the kinds that are violated are repaired. A hold pass to the route
+  # stage's margin on a block with one setup miss added 300 hold cells and
+  # made that miss worse.
+  if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
+    repair_design
+  }
+  if {[dict get $before setup] > 0} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if {[dict get $before hold] > 0} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $route_hold_margin
+  }
 
   # Added or resized cells are placed legally with every other cell held.
   set new [masters]
