@@ -33,11 +33,11 @@ set_input_delay {*}$outside -max 282 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # ENGINE STREAMS
-set_output_delay {*}$outside -max 420 [get_ports mlse*]
-set_output_delay {*}$outside -min 0 [get_ports mlse*]
+set_output_delay {*}$outside -max 470 [get_ports mlse*]
+set_output_delay {*}$outside -min -12 [get_ports mlse*]
 
 # SCAN
-set_input_delay {*}$outside -max 659 [get_ports scan_in*]
+set_input_delay {*}$outside -max 720 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 659 [get_ports scan_out*]
+set_output_delay {*}$outside -max 720 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -25,7 +25,8 @@ set_load 5 [all_outputs]
 # PORTS
 set outside [at_mean_arrival adc_clk]
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 1600 $inputs
+set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 1600 [all_outputs]
+set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min -12 [get_ports mlse*]

@@ -22,7 +22,7 @@ set_load 5 [all_outputs]
 set outside [at_mean_arrival adc_clk]
 
 # ADC SLICES
-set_input_delay {*}$outside -max 380 [get_ports adc_data*]
+set_input_delay {*}$outside -max 480 [get_ports adc_data*]
 # At the top the ADC inputs count from the mean clock arrival over all port
 # registers of the die, which lies up to 6 ps from this partition's own. The
 # minimum is taken 6 ps early, so that the inputs keep their hold when timed flat.
@@ -30,7 +30,7 @@ set_input_delay {*}$outside -min -6 [get_ports adc_data*]
 
 # SLOT DATA TO THE BUS STATIONS
 set_output_delay {*}$outside -max 659 [get_ports slot_data*]
-set_output_delay {*}$outside -min 0 [get_ports slot_data*]
+set_output_delay {*}$outside -min -12 [get_ports slot_data*]
 
 # CONFIGURATION AND MAP SWAP
 set control_inputs [get_ports {map_swap cfg_write cfg_addr* cfg_wdata*}]
@@ -44,7 +44,7 @@ set_input_delay {*}$outside -max 282 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # SCAN
-set_input_delay {*}$outside -max 659 [get_ports scan_in*]
+set_input_delay {*}$outside -max 720 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 659 [get_ports scan_out*]
+set_output_delay {*}$outside -max 720 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

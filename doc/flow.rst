@@ -379,47 +379,58 @@ Port budgets
 ------------
 
 Every partition port is registered at the pin on the partition side, so most
-of a crossing path is the top's wire. The budgets follow the plan (Floorplan,
-Partition budgets): 70% of the period outside for data and configuration
-ports and 30% outside for ``rst_n``. Ports that lie on the die edge keep the
-top's own budgets. All delays count from the mean clock arrival at the port
-registers. Every minimum is 0 except on the group's ADC inputs (see below).
+of a crossing path is the top's wire. The first budgets followed the plan
+(Floorplan, Partition budgets): 70% of the period outside for data and
+configuration ports, 30% outside for ``rst_n``, and the top's own budgets for
+ports on the die edge. We then set every budget against what the top's side
+of the same paths takes on the routed top (the generated table *Partition port
+budgets at the top*). The edge ports, the scan ports and the hold side of the
+stream outputs needed more than the plan gave, and were raised to the measured
+use with about 30 ps to spare. All delays count from the mean clock arrival at
+the port registers.
 
-=============================================  ========  ======  =============
-Port                                           Way       Max     Partition has
-=============================================  ========  ======  =============
-``slice_group`` ``adc_data``                   in        380     533
-``slice_group`` ``slot_data``                  out       659     254
-``slice_group`` ``map_swap``, ``cfg_write``,   in        659     254
+=============================================  ========  ======  ======  =============
+Port                                           Way       Max     Min     Partition has
+=============================================  ========  ======  ======  =============
+``slice_group`` ``adc_data``                   in        480     -6      433
+``slice_group`` ``slot_data``                  out       659     -12     254
+``slice_group`` ``map_swap``, ``cfg_write``,   in        659     0       254
 ``cfg_addr``, ``cfg_wdata``
-``slice_group`` ``cfg_rdata``                  out       659     254
-``slice_group`` ``rst_n``                      in        282     631
-``corner_turn`` ``slot_data0`` to              in        659     254
+``slice_group`` ``cfg_rdata``                  out       659     0       254
+``slice_group`` ``rst_n``                      in        282     0       631
+``corner_turn`` ``slot_data0`` to              in        659     0       254
 ``slot_data3``, ``frame_start``
-``corner_turn`` ``rst_n``                      in        282     631
-``corner_turn`` ``mlse*``                      out       420     493
-both, ``scan_in`` and ``scan_out``             in, out   659     254
-=============================================  ========  ======  =============
+``corner_turn`` ``rst_n``                      in        282     0       631
+``corner_turn`` ``mlse*``                      out       470     -12     443
+both, ``scan_in`` and ``scan_out``             in, out   720     0       193
+=============================================  ========  ======  ======  =============
 
 Times are in ps in the functional mode. The last column is the period less the
-outside delay and the 28 ps setup uncertainty. In the shift mode every port
-has 1,600 ps each way.
+outside delay and the 28 ps setup uncertainty. A negative minimum on an output
+is a hold requirement outside, so the partition must hold the output that long
+after the mean arrival. In the shift mode every port has 2,000 ps, and the
+minimums are those of the functional mode on ``adc_data``, ``slot_data`` and
+``mlse*`` and 0 elsewhere. The flow repairs hold in the functional mode only,
+and a shift minimum of -6 ps on the scan inputs left a group's first scan flop
+1.3 ps short of hold in the shift mode.
 
 The outside parts come from the top's paths:
 
-* ``adc_data`` enters the group straight from the die's west edge, where the
-  ADC's retiming flops abut, so it keeps the top's 380 ps. Its minimum is
-  -6 ps. Timed flat, the ADC inputs count from the mean arrival over the
-  port registers of the whole die, which lies up to 6 ps from the group's own
-  mean, and the group closes hold against that (``runs/top_flat_timing.rst``).
+* ``adc_data`` enters the group from the die's west edge through one of the
+  top's port buffers. The top's 380 ps count from the mean arrival at the
+  top's own registers, which lie about 20 ps after the groups' at SS, and the
+  buffer and wire to the group's pin take about 50 ps more. The routed top
+  used 450 ps of the group's budget, hence 480. The minimum of -6 ps covers
+  the same offset at FF, where the top gave 0.4 ps.
 * ``slot_data`` runs from a group's slot register to a bus station in the
   strip at the height of the corner-turn pin that it feeds. In the worst case
   (group 0 to the southern band) that is about 200 um on M7 and M6. With the
   kit's M7 values (12.5 ohm and 0.147 fF per um) a repeated wire of that
   length and the station's setup take about 200 ps, and the spread of the tap
   arrivals (20 ps) and the derates add little, so 659 ps outside leaves the top
-  a wide margin. The group side needs its register's clock to output, an
-  inverter and the port buffer, 135 ps at placement.
+  a wide margin (the routed top took 270 ps). On the hold side the station's
+  flop needs the data up to 6 ps after the group's mean arrival at FF, so the
+  minimum is -12 ps.
 * The corner-turn inputs come from a station next to the pin, about 12 um
   away, so the outside part is short and the corner-turn side has the full
   254 ps for the way from the pin into its band.
@@ -430,10 +441,15 @@ The outside parts come from the top's paths:
 * ``rst_n`` comes from the last stage of the reset pipeline in the strip and
   fans out inside the partition to every synchronous reset. The group side
   took 426 ps at placement, which is why the reset gets 70% inside.
-* ``mlse*`` leaves the corner-turn partition on the die's east edge, so it
-  keeps the top's 420 ps.
-* Scan ports carry no functional data and take the data budget in the
-  functional mode.
+* ``mlse*`` leaves the corner-turn partition on the die's east edge through
+  the top's port buffers. The routed top used 438 ps of it and needed the
+  output held 7 ps after the mean arrival at FF, hence 470 and -12.
+* Scan ports carry no functional data. The chains run from the top's scan
+  ports at the north edge to partitions up to 200 um away, which took up to
+  674 ps in the functional mode and 1,804 ps of the shift mode's 4 ns. A
+  functional budget of 760 ps left the partitions too little for the hold
+  cells that the shift mode's minimum puts on the same paths (the corner
+  turn's ``scan_out[3]`` missed by 0.7 ps), so it is 720 ps.
 
 At the top, ``adc_group*`` has 380 ps in and ``mlse*`` 420 ps out on
 ``adc_clk``, and the register port 4.4 ns each way on ``reg_clk``. The two
@@ -447,9 +463,9 @@ arrival names a reference pin, and the timer would then count each bare input
 as an endpoint without a check.
 
 The generated table *Partition port budgets at the top* sets each of these
-budgets against what the top's side of the same paths takes on the placed
-top, bus by bus in both modes, and marks every negative margin. It is written
-again by ``make budget-table``, which fails on any such row.
+budgets against what the top's side of the same paths takes, bus by bus in
+both modes, and marks every negative margin. ``make budget-table`` writes it
+again from the top's database of ``BUDGET_STAGE`` and fails on any such row.
 
 Results
 -------

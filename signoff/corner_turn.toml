@@ -26,9 +26,14 @@ model = ["tb/fakeregfile_64x64.v"]
 
 # PORT BUDGETS
 [[timing.port]]
-name = ["slot_data*", "frame_start", "scan_in*"]
+name = ["slot_data*", "frame_start"]
 modes = ["func"]
 input_ns = [0.0, 0.659]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.72]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -38,18 +43,23 @@ input_ns = [0.0, 0.282]
 [[timing.port]]
 name = ["mlse*"]
 modes = ["func"]
-output_ns = [0.0, 0.42]
+output_ns = [-0.012, 0.47]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.659]
+output_ns = [0.0, 0.72]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 1.6]
-output_ns = [0.0, 1.6]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["mlse*"]
+modes = ["shift"]
+output_ns = [-0.012, 2.0]
 
 [[timing.port]]
 name = ["*"]

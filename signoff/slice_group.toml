@@ -24,7 +24,7 @@ reason = "scan chains are stitched after the first global placement"
 [[timing.port]]
 name = ["adc_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.38]
+input_ns = [-0.006, 0.48]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -32,20 +32,45 @@ modes = ["func"]
 input_ns = [0.0, 0.282]
 
 [[timing.port]]
-name = ["map_swap", "cfg_write", "cfg_addr*", "cfg_wdata*", "scan_in*"]
+name = ["map_swap", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
 input_ns = [0.0, 0.659]
 
 [[timing.port]]
-name = ["slot_data*", "cfg_rdata*", "scan_out*"]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.72]
+
+[[timing.port]]
+name = ["slot_data*"]
+modes = ["func"]
+output_ns = [-0.012, 0.659]
+
+[[timing.port]]
+name = ["cfg_rdata*"]
 modes = ["func"]
 output_ns = [0.0, 0.659]
 
 [[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.72]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 1.6]
-output_ns = [0.0, 1.6]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["adc_data*"]
+modes = ["shift"]
+input_ns = [-0.006, 2.0]
+
+[[timing.port]]
+name = ["slot_data*"]
+modes = ["shift"]
+output_ns = [-0.012, 2.0]
 
 [[timing.port]]
 name = ["*"]
