@@ -678,7 +678,8 @@ budget-table-selftest:
 
 .PHONY: check-own check-own-selftest
 check-own: $(addprefix check-scan-,$(LEVELS)) check-four-state check-targets check-clock-tree
-check-own-selftest: check-scan-selftest check-four-state-selftest check-targets-selftest check-clock-tree-selftest
+check-own-selftest: check-scan-selftest check-four-state-selftest check-targets-selftest check-clock-tree-selftest \
+  budget-table-selftest
 
 # SIGN-OFF
 # Every level from its RTL to GDS, then sign-off: both partitions side by
@@ -691,8 +692,9 @@ check-own-selftest: check-scan-selftest check-four-state-selftest check-targets-
 SIGNOFF_THREADS ?= 8
 SIGNOFF_PARTITION_THREADS ?= 7
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CHECKS = flat-timing check-own check-floorplan-slice_group check-floorplan-corner_turn check-floorplan-xbar_top
-OWN_CHECK_STAGE := CHECK_STAGE=6_final CLOCK_STAGE=6_final
+SIGNOFF_CHECKS = flat-timing check-own budget-table check-floorplan-slice_group check-floorplan-corner_turn \
+  check-floorplan-xbar_top
+OWN_CHECK_STAGE := CHECK_STAGE=6_final CLOCK_STAGE=6_final BUDGET_STAGE=6_final
 
 .PHONY: signoff signoff-build signoff-checks $(addprefix signoff-,$(LEVELS))
 signoff:
