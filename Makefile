@@ -123,7 +123,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.sha
 # The post-route ECO repairs what extraction shows still violated, on the
 # routed database, and saves the result as a stage of its own.
 $(BUILD)/$(1)/5_eco.sha: $(BUILD)/$(1)/5_route.odb FORCE
-	@$(STAMP) $$@ $$< flow/stages/eco.tcl $$(LATE_STAGE_FILES) $$(LEVEL_FILES_$(1))
+	@$(STAMP) $$@ $$< flow/stages/eco.tcl $$(wildcard flow/$(1)/eco.tcl) $$(LATE_STAGE_FILES) $$(LEVEL_FILES_$(1))
 
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_eco.sha
 	@echo "post-route ECO of $(1)"
@@ -246,7 +246,7 @@ $(BUILD)/xbar_top/5_route.odb: $(BUILD)/xbar_top/5_route.sha
 	@cat $(BUILD)/xbar_top/reports/5_route_summary.txt
 
 $(BUILD)/xbar_top/5_eco.sha: $(BUILD)/xbar_top/5_route.odb FORCE
-	@$(STAMP) $@ $< flow/stages/eco.tcl $(TOP_STAGE_FILES)
+	@$(STAMP) $@ $< flow/stages/eco.tcl flow/xbar_top/eco.tcl $(TOP_STAGE_FILES)
 
 $(BUILD)/xbar_top/5_eco.odb: $(BUILD)/xbar_top/5_eco.sha
 	@echo "post-route ECO of xbar_top"

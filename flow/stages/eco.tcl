@@ -13,6 +13,15 @@ limit_repairs
 read_extracted $build_dir/5_eco_before
 read_tree_constraints
 
+# A level's own ECO file adds the targets that only the assembled block shows.
+proc read_eco_targets {} {
+  global level
+  if {[file exists flow/$level/eco.tcl]} {
+    uplevel #0 source flow/$level/eco.tcl
+  }
+}
+read_eco_targets
+
 proc violations {} {
   return [dict create \
     setup [llength [find_timing_paths -path_delay max -corner SS -slack_max 0 -group_path_count 100000]] \
@@ -127,6 +136,7 @@ if {$count == 0} {
   # Timing on the new wires, extracted as the final stage will.
   read_extracted $build_dir/5_eco_after
   read_tree_constraints
+  read_eco_targets
   eco_line "after" [format "setup WNS %.1f ps, hold WNS %.1f ps, violations %s" \
     [worst_slack -max -corner SS] [worst_slack -min -corner FF] [violations]]
 }
