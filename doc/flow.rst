@@ -30,6 +30,8 @@ clock tree      ``make cts-<level>``          ``4_cts.odb``                  the
                                                                              and hold repair
 routing         ``make route-<level>``        ``5_route.odb``                global route, repair on global routes,
                                                                              detailed route
+ECO             ``make eco-<level>``          ``5_eco.odb``                  extraction, repair of what is still
+                                                                             violated, incremental route
 final           ``make final-<level>``        ``6_final.odb``, SPEF at SS    fill, extraction, final timing in both
                                               and FF                         modes
 GDS             ``make final-<level>``        ``6_final.gds``                stream-out of the final DEF with the kit's
@@ -38,6 +40,7 @@ views           ``make final-<partition>``    ``abstract/<level>.lef``,      LEF
                                               ``<level>_SS.lib`` and so on   the final database
 merge           ``make gds-xbar_top``         ``xbar_top.gds``               the top's GDS with the partitions' GDS in
                                                                              their cells
+hand-off        ``make handoff``              ``build/handoff/``             the views for chip integration
 ==============  ============================  =============================  ============================================
 
 A stage is redone when the content of its inputs changes, not their dates.
@@ -45,7 +48,9 @@ Before each stage, ``scripts/stamp`` hashes the inputs (the previous stage's
 output, the stage scripts, ``flow/lib``, the level's settings and constraints,
 and the tool settings) and rewrites the stage's ``.sha`` file only when the hash
 differs. The stage's output depends on that file, so make restarts from the
-first stage whose inputs really changed. The RTL files of a level are found by
+first stage whose inputs really changed. A GDS is streamed again only when
+the final DEF or the views it reads change in content, so that a sign-off run
+stays on the file it judged. The RTL files of a level are found by
 ``scripts/rtl_files.tcl`` from the top module down, one module a file.
 
 The corner turn's floorplan waits for the group's, because its height is the
@@ -93,6 +98,14 @@ The later stages do this:
   extraction rules, and hold is repaired to ``route_hold_margin``. A second
   electrical repair after hold repair buffers long nets that a hold cell now
   drives, and a second hold pass takes back what that costs.
+* ECO. The routed database is extracted and timed as sign-off times it. If
+  setup at SS, hold at FF, slew, capacitance or fanout is violated, only those
+  kinds are repaired on incremental global routes. The added and resized
+  cells are legalized with every other cell locked, the nets on them are
+  routed again, and the stage lists every changed cell. With nothing violated
+  the routed database is saved unchanged, which is the case on every level
+  today. Late misses are fixed here, not by running earlier stages with other
+  settings.
 * Final. Fill without decap cells, extraction with the kit's rules, and the
   final timing in the functional and shift modes. The kit has one set of
   extraction rules, so the SS and FF SPEF files hold the same values.

@@ -1,12 +1,13 @@
 Integration notes
 =================
 
-Tallapoosa-XBAR is delivered as one hard block of about 148 x 247 um in ASAP7,
-placed between the lane's ADC on its west side and the four MLSE engines on
-its east side. It runs on the ADC's divided clock at 1.0625 GHz and has a
-separate 125 MHz register port. These notes give what the chip needs to
+Tallapoosa-XBAR is delivered as one hard block of 148.824 x 246.780 um in
+ASAP7, placed between the lane's ADC on its west side and the four MLSE
+engines on its east side. It runs on the ADC's divided clock at 1.0625 GHz and
+has a separate 125 MHz register port. These notes give what the chip needs to
 place, clock, power and test it. Port behaviour, the register map and the
-latency are in the interface specification.
+latency are in the interface specification. Figures are from the release
+build (README, Status) unless a row names another run.
 
 Ports by edge
 -------------
@@ -21,27 +22,56 @@ north  register port, ``reg_clk``, ``reg_rst_n``            81
 north  ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``   49
 =====  ===================================================  =====  ======================================
 
-The block uses every metal layer (signals on M1 to M7, power on M8 and M9), so
-no chip wiring may cross it.
+The exact order and position of every pin is in the generated pin order
+tables. The block uses every metal layer for signals up to M7 and for power
+on M8 and M9. Chip wiring may cross the block only on M8 and M9, between the
+supply straps.
 
-Clocks and timing
------------------
+Clocks
+------
 
 * ``adc_clk`` must be the ADC's divided clock, or its phase, the same clock
   that runs the ADC's retiming flops. It enters on the west edge at
-  mid-height and crosses the groups to the root of the block's clock tree.
+  mid-height, where the root of the block's H-tree sits.
 * ``reg_clk`` runs at 125 MHz and is asynchronous to ``adc_clk``.
 * Both clocks must run while either reset is asserted.
 
+The insertion delay from each clock pin to the registers, measured on the
+final layouts with extracted parasitics (``make handoff``,
+``build/handoff/reports``), is:
+
+=========================================  ========  ========  ========
+Path                                       SS        TT        FF
+=========================================  ========  ========  ========
+``adc_clk`` pin to the partitions' pins    119.2   86.2   67.6
+group pin to its registers (mean)          188.4   139.7   112.2
+corner-turn pin to its registers (mean)    184.7   138.7   113.1
+``adc_clk`` pin to the top's registers     322.5   232.9   182.1
+``reg_clk`` pin to its registers           77.2   55.5   43.6
+=========================================  ========  ========  ========
+
+All figures are in ps. SS is 0.63 V and 100 C, FF the fast corner. The TT
+figures read the SS parasitics, since the kit has one set of extraction rules.
+The latest ``adc_clk`` sink lies 352 ps after the pin at SS, and the skew
+over all 23,789 sinks of the block is 52 ps.
+
+Clocking the neighbours
+-----------------------
+
 The block's port budgets count from the mean clock arrival at its port
-registers, not from the ``adc_clk`` pin. The input registers of the ADC ports
-sit in the group partitions and the output registers of the engine streams in
-the corner-turn partition, both at the end of the block's clock tree, whose
-insertion delay may be up to 600 ps. The neighbours' flops on these paths (the
-ADC's retiming flops and the engines' capture flops) must therefore be clocked
-from a tree balanced to the block's insertion delay. If a neighbour were
-clocked straight from the pin instead, the whole insertion would move into its
-budget, and the engines' setup and the ADC inputs' hold would fail.
+registers, not from the ``adc_clk`` pin. The ADC inputs are captured by the
+groups' input registers, and the engine streams launched by the corner turn's
+output registers, at the end of the insertion above. The ADC's retiming flops
+and the engines' capture flops must therefore be clocked from a tree balanced
+to the block's insertion delay at each corner, within the skew that the chip
+allows for. Clocked straight from the pin, the whole insertion would move into
+the neighbours' budget, and the engines' setup and the ADC inputs' hold would
+fail.
+
+The Liberty models of the block time every port arc from ``adc_clk`` or
+``reg_clk`` at the block's pin and carry the insertion delay, so the chip's
+timing run checks its neighbours' clock arrival against the block. The port
+budgets at the top are:
 
 =======================  =======  ===============  ===============
 Ports                    Mode     Input delay      Output delay
@@ -56,39 +86,53 @@ The ADC's retiming flops abut the west edge, which is why the input budget is
 short. Every port is timed with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF
 load. The resets are asynchronous and have no budget against either clock.
 
-The insertion measured on the final layouts, extracted and at SS, is as
-follows (``runs/top_clock_tree.rst`` and ``runs/signoff_partial.rst``):
-
-==========================================  ====================================
-Part of the tree                            Delay at SS
-==========================================  ====================================
-``adc_clk`` pin to the five partition pins  116.6 to 119.4 ps, within 2.8 ps
-partition pin to its register mean          172 ps (groups), 167 ps (corner turn)
-``adc_clk`` pin to the latest sink          about 334 ps
-==========================================  ====================================
-
-The skew across the block is 55 ps. The partitions' trees take 128 and 125 ps
-at TT and 104 and 102 ps at FF. The block has no timing view of its own yet, so
-these figures stand in for it.
-
 Resets
 ------
 
 Each reset is asynchronous, active low, and may be asserted alone, in either
 order and in mid-traffic. The block synchronizes each into its own domain and
-carries neither into the other domain. What each reset does at the ports, and
-how an access in flight is finished, is given in the interface specification.
-The latency from the ADC ports to the engine streams is the same after every
-reset.
+carries neither into the other domain.
+
+* An ``adc_rst_n`` reset clears the datapath, the frame counter, the maps,
+  the delays and the status flags. The engine streams drop ``valid`` at the
+  first edge of the reset and restart as after power-up. The register port
+  accepts no access from the third ``reg_clk`` edge after the reset falls
+  until it has seen the ``adc_clk`` domain out of reset.
+* A ``reg_rst_n`` reset clears only the register port's handshake state and
+  ``reg_ack``. The datapath and every register of the map keep running.
+
+No order of release is required. After power-up the chip may release both
+resets together. An access presented in the first cycle after either reset
+ends is performed once both domains are out of reset. The latency from the
+ADC ports to the engine streams is 47 cycles after every reset.
+
+Register port
+-------------
+
+The port is a request and acknowledge handshake on ``reg_clk`` with a 12-bit
+word address and 32-bit data. The host holds ``reg_req`` and the access until
+it samples ``reg_ack`` high for one cycle, and an access takes about four
+``reg_clk`` cycles. The budget is 4.4 ns each way from the mean arrival at the
+port's registers. The interface specification gives the handshake, the
+register map and what each reset does to an access in flight.
 
 Scan
 ----
 
-The block is fully scanned with 24 chains. Chains 0 to 22 are on ``adc_clk``
-and chain 23 is on ``reg_clk``, and the interface specification lists which
-partition each one covers. No chain crosses a clock domain inside the block.
-If the chip joins chains of the two clocks, it must add a lock-up latch
-between them.
+=====  ========  ======================  ======================
+Chain  Clock     Partition               Length (flops)
+=====  ========  ======================  ======================
+0-15   adc_clk   ``u_group0`` to         1,243, 1,243, 1,243, 1,242
+                 ``u_group3``, 4 each
+16-19  adc_clk   ``u_turn``              760, 760, 760, 757
+20-22  adc_clk   top                     281, 281, 280
+23     reg_clk   top                     56
+=====  ========  ======================  ======================
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` on the north edge. No
+chain crosses a clock domain inside the block. If the chip joins chains of
+the two clocks, it must add a lock-up latch between them. Each chain's flops and their order are written by the flow to
+``build/<level>/scan_chains.txt``.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 250 MHz. The block's
 clock gates are open while ``scan_en`` is high. The reset synchronizers are
@@ -98,56 +142,66 @@ not scanned, so both resets must be held released during shift and capture.
 Power
 -----
 
-The supplies reach the block from the chip's bumps above it, through the
-block's M9 straps, which are its supply pins. The block's share of the static
-drop is 2.5% per rail, measured from the M9 straps. Its top grid (M8 and M9)
-takes 1.5% of that, and each partition 1.0%. The analysis feeds each net at
-four points on its M9 straps, one near the centre of each quadrant of the
-die. Bumps placed far from those points need a new analysis. Any drop in the
-package and the chip's bump network comes on top and is the chip's to budget.
+===============  ===================================================  ==============
+Level            Straps (layer, width at pitch, in um)                Static IR drop
+===============  ===================================================  ==============
+top              M8 and M9 1.6 at 10.8 (VDD and VSS pairs), M7 over   1.23% (VDD), 1.24% (VSS)
+                 the corner turn 0.544 at 5.4, M5 in the strip 0.12
+                 at 4.32
+``slice_group``  M5 0.12 at 4.32                                      0.14%
+``corner_turn``  M5 0.12 at 2.16, M6 0.288 at 4.32                    0.57%
+===============  ===================================================  ==============
 
-Each of the 12 macros is assumed to draw 1.5 mW (18 mW in all). Sign-off's
-power analysis of the corner turn reads 88.3 mW for the twelve from their
-typical-only view. Both are estimates, so the block's IR-drop figures are
-estimates as well.
+Every level has M1 and M2 rails on each row. The block's supply pins are its
+M9 straps. The drop is shared between the levels because their drops add:
+1.5% for the top grid and 1.0% for each partition, out of the specification's
+2.5% per rail. The worst sum over the top and a partition is 1.81% (VSS, top and corner turn).
+
+The analysis feeds each rail over all of its M9 straps with an ideal supply,
+which assumes bumps on every strap along the block's height. Bumps that reach
+only some straps, and any drop in the package and the chip's bump network,
+come on top and are the chip's to budget.
+
+Each of the 12 macros is assumed to draw 1.5 mW (18 mW in all), as the
+specification assumes. Sign-off's power analysis reads 88.3 mW for the
+twelve from their typical-only view. Both are estimates, so the block's power
+and IR-drop figures are estimates as well.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from a checkout of the block's repository.
-``make final-xbar_top gds-xbar_top`` builds the top and, through its
-dependencies, both partitions.
+``make handoff`` builds every view from a checkout of the block's repository
+into ``build/handoff``:
 
-==========  =================================================================
-View        Contents
-==========  =================================================================
-GDS         ``xbar_top.gds``, the top with the group and corner-turn layouts
-            in their cells. The 12 register-file cells are empty, because the
-            kit has no layout for them.
-netlist     the top's final Verilog with the partitions as instances, and
-            each partition's own final Verilog
-DEF         the final DEF of each level
-SPEF        extracted parasitics of each level at SS and FF. The kit has one
-            set of extraction rules, so both hold the same values.
-SDC         the top's constraints in ``func`` and ``shift``, as above. The
-            port delays take their reference from sign-off's
-            ``at_mean_arrival``.
-==========  =================================================================
+==============================================  ==========================================================
+File                                            Contents
+==============================================  ==========================================================
+``xbar_top.gds``                                the top with the group and corner-turn layouts in their
+                                                cells. The 12 register-file cells are empty, because the
+                                                kit has no layout for them.
+``xbar_top.lef``                                abstract: pins, M8 and M9 supply straps as pins, and
+                                                blockages over the whole outline on M1 to M7
+``xbar_top_SS.lib``, ``_TT.lib``, ``_FF.lib``   timing models, each written in a session with one corner
+``xbar_top.v``, ``slice_group.v``,              final netlists, the top with the partitions as instances
+``corner_turn.v``
+``<level>_SS.spef``, ``<level>_FF.spef``        extracted parasitics of each level. The kit has one set of
+                                                extraction rules, so both hold the same values.
+``xbar_top_func.sdc``, ``xbar_top_shift.sdc``   the top's constraints of each mode as the timer writes them
+                                                on the final layout, with reference pins and values
+                                                resolved
+``partitions/``                                 LEF and Liberty (SS, TT, FF) of both partitions
+``reports/``                                    clock insertion of every level at each corner
+==============================================  ==========================================================
 
-The partitions' LEF and Liberty views (SS, FF and typical) are built too, for
-the top's own flow. A LEF and Liberty model of the whole block are not built
-yet, so a chip flow has to read the block from its netlists and SPEF for now.
+Checks for the chip
+-------------------
 
-Status
-------
+Some checks can only be made with the chip around the block:
 
-The design is not signed off. The README gives its sign-off status, the open
-items and the measured figures against the targets. Whatever is shown there
-as open also holds for the views built from that state.
-
-Some checks are for the chip to make, because the block cannot see them:
-
-* the neighbours' clock arrival against the block's insertion delay
-* the position of the supply bumps and the drop above the M9 straps
+* the neighbours' clock arrival against the block's insertion delay, at each
+  corner, through the Liberty models or flat with the netlists and SPEF
+* the position of the supply bumps over the M9 straps, and the drop above them
+* the chip's wiring over the block on M8 and M9, between the straps
+* the joining of scan chains across clock domains, with lock-up latches
 * the macro power and timing once a characterized model replaces the
   typical-only view

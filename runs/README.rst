@@ -45,9 +45,16 @@ signoff_closure, first       slice_group  sign-off  +58.0  0    +5.5  0 (0)     
 signoff_closure, first       corner_turn  sign-off  +71.1  0    +5.8  0 (428)   0    1,978       5.3%
 signoff_closure, first       xbar_top     sign-off  +51.6  0    +6.5  --        0    617         6.7%
 signoff_closure, first       all          flat      +51.5  0    +6.0  --        --   --          --
+signoff_closure, second      slice_group  sign-off  +40.3  0    +4.2  0 (0)     0    3,136       4.9%
+signoff_closure, second      corner_turn  sign-off  +27.8  0    +9.0  0 (194)   0    2,013       6.4%
+signoff_closure, second      all          flat      +67.8  0    -0.3  --        --   --          --
+signoff_closure, top ECO     xbar_top     sign-off  +65.8  0    +10.5 0 (102)   0    635         7.8%
+signoff_closure, top ECO     all          flat      +67.8  0    +7.7  --        --   --          --
 ===========================  ===========  ========  =====  ===  ====  ========  ===  ==========  ==========
 
-The areas of the two runs with a 10 ps margin were not kept. Of the top's
+The areas of the two runs with a 10 ps margin were not kept. The second
+closure run's flat hold of -0.3 ps was at SS, on a top scan input; its hold
+at FF was +7.7 ps. Of the top's
 runs, only the kept one recorded its overflow and router violations. The flat
 rows time all levels together with the top's constraints. From
 top_port_buffers on, the top's area includes its 1,437 edge port buffers

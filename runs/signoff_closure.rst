@@ -72,3 +72,70 @@ on its routed top read 120 rows met.
 The trial also showed the ECO stage running every repair when any kind was
 violated: a hold pass added 300 cells for one setup miss and made the miss
 worse. It now repairs only the kinds that are violated.
+
+Second clean run
+----------------
+
+With the new budgets (commit 4364ec2) the build folder was emptied again and
+``make signoff`` started. Both partitions passed, and every own check but
+one::
+
+    SIGNOFF PASS slice_group: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS corner_turn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL hold func SS: WNS -0.3 ps, TNS -0.3 ps
+    FAIL hold shift SS: WNS -0.3 ps, TNS -0.3 ps
+
+The flat run's path went from ``scan_in[22]`` to ``u_station3.slot_out[21]``,
+a scan input that a top register captures. The top's constraints count its
+port delays from the mean arrival at the top's own registers, and the top's
+tree clocks them about 14 ps after the partitions' at SS. Flat, the same
+delays count from the whole block's mean, which the partitions' registers
+set, so the input came 14 ps earlier against the capturing clock than the
+top's own run had timed it. At FF the two means lie within 2 ps.
+
+The fix went into the ECO stage, on the routed top. A level's own ECO file
+now adds targets that only the assembled block shows, and the top's asks the
+three top-captured scan inputs on ``adc_clk`` to hold 15 ps longer
+(``flow/xbar_top/eco.tcl``). The top's run was stopped, since its GDS was about
+to change, and the build went on from the top's ECO stage (commit 91f5a1b).
+The partitions' ECO stage gave byte-identical databases, so no partition
+file was written again.
+
+::
+
+    eco: before   setup WNS 71.5 ps, hold WNS -1.1 ps, violations setup 0 hold 2 ...
+    eco: changes  31 cells added, 5 resized, 0 removed, 71 nets routed again
+    eco: after    setup WNS 71.7 ps, hold WNS 10.9 ps, violations setup 0 hold 0 ...
+
+The repair pads with buffers, since the top bars the delay cells (a delay
+cell at the driver end of a long net broke the slew limit, see
+``runs/top_port_buffers.rst``), so it took 31 cells for a few ps. The top's
+hold cells rose from 7.5% to 7.8% of its cell area, under the 8% target but
+close to it.
+
+=======================  ==============  ==============  ==============
+Figure                   slice_group     corner_turn     xbar_top
+=======================  ==============  ==============  ==============
+setup WNS, SS            +40.3 ps        +27.8 ps        +65.8 ps
+hold WNS, FF             +4.2 ps         +9.0 ps         +10.5 ps
+static IR drop           0.14%           0.57%           1.24%
+utilization              57.9%           55.5%           93.0%
+hold cells               4.9%            6.4%            7.8%
+placed cells             18,180          13,973          4,866
+=======================  ==============  ==============  ==============
+
+Flat timing then passed in both modes, setup +67.8 ps and hold +19.7 ps at
+SS and +7.7 ps at FF, and the budget table read 120 rows met on the routed
+top. The partitions' setup slack is lower than in the first run because their
+scan ports now leave them 193 ps instead of 254.
+
+The top's run on the new layout gave::
+
+    SIGNOFF PASS xbar_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and the own checks all passed on it (flat timing 30 of 30, scan flush of 24
+chains, four-state run, targets, clock tree, budget table 120 of 120,
+floorplan checks of all three levels). The top's static drop of 1.23% (VDD)
+and 1.24% (VSS) and the corner turn's 0.57% add to 1.81% on either rail,
+against 2.5%. One mutant of the top's 30 survives, the macro write clock
+inverted, which no zero-delay run can tell apart (doc/verification.rst).
