@@ -46,17 +46,17 @@ hand-off        ``make handoff``              ``build/handoff/``             the
 A stage is redone when the content of its inputs changes, not their dates.
 Before each stage, ``scripts/stamp`` hashes the inputs (the previous stage's
 output, the stage scripts, ``flow/lib``, the level's settings and constraints,
-and the tool settings) and rewrites the stage's ``.sha`` file only when the hash
-differs. The stage's output depends on that file, so make restarts from the
-first stage whose inputs really changed. A GDS is streamed again only when
-the final DEF or the views it reads change in content, so that a sign-off run
-stays on the file it judged. The RTL files of a level are found by
-``scripts/rtl_files.tcl`` from the top module down, one module a file.
+and the tool settings) and rewrites the stage's ``.sha`` file only when the
+hash differs. The stage's output depends on that file, so make restarts from
+the first stage whose inputs changed. A GDS is streamed again only when the final
+DEF or the views it reads change in content, so that the GDS stays the file
+that sign-off checked. The RTL files of a level are found by
+``scripts/rtl_files.tcl`` from the top module down, with one module per file.
 
-The corner turn's floorplan waits for the group's, because its height is the
-group column. The top's floorplan waits for the partitions' views, and every
-top stage is redone when a view changes. ``ABSTRACT_STAGE`` picks the
-partition stage that the views are written from (``6_final`` by default,
+The corner turn's floorplan waits for the group's, because its height follows
+from the group column. The top's floorplan waits for the partitions' views,
+and every top stage is redone when a view changes. ``ABSTRACT_STAGE`` picks
+the partition stage that the views are written from (``6_final`` by default,
 ``3_place`` or ``2_floorplan`` for a trial top).
 
 Stage scripts
@@ -68,8 +68,8 @@ functional constraints and ``flow/<level>/setup.tcl``, and source the
 level's own ``floorplan.tcl`` and ``clock.tcl`` where they exist. Everything
 generic lies in ``flow/lib``:
 
-* ``kit.tcl`` holds the ASAP7 files, cells and bars, and is also read by
-  synthesis.
+* ``kit.tcl`` holds the ASAP7 files, the cell lists and the barred cells,
+  and is also read by synthesis.
 * ``flow.tcl`` reads libraries and stages, sizes the outline, places ports
   along an edge, checks the constraints and writes the reports.
 * ``power.tcl`` builds a standard-cell grid from the level's strap list.
@@ -89,15 +89,16 @@ The later stages do this:
   leaf buffer at each macro there, and the top builds its H-tree (see Top
   back end). The tree builder then works to a 30 ps skew bound. A partition
   whose register mean at SS falls short of ``clock_insertion_target`` gets root
-  buffers at its clock pin, so that all partitions see the clock the same time
-  after their pins. Setup is repaired at SS, then hold at FF, where hold
-  repair may use the delay cells ``HB1xp67`` to ``HB4xp67`` that the kit's bar
-  on ``xp`` cells would otherwise take away.
+  buffers at its clock pin, so that every partition sees the clock the same
+  delay after its pin. Setup is repaired at SS, then hold at FF. Hold repair
+  may use the delay cells ``HB1xp67`` to ``HB4xp67``, which the bar on ``xp``
+  cells would otherwise exclude.
 * Routing. Global routing keeps 25% of every layer free and stops on
   overflow. Repairs on global routes use estimates that follow the kit's
   extraction rules, and hold is repaired to ``route_hold_margin``. A second
   electrical repair after hold repair buffers long nets that a hold cell now
-  drives, and a second hold pass takes back what that costs.
+  drives, and a second hold pass recovers the hold slack that these buffers
+  cost.
 * ECO. The routed database is extracted and timed as sign-off times it. If
   setup at SS, hold at FF, slew, capacitance or fanout is violated, only those
   kinds are repaired on incremental global routes. The added and resized
@@ -106,8 +107,8 @@ The later stages do this:
   the routed database is saved unchanged, which is the case on every level
   today. Late misses are fixed here, not by running earlier stages with other
   settings.
-* Final. Fill without decap cells, extraction with the kit's rules, and the
-  final timing in the functional and shift modes. The kit has one set of
+* Final. The stage inserts fill without decap cells, extracts with the kit's
+  rules and times the functional and shift modes. The kit has one set of
   extraction rules, so the SS and FF SPEF files hold the same values.
 * Views. Each view is written in a session of its own. The LEF blocks every
   layer that the partition uses over its whole outline. The timing views come
@@ -402,21 +403,21 @@ stream outputs needed more than the plan gave, and were raised to the measured
 use with about 30 ps to spare. All delays count from the mean clock arrival at
 the port registers.
 
-=============================================  ========  ======  ======  =============
-Port                                           Way       Max     Min     Partition has
-=============================================  ========  ======  ======  =============
-``slice_group`` ``adc_data``                   in        480     -6      433
-``slice_group`` ``slot_data``                  out       659     -12     254
-``slice_group`` ``map_swap``, ``cfg_write``,   in        659     0       254
-``cfg_addr``, ``cfg_wdata``
-``slice_group`` ``cfg_rdata``                  out       659     0       254
-``slice_group`` ``rst_n``                      in        282     0       631
-``corner_turn`` ``slot_data0`` to              in        659     0       254
-``slot_data3``, ``frame_start``
-``corner_turn`` ``rst_n``                      in        282     0       631
-``corner_turn`` ``mlse*``                      out       470     -12     443
-both, ``scan_in`` and ``scan_out``             in, out   720     0       193
-=============================================  ========  ======  ======  =============
+===============  ===============================  ========  ======  ======  =============
+Partition        Ports                            Way       Max     Min     Partition has
+===============  ===============================  ========  ======  ======  =============
+``slice_group``  ``adc_data``                     in        480     -6      433
+``slice_group``  ``slot_data``                    out       659     -12     254
+``slice_group``  ``map_swap``, ``cfg_write``,     in        659     0       254
+                 ``cfg_addr``, ``cfg_wdata``
+``slice_group``  ``cfg_rdata``                    out       659     0       254
+``slice_group``  ``rst_n``                        in        282     0       631
+``corner_turn``  ``slot_data0`` to                in        659     0       254
+                 ``slot_data3``, ``frame_start``
+``corner_turn``  ``rst_n``                        in        282     0       631
+``corner_turn``  ``mlse*``                        out       470     -12     443
+both             ``scan_in`` and ``scan_out``     in, out   720     0       193
+===============  ===============================  ========  ======  ======  =============
 
 Times are in ps in the functional mode. The last column is the period less the
 outside delay and the 28 ps setup uncertainty. A negative minimum on an output
@@ -439,11 +440,11 @@ The outside parts come from the top's paths:
   strip at the height of the corner-turn pin that it feeds. In the worst case
   (group 0 to the southern band) that is about 200 um on M7 and M6. With the
   kit's M7 values (12.5 ohm and 0.147 fF per um) a repeated wire of that
-  length and the station's setup take about 200 ps, and the spread of the tap
-  arrivals (20 ps) and the derates add little, so 659 ps outside leaves the top
-  a wide margin (the routed top took 270 ps). On the hold side the station's
-  flop needs the data up to 6 ps after the group's mean arrival at FF, so the
-  minimum is -12 ps.
+  length and the station's setup take about 200 ps. The spread of the tap
+  arrivals (20 ps) and the derates add little, so 659 ps outside leaves the
+  top a wide margin (the routed top took 270 ps). On the hold side the
+  station's flop needs the data up to 6 ps after the group's mean arrival at
+  FF, so the minimum is -12 ps.
 * The corner-turn inputs come from a station next to the pin, about 12 um
   away, so the outside part is short and the corner-turn side has the full
   254 ps for the way from the pin into its band.
@@ -461,8 +462,8 @@ The outside parts come from the top's paths:
   ports at the north edge to partitions up to 200 um away, which took up to
   674 ps in the functional mode and 1,804 ps of the shift mode's 4 ns. A
   functional budget of 760 ps left the partitions too little for the hold
-  cells that the shift mode's minimum puts on the same paths (the corner
-  turn's ``scan_out[3]`` missed by 0.7 ps), so it is 720 ps.
+  cells that the shift mode's minimum then put on the same paths (the corner
+  turn's ``scan_out[3]`` missed by 0.7 ps), so the budget is 720 ps.
 
 At the top, ``adc_group*`` has 380 ps in and ``mlse*`` 420 ps out on
 ``adc_clk``, and the register port 4.4 ns each way on ``reg_clk``. The two
@@ -471,9 +472,9 @@ are bounded by one ``adc_clk`` period (941 ps) with
 ``set_max_delay -ignore_clock_latency`` and have no hold check. The top's
 scan ports take half the period of their chain's clock in the functional mode
 (470 ps on ``adc_clk``, 4 ns on ``reg_clk``). ``reg_wdata[31:5]`` reach no
-register and get plain delays on ``reg_clk``, because a delay from the mean
-arrival names a reference pin, and the timer would then count each bare input
-as an endpoint without a check.
+register, so they get plain delays on ``reg_clk``. A delay from the mean
+arrival names a reference pin, and with one the timer would count each of
+these inputs as an endpoint without a check.
 
 The generated table *Partition port budgets at the top* sets each of these
 budgets against what the top's side of the same paths takes, bus by bus in

@@ -4,10 +4,9 @@ Integration notes
 Tallapoosa-XBAR is delivered as one hard block of 148.824 x 246.780 um in
 ASAP7, placed between the lane's ADC on its west side and the four MLSE
 engines on its east side. It runs on the ADC's divided clock at 1.0625 GHz and
-has a separate 125 MHz register port. These notes give what the chip needs to
-place, clock, power and test it. Port behaviour, the register map and the
-latency are in the interface specification. Figures are from the release
-build (README, Status) unless a row names another run.
+has a separate 125 MHz register port. Port behaviour, the register map and the
+latency are in the interface specification. Figures are from the sign-off
+build of commit 91f5a1b (Tallapoosa-XBAR, Status).
 
 Ports by edge
 -------------
@@ -30,8 +29,8 @@ supply straps.
 Clocks
 ------
 
-* ``adc_clk`` must be the ADC's divided clock, or its phase, the same clock
-  that runs the ADC's retiming flops. It enters on the west edge at
+* ``adc_clk`` must be the ADC's divided clock (or a phase of it) that also
+  runs the ADC's retiming flops. It enters on the west edge at
   mid-height, where the root of the block's H-tree sits.
 * ``reg_clk`` runs at 125 MHz and is asynchronous to ``adc_clk``.
 * Both clocks must run while either reset is asserted.
@@ -43,11 +42,11 @@ final layouts with extracted parasitics (``make handoff``,
 =========================================  ========  ========  ========
 Path                                       SS        TT        FF
 =========================================  ========  ========  ========
-``adc_clk`` pin to the partitions' pins    119.2   86.2   67.6
-group pin to its registers (mean)          188.4   139.7   112.2
-corner-turn pin to its registers (mean)    184.7   138.7   113.1
-``adc_clk`` pin to the top's registers     322.5   232.9   182.1
-``reg_clk`` pin to its registers           77.2   55.5   43.6
+``adc_clk`` pin to the partitions' pins    119.2     86.2      67.6
+group pin to its registers (mean)          188.4     139.7     112.2
+corner-turn pin to its registers (mean)    184.7     138.7     113.1
+``adc_clk`` pin to the top's registers     322.5     232.9     182.1
+``reg_clk`` pin to its registers           77.2      55.5      43.6
 =========================================  ========  ========  ========
 
 All figures are in ps. SS is 0.63 V and 100 C, FF the fast corner. The TT
@@ -59,14 +58,14 @@ Clocking the neighbours
 -----------------------
 
 The block's port budgets count from the mean clock arrival at its port
-registers, not from the ``adc_clk`` pin. The ADC inputs are captured by the
-groups' input registers, and the engine streams launched by the corner turn's
-output registers, at the end of the insertion above. The ADC's retiming flops
+registers, not from the ``adc_clk`` pin. The groups' input registers capture
+the ADC inputs, and the corner turn's output registers launch the engine
+streams, both at the end of the insertion above. The ADC's retiming flops
 and the engines' capture flops must therefore be clocked from a tree balanced
 to the block's insertion delay at each corner, within the skew that the chip
-allows for. Clocked straight from the pin, the whole insertion would move into
-the neighbours' budget, and the engines' setup and the ADC inputs' hold would
-fail.
+allows for. If they were clocked straight from the pin, the whole insertion
+would move into the neighbours' budget, and the engines' setup and the ADC
+inputs' hold would fail.
 
 The Liberty models of the block time every port arc from ``adc_clk`` or
 ``reg_clk`` at the block's pin and carry the insertion delay, so the chip's
@@ -119,20 +118,20 @@ register map and what each reset does to an access in flight.
 Scan
 ----
 
-=====  ========  ======================  ======================
+=====  ========  ======================  ==========================
 Chain  Clock     Partition               Length (flops)
-=====  ========  ======================  ======================
+=====  ========  ======================  ==========================
 0-15   adc_clk   ``u_group0`` to         1,243, 1,243, 1,243, 1,242
                  ``u_group3``, 4 each
 16-19  adc_clk   ``u_turn``              760, 760, 760, 757
 20-22  adc_clk   top                     281, 281, 280
 23     reg_clk   top                     56
-=====  ========  ======================  ======================
+=====  ========  ======================  ==========================
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` on the north edge. No
 chain crosses a clock domain inside the block. If the chip joins chains of
-the two clocks, it must add a lock-up latch between them. Each chain's flops and their order are written by the flow to
-``build/<level>/scan_chains.txt``.
+the two clocks, it must add a lock-up latch between them. The flow writes each
+chain's flops and their order to ``build/<level>/scan_chains.txt``.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 250 MHz. The block's
 clock gates are open while ``scan_en`` is high. The reset synchronizers are
@@ -142,29 +141,29 @@ not scanned, so both resets must be held released during shift and capture.
 Power
 -----
 
-===============  ===================================================  ==============
+===============  ===================================================  ========================
 Level            Straps (layer, width at pitch, in um)                Static IR drop
-===============  ===================================================  ==============
+===============  ===================================================  ========================
 top              M8 and M9 1.6 at 10.8 (VDD and VSS pairs), M7 over   1.23% (VDD), 1.24% (VSS)
                  the corner turn 0.544 at 5.4, M5 in the strip 0.12
                  at 4.32
 ``slice_group``  M5 0.12 at 4.32                                      0.14%
 ``corner_turn``  M5 0.12 at 2.16, M6 0.288 at 4.32                    0.57%
-===============  ===================================================  ==============
+===============  ===================================================  ========================
 
 Every level has M1 and M2 rails on each row. The block's supply pins are its
-M9 straps. The drop is shared between the levels because their drops add:
-1.5% for the top grid and 1.0% for each partition, out of the specification's
-2.5% per rail. The worst sum over the top and a partition is 1.81% (VSS, top and corner turn).
+M9 straps. Because the drops of the levels add, the specification's 2.5% per
+rail is split into 1.5% for the top grid and 1.0% for each partition. The
+worst sum over the top and a partition is 1.81% (VSS, top and corner turn).
 
 The analysis feeds each rail over all of its M9 straps with an ideal supply,
 which assumes bumps on every strap along the block's height. Bumps that reach
 only some straps, and any drop in the package and the chip's bump network,
-come on top and are the chip's to budget.
+add to these figures and must be budgeted by the chip.
 
-Each of the 12 macros is assumed to draw 1.5 mW (18 mW in all), as the
-specification assumes. Sign-off's power analysis reads 88.3 mW for the
-twelve from their typical-only view. Both are estimates, so the block's power
+The specification assumes that each of the 12 macros draws 1.5 mW (18 mW in
+all). Sign-off's power analysis reads 88.3 mW for the twelve from their
+typical-only view. Both are estimates, so the block's power
 and IR-drop figures are estimates as well.
 
 Hand-off views
@@ -173,25 +172,24 @@ Hand-off views
 ``make handoff`` builds every view from a checkout of the block's repository
 into ``build/handoff``:
 
-==============================================  ==========================================================
-File                                            Contents
-==============================================  ==========================================================
-``xbar_top.gds``                                the top with the group and corner-turn layouts in their
-                                                cells. The 12 register-file cells are empty, because the
-                                                kit has no layout for them.
-``xbar_top.lef``                                abstract: pins, M8 and M9 supply straps as pins, and
-                                                blockages over the whole outline on M1 to M7
-``xbar_top_SS.lib``, ``_TT.lib``, ``_FF.lib``   timing models, each written in a session with one corner
-``xbar_top.v``, ``slice_group.v``,              final netlists, the top with the partitions as instances
-``corner_turn.v``
-``<level>_SS.spef``, ``<level>_FF.spef``        extracted parasitics of each level. The kit has one set of
-                                                extraction rules, so both hold the same values.
-``xbar_top_func.sdc``, ``xbar_top_shift.sdc``   the top's constraints of each mode as the timer writes them
-                                                on the final layout, with reference pins and values
-                                                resolved
-``partitions/``                                 LEF and Liberty (SS, TT, FF) of both partitions
-``reports/``                                    clock insertion of every level at each corner
-==============================================  ==========================================================
+====================================================  ==========================================================
+File                                                  Contents
+====================================================  ==========================================================
+``xbar_top.gds``                                      the top with the group and corner-turn layouts in their
+                                                      cells. The 12 register-file cells are empty, because the
+                                                      kit has no layout for them.
+``xbar_top.lef``                                      abstract: pins, M8 and M9 supply straps as pins, and
+                                                      blockages over the whole outline on M1 to M7
+``xbar_top_SS.lib``, ``_TT.lib``, ``_FF.lib``         timing models, each written in a session with one corner
+``xbar_top.v``, ``slice_group.v``, ``corner_turn.v``  final netlists, the top with the partitions as instances
+``<level>_SS.spef``, ``<level>_FF.spef``              extracted parasitics of each level. The kit has one set of
+                                                      extraction rules, so both hold the same values.
+``xbar_top_func.sdc``, ``xbar_top_shift.sdc``         the top's constraints of each mode as the timer writes
+                                                      them on the final layout, with reference pins and values
+                                                      resolved
+``partitions/``                                       LEF and Liberty (SS, TT, FF) of both partitions
+``reports/``                                          clock insertion of every level at each corner
+====================================================  ==========================================================
 
 Checks for the chip
 -------------------
