@@ -104,8 +104,9 @@ The later stages do this:
   kinds are repaired on incremental global routes. The added and resized
   cells are legalized with every other cell locked, the nets on them are
   routed again, and the stage lists every changed cell. With nothing violated
-  the routed database is saved unchanged, which is the case on every level
-  today. Late misses are fixed here, not by running earlier stages with other
+  the routed database is saved unchanged, as it is for both partitions. The
+  top's own ECO file asks for more hold on three scan inputs than its
+  constraints do (see Port budgets), and the stage pads them. Late misses are fixed here, not by running earlier stages with other
   settings.
 * Final. The stage inserts fill without decap cells, extracts with the kit's
   rules and times the functional and shift modes. The kit has one set of
@@ -432,9 +433,10 @@ The outside parts come from the top's paths:
 
 * ``adc_data`` enters the group from the die's west edge through one of the
   top's port buffers. The top's 380 ps count from the mean arrival at the
-  top's own registers, which lie about 20 ps after the groups' at SS, and the
-  buffer and wire to the group's pin take about 50 ps more. The routed top
-  used 450 ps of the group's budget, hence 480. The minimum of -6 ps covers
+  top's own registers, which lie 15 to 20 ps after the groups' at SS, and the
+  buffer and wire to the group's pin take about 50 ps more. The routed top of
+  the first closure run (commit 3bd1121) used 450 ps of the group's budget,
+  hence 480. The minimum of -6 ps covers
   the same offset at FF, where the top gave 0.4 ps.
 * ``slot_data`` runs from a group's slot register to a bus station in the
   strip at the height of the corner-turn pin that it feeds. In the worst case

@@ -31,7 +31,8 @@ Clocks
 
 * ``adc_clk`` must be the ADC's divided clock (or a phase of it) that also
   runs the ADC's retiming flops. It enters on the west edge at
-  mid-height, where the root of the block's H-tree sits.
+  mid-height and crosses the groups in the middle channel to the root of the
+  block's H-tree in the strip between the groups and the corner turn.
 * ``reg_clk`` runs at 125 MHz and is asynchronous to ``adc_clk``.
 * Both clocks must run while either reset is asserted.
 
@@ -154,7 +155,8 @@ top              M8 and M9 1.6 at 10.8 (VDD and VSS pairs), M7 over   1.23% (VDD
 Every level has M1 and M2 rails on each row. The block's supply pins are its
 M9 straps. Because the drops of the levels add, the specification's 2.5% per
 rail is split into 1.5% for the top grid and 1.0% for each partition. The
-worst sum over the top and a partition is 1.81% (VSS, top and corner turn).
+worst sum over the top and a partition is 1.80% on VDD and 1.81% on VSS, both
+with the corner turn.
 
 The analysis feeds each rail over all of its M9 straps with an ideal supply,
 which assumes bumps on every strap along the block's height. Bumps that reach

@@ -1,7 +1,7 @@
 Post-route ECO stage
 ====================
 
-The hand-off names ECO scripts, but the flow went from routing straight to
+The deliverables include ECO scripts, but the flow went from routing straight to
 fill. We added a stage between them at every level (``flow/stages/eco.tcl``,
 ``make eco-<level>``). It opens the routed database, extracts it as the final
 stage does, and counts what is still violated: setup endpoints at SS, hold

@@ -145,7 +145,7 @@ The top's run on the new layout gave::
 and the project's own checks all passed on it (flat timing 30 of 30, scan
 flush of 24 chains, four-state run, targets, clock tree, budget table 120 of
 120, floorplan checks of all three levels). The top's static drop of 1.23%
-(VDD) and 1.24% (VSS) and the corner turn's 0.57% add to 1.81% on either
-rail, against 2.5%. One mutant of the top's 30 survives. It inverts the macro
+(VDD) and 1.24% (VSS) and the corner turn's 0.57% add to 1.80% on VDD and
+1.81% on VSS, against 2.5%. One mutant of the top's 30 survives. It inverts the macro
 write clock, which no zero-delay run can tell apart (Verification, Mutant
 check).

@@ -62,18 +62,18 @@ IR-drop figure, rest on the macros' typical-only view and are estimates.
 | I/O budgets | 380 ps in, 420 ps out, 4.4 ns register port | met at the top | top sign-off |
 | Utilization | 52% group, 50% corner turn | 52.0% and 50.0% at floorplan, 57.9% and 55.5% in the final layouts with taps, tree, repair and hold cells | `make check-floorplan-*`, sign-off |
 | SLVT share | at most 35% of cells | 0.1% of 91,559 placed cells | `make check-targets` |
-| Tap arrivals | within 20 ps | 3 ps (126 to 129 ps at SS) | `make check-clock-tree` |
+| Tap arrivals | within 20 ps | 3 ps (126 to 129 ps at SS, at the first tree cells inside each partition) | `make check-clock-tree` |
 | Insertion delay | at most 600 ps | 352 ps at SS, flat | `make check-clock-tree` |
 | Skew across the hierarchy | at most 100 ps | 52 ps over 23,789 sinks | `make check-clock-tree` |
 | Hold buffers | under 8% of cell area | 4.9% / 6.4% / 7.8% (group / corner turn / top) | `make check-targets` |
-| Static IR drop | 2.5% per rail: 1.0% per partition, 1.5% top | 0.14% group, 0.57% corner turn, 1.23% (VDD) and 1.24% (VSS) top, 1.81% top and corner turn together | sign-off runs |
+| Static IR drop | 2.5% per rail: 1.0% per partition, 1.5% top | 0.14% group, 0.57% corner turn, 1.23% (VDD) and 1.24% (VSS) top; top and corner turn together 1.80% (VDD) and 1.81% (VSS) | sign-off runs |
 | Latency | 38 + D cycles at most (50 at D = 12), fixed | 47 cycles, the same in every frame and after every reset | bench workload run |
 | Throughput | 100 samples a cycle | 100 | bench workload run |
 | Outline | frozen at RTL freeze | 148.824 x 246.780 um (36,727 um2); group 96.444 x 59.940 um, corner turn 38.988 x 244.350 um | sign-off runs |
 
 The latency bound is the specification's 46 cycles at the planned delay-line
 depth D = 8, which moves with D cycle for cycle. D is 12, the allowed depth
-nearest the planned size, so the bound is 50. RTL is frozen at commit 58eeab7.
+that brings a group nearest its planned 20,000 cells, so the bound is 50. RTL is frozen at commit 58eeab7.
 
 ## Building and testing
 
