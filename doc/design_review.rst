@@ -14,7 +14,7 @@ The bench runs are those of the verification notes. They passed on the RTL
 in the partitions' whole sign-off runs (commit ``65a2abd``), and the current
 bench, which adds the sweep run, passes all twelve on the RTL in the
 simulator. The top's timing figures come from the sign-off subset on a scratch
-layout of the top (``runs/top_signoff.rst``).
+layout of the top (run record *Sign-off subset on the top*).
 
 .. list-table::
    :header-rows: 1
@@ -52,10 +52,11 @@ layout of the top (``runs/top_signoff.rst``).
        position. Its west pins are placed by band, and the top moves bits
        north and south on M7 over the groups.
      - The corner turn's global route kept every edge within capacity, 428
-       of them in the 25% reserve (``runs/route_hold.rst``). The top's route
-       did the same, with 68 in the reserve, once the tool's crosstalk cure
-       was left out (``runs/top_route.rst``). The floorplan check finds all
-       700 slot bits in their bands.
+       of them in the 25% reserve (run record *Routing: slew at hold cells and
+       hold on extracted wires*). The top's route did the same, with 68 in the
+       reserve, once the tool's crosstalk cure was left out (run record *Top
+       routing*, section Repairs over the groups). The floorplan check finds
+       all 700 slot bits in their bands.
    * - 4
      - Macro clock pins added after tree synthesis put 600 fF (24 pins of
        25 fF) on leaves built without it. A leaf goes from 55 to 137 ps at SS,
@@ -67,7 +68,7 @@ layout of the top (``runs/top_signoff.rst``).
        registers.
      - The post-tree clock reports show 24 ps of slew at the worst clock pin
        (limit 60 ps) and the macros 16.5 ps ahead of the register mean at SS
-       (``runs/macro_clock_lead.rst``). Hold buffers take 5.3% of the corner
+       (run record *Macro clock lead*). Hold buffers take 5.3% of the corner
        turn's cell area after routing and 4.7% of the group's (limit 8%).
    * - 5
      - A reset of one domain in mid-handshake. An ``adc_clk`` reset just after

@@ -7,7 +7,7 @@ Tallapoosa-XBAR is built level by level: the group partition ``slice_group``
 Tcl stages that the Makefile drives, from floorplan to a filled, extracted
 layout and its GDS. The partitions hand the top a LEF and a timing view per
 corner, and the top is laid out on those views with its own clock tree. Which
-tool runs each step is in ``tools/README.rst``.
+tool runs each step is in the tools notes, *Tools*.
 
 Stages
 ------
@@ -124,29 +124,26 @@ A level's ``floorplan.tcl`` is responsible for the outline, the pins, the
 macros, the taps and the power grid. The common stages read these settings
 from ``setup.tcl``:
 
-==========================  ==============================================================
-Setting                     Meaning
-==========================  ==============================================================
-``core_utilization``        share of the core that the synthesized cells after the scan
-                            swap and the macros fill
-``core_aspect``             core width over height (group only)
-``min_routing_layer``,      signal layers, the highest also the clock's
-``max_routing_layer``
-``place_density``           target density of global placement
-``scan_chains``             each clock with the numbers of the chains on it, such as
-                            ``{adc_clk {0 1 2 3}}``
-``clock_wire_layer``        layer whose values estimate clock wires before routing
-``clock_buffers``,          cells of the tree and of its root
-``clock_root_buffer``
-``clock_max_skew``          skew bound of the tree builder, 30 ps
-``clock_insertion_target``  register mean at SS that each partition pads to, 185 ps on
-                            placement estimates (0 at the top)
-``hold_margin``,            hold margins at the tree and on global routes
-``route_hold_margin``
-``hold_cells``              delay cells that hold repair may use
-``route_adjustment``        share of each layer that global routing keeps free
-``fill_cells``              fill cells of the final stage
-==========================  ==============================================================
+============================================  ==============================================================
+Setting                                       Meaning
+============================================  ==============================================================
+``core_utilization``                          share of the core that the synthesized cells after the scan
+                                              swap and the macros fill
+``core_aspect``                               core width over height (group only)
+``min_routing_layer``, ``max_routing_layer``  signal layers, the highest also the clock's
+``place_density``                             target density of global placement
+``scan_chains``                               each clock with the numbers of the chains on it, such as
+                                              ``{adc_clk {0 1 2 3}}``
+``clock_wire_layer``                          layer whose values estimate clock wires before routing
+``clock_buffers``, ``clock_root_buffer``      cells of the tree and of its root
+``clock_max_skew``                            skew bound of the tree builder, 30 ps
+``clock_insertion_target``                    register mean at SS that each partition pads to, 185 ps on
+                                              placement estimates (0 at the top)
+``hold_margin``, ``route_hold_margin``        hold margins at the tree and on global routes
+``hold_cells``                                delay cells that hold repair may use
+``route_adjustment``                          share of each layer that global routing keeps free
+``fill_cells``                                fill cells of the final stage
+============================================  ==============================================================
 
 The partitions route hold to 7 ps on global routes and the top to 5 ps.
 Flat timing of the assembled design reads hold inside a partition up to 6 ps
@@ -191,7 +188,8 @@ The floorplan sizes each partition's core so that the synthesized cells after
 the scan swap, plus the macros, fill the target (52% in the group, 50% in the
 corner turn) to within the rounding to whole rows and sites. Taps, port and
 repair buffers, the clock tree and the hold buffers come on top of that, so
-the final layouts stand at 58.0% and 55.1% (``runs/signoff_partial.rst``).
+the final layouts stand at 58.0% and 55.1% (run record *Sign-off subset on
+the final layouts*).
 The utilization target is a sizing rule, not a bound on the final layout.
 
 Group outline
@@ -267,12 +265,12 @@ supply pins. The share of the static drop inside a partition is 1.0%.
 The partitions' whole sign-off runs (commit ``65a2abd``) read these at TT on
 the workload run:
 
-===============  ==========  ===========  ==========================
+===============  ==========  ===========  ===========================
 Level            Power       Static drop  Note
-===============  ==========  ===========  ==========================
+===============  ==========  ===========  ===========================
 ``slice_group``  9.8 mW      0.13%        VSS, VDD 0.12%
 ``corner_turn``  103.4 mW    0.57%        88.3 mW of it in the macros
-===============  ==========  ===========  ==========================
+===============  ==========  ===========  ===========================
 
 The macro power and the drop that follows from it come from the register
 file's typical-only view and are estimates.
@@ -298,13 +296,13 @@ holds the shifted bit (0 for the value of ``scan_in``). The ties on
 
 The floorplan check reads these chain lengths on the placed DEF:
 
-===============  =========================================
+===============  ==================================================
 Level            Flops per chain
-===============  =========================================
+===============  ==================================================
 ``slice_group``  1,243, 1,243, 1,243 and 1,242
 ``corner_turn``  760, 760, 760 and 757
 ``xbar_top``     281, 281 and 280 on ``adc_clk``, 56 on ``reg_clk``
-===============  =========================================
+===============  ==================================================
 
 ``scan_en`` is held by case analysis in the functional constraints, so the
 port buffers leave it out. It gets a buffer of its own at the pin, and the
@@ -333,8 +331,8 @@ blocks whose LEF and timing views the make rules keep current. Its
 The trunk, leaf and pad nets are marked as clock nets, so that the stage's own
 estimate follows the clock layer. ``clock_insertion_target`` is 0 at the top,
 because root buffers at the pin would delay every branch alike. The tree is
-balanced on estimates, and ``runs/top_clock_tree.rst`` gives the extracted
-figures.
+balanced on estimates, and the run record *Top clock tree*, section Figures,
+gives the extracted figures.
 
 The top's final GDS leaves the partitions' cells and the register files'
 cells empty. ``scripts/merge_gds.py`` then fills the partition cells from their
@@ -350,22 +348,22 @@ levels with the tree branches at each end.
 Sign-off targets
 ----------------
 
-==================================  ======================================================
+==================================  =======================================================
 Target                              Work
-==================================  ======================================================
+==================================  =======================================================
 ``make early-<level>``              sign-off's early run on the placed DEF, or on the
                                     netlist of a level without layout
 ``make signoff-partial-<level>``    the layout part of sign-off (slack, electrical, clocks,
                                     placement and routing) on the final layout
 ``make signoff-<level>``            the whole sign-off run of one level
-``make flat-timing``                both levels timed together, as above
+``make flat-timing``                the whole block timed flat, as above
 ``make check-own``                  scan flush through every chain, four-state run after
                                     reset, the targets that sign-off does not bound, and
                                     the clock-tree targets across the hierarchy
 ``make check-floorplan-<level>``    pins, order, the pin table, bands, macros, scan chains,
                                     layers and utilization on the placed DEF
 ``make signoff``                    all of the above, in order
-==================================  ======================================================
+==================================  =======================================================
 
 ``make signoff`` first builds every level to GDS (both partitions to their
 final stage and views, then the top and the merged GDS). It then runs sign-off
@@ -376,9 +374,9 @@ failed, so that one run lists every miss, and the target fails if any step
 failed. Each own check has a selftest that passes only when the check fails on
 a known fault from ``tests/cases``.
 
-The pin order of every level is generated into ``doc/pin_order.rst`` by
+The pin order of every level is generated into the document *Pin order* by
 ``make pin-order`` from the placed DEF of each level (``PIN_STAGE`` picks
-another stage), and the file is committed. The floorplan check holds each
+another stage), and the document is committed. The floorplan check holds each
 placed layout to it. A pin on another edge or layer or out of the table's
 order fails the check, and so does the first or last pin of a row that lies
 more than 0.005 um from its listed position. No stage after the floorplan
@@ -487,9 +485,10 @@ Results
 -------
 
 The partitions' figures come from their whole sign-off runs on the final
-layouts (commit ``65a2abd``), which agree with ``runs/signoff_partial.rst``.
-The top's come from the sign-off subset in ``runs/top_signoff.rst``, which was
-run on a scratch layout with the partitions as views.
+layouts (commit ``65a2abd``), which agree with the run record *Sign-off
+subset on the final layouts*. The top's come from the sign-off subset that was
+run on a scratch layout with the partitions as views (run record *Sign-off
+subset on the top*).
 
 ================================  ===============  ===============  ===============
 Figure                            ``slice_group``  ``corner_turn``  ``xbar_top``
@@ -533,5 +532,5 @@ Open
   ASAP7 has no LVS deck, so LVS traced the metal to the cells' pins without
   extracting devices. The kit has no antenna rules.
 * The top built by ``make`` has been through the layout part of sign-off
-  (slack, electrical, clocks, placement, routing), which passed; see
-  ``runs/top_port_buffers.rst``.
+  (slack, electrical, clocks, placement, routing), which passed (run record
+  *Top port buffers*, section Sign-off).

@@ -10,15 +10,15 @@ enough to verify from. Sizes and timing inside the block are in the plan.
 Clocks and resets
 -----------------
 
-=============  =========  ==============================================================
+=============  =========  ================================================================
 Signal         Direction  Description
-=============  =========  ==============================================================
+=============  =========  ================================================================
 ``adc_clk``    in         1.0625 GHz (941 ps), the ADC's divided clock. Every datapath
                           register runs on it.
 ``adc_rst_n``  in         Asynchronous reset of the ``adc_clk`` domain, active low.
 ``reg_clk``    in         125 MHz (8 ns), asynchronous to ``adc_clk``. Register port only.
 ``reg_rst_n``  in         Asynchronous reset of the ``reg_clk`` domain, active low.
-=============  =========  ==============================================================
+=============  =========  ================================================================
 
 Both clocks must run while their reset is asserted. A reset is asserted
 asynchronously and released through a two-flop synchronizer of its own domain.
@@ -84,15 +84,14 @@ and row 0 of the next frame wholly by the new one, in all four groups at once.
 Engine stream ports
 -------------------
 
-=====================  =========  ==========================================================
-Port                   Direction  Description
-=====================  =========  ==========================================================
-``mlse0_data[174:0]``  out        25 samples of engine 0. Sample i in bits 7i+6 to 7i.
-``mlse0_valid``        out        The beat on ``mlse0_data`` is valid.
-``mlse0_first``        out        The beat is the first of a segment.
-``mlse1_*`` to         out        Engines 1 to 3, as engine 0.
-``mlse3_*``
-=====================  =========  ==========================================================
+==========================  =========  ==========================================================
+Port                        Direction  Description
+==========================  =========  ==========================================================
+``mlse0_data[174:0]``       out        25 samples of engine 0. Sample i in bits 7i+6 to 7i.
+``mlse0_valid``             out        The beat on ``mlse0_data`` is valid.
+``mlse0_first``             out        The beat is the first of a segment.
+``mlse1_*`` to ``mlse3_*``  out        Engines 1 to 3, as engine 0.
+==========================  =========  ==========================================================
 
 All outputs come from registers on ``adc_clk``. A frame is 32 rows of 100
 samples (3,200 samples). Segment e of a frame is rows 8e to 8e + 7 (800
@@ -167,29 +166,28 @@ Registers
 
 Addresses are word addresses. Unused bits read 0 and are ignored on writes.
 
-===============  ============  ======  ===========  ===========================================
-Address          Name          Access  Reset        Description
-===============  ============  ======  ===========  ===========================================
-0x000            ``ID``        RO      see below    [31:16] 0x5842, [15:8] version 0x01,
-                                                    [7:0] delay-line depth D.
-0x001            ``CONTROL``   WO      0            [0] writing 1 clears the sticky flags of
-                                                    ``STATUS``. [1] writing 1 copies the frame
-                                                    counter into ``SNAPSHOT``. Reads 0.
-0x002            ``STATUS``    RO      0            [0] swap pending. [1] a map entry above 25
-                                                    was refused. [2] a delay code above D was
-                                                    refused. [3] an access to an unused address
-                                                    was made. Bits 1 to 3 are sticky.
-0x003            ``COMMIT``    RW      0            Writing 1 to [0] requests a map swap in all
-                                                    groups at the next frame boundary. Reads
-                                                    the pending flag in [0].
-0x004            ``SNAPSHOT``  RO      0            Frame counter at the last snapshot.
-0x100 + 0x80g    ``SHADOW``    RW      s            Shadow map entry of slot s (0 to 24) of
-+ s                                                 group g, in [4:0].
-0x120 + 0x80g    ``ACTIVE``    RO      s            Active map entry of slot s of group g.
-+ s
-0x140 + 0x80g    ``DELAY``     RW      0            Delay code of slice k (0 to 25) of group g,
-+ k                                                 in [3:0].
-===============  ============  ======  ===========  ===========================================
+=================  ============  ======  ===========  ===========================================
+Address            Name          Access  Reset        Description
+=================  ============  ======  ===========  ===========================================
+0x000              ``ID``        RO      see below    [31:16] 0x5842, [15:8] version 0x01,
+                                                      [7:0] delay-line depth D.
+0x001              ``CONTROL``   WO      0            [0] writing 1 clears the sticky flags of
+                                                      ``STATUS``. [1] writing 1 copies the frame
+                                                      counter into ``SNAPSHOT``. Reads 0.
+0x002              ``STATUS``    RO      0            [0] swap pending. [1] a map entry above 25
+                                                      was refused. [2] a delay code above D was
+                                                      refused. [3] an access to an unused address
+                                                      was made. Bits 1 to 3 are sticky.
+0x003              ``COMMIT``    RW      0            Writing 1 to [0] requests a map swap in all
+                                                      groups at the next frame boundary. Reads
+                                                      the pending flag in [0].
+0x004              ``SNAPSHOT``  RO      0            Frame counter at the last snapshot.
+0x100 + 0x80g + s  ``SHADOW``    RW      s            Shadow map entry of slot s (0 to 24) of
+                                                      group g, in [4:0].
+0x120 + 0x80g + s  ``ACTIVE``    RO      s            Active map entry of slot s of group g.
+0x140 + 0x80g + k  ``DELAY``     RW      0            Delay code of slice k (0 to 25) of group g,
+                                                      in [3:0].
+=================  ============  ======  ===========  ===========================================
 
 The ``ID`` reset value is 0x5842_010C for D = 12. The frame counter counts the
 frames started at the tap registers since the ``adc_clk`` reset. It reads 0
@@ -198,29 +196,29 @@ until row 0 of frame 0 and 1 from then until row 0 of frame 1.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-======================================  ==================================================
-Case                                    Outcome
-======================================  ==================================================
-``SHADOW`` write with a value above 25  Not written. ``STATUS[1]`` is set and the write
-                                        is acknowledged.
-``DELAY`` write with a code above D     Not written. ``STATUS[2]`` is set and the write
-                                        is acknowledged.
-Access to an unused address, or a       A write does nothing and a read returns 0.
-write to a read-only register           ``STATUS[3]`` is set for an unused address only.
-``SHADOW`` write while a swap is        Held: neither performed nor acknowledged until the
-pending                                 swap has been made, then performed and
-                                        acknowledged. The swapped map is exactly the one
-                                        that was committed.
-``COMMIT`` while a swap is pending      Merged with the pending swap and acknowledged at
-                                        once. One swap is made.
-``COMMIT`` written with [0] = 0         No effect.
-``DELAY`` write in mid-traffic          Takes effect at the next edge. Rows before it use
-                                        the old code, so a changed slice may repeat or
-                                        skip samples for one row.
-Swap request and frame boundary in      A commit performed at or after the edge at which
-the same cycle                          the tap registers load row 30 of a frame waits for
-                                        the boundary after that frame.
-======================================  ==================================================
+===============================================================  ==================================================
+Case                                                             Outcome
+===============================================================  ==================================================
+``SHADOW`` write with a value above 25                           Not written. ``STATUS[1]`` is set and the write
+                                                                 is acknowledged.
+``DELAY`` write with a code above D                              Not written. ``STATUS[2]`` is set and the write
+                                                                 is acknowledged.
+Access to an unused address, or a write to a read-only register  A write does nothing and a read returns 0.
+                                                                 ``STATUS[3]`` is set for an unused address only.
+``SHADOW`` write while a swap is pending                         Held: neither performed nor acknowledged until the
+                                                                 swap has been made, then performed and
+                                                                 acknowledged. The swapped map is exactly the one
+                                                                 that was committed.
+``COMMIT`` while a swap is pending                               Merged with the pending swap and acknowledged at
+                                                                 once. One swap is made.
+``COMMIT`` written with [0] = 0                                  No effect.
+``DELAY`` write in mid-traffic                                   Takes effect at the next edge. Rows before it use
+                                                                 the old code, so a changed slice may repeat or
+                                                                 skip samples for one row.
+Swap request and frame boundary in the same cycle                A commit performed at or after the edge at which
+                                                                 the tap registers load row 30 of a frame waits for
+                                                                 the boundary after that frame.
+===============================================================  ==================================================
 
 A commit is performed at the edge at which the ``adc_clk`` domain completes the
 ``COMMIT`` write. A pending swap is made within 33 ``adc_clk`` cycles (31 ns),
@@ -254,9 +252,9 @@ Each partition's ports are registered on its side, on ``adc_clk``.
 
 ``slice_group`` (four copies, ``u_group0`` to ``u_group3``):
 
-=====================  =========  ===============================================================
+=====================  =========  ================================================================
 Port                   Direction  Description
-=====================  =========  ===============================================================
+=====================  =========  ================================================================
 ``adc_clk``            in         Clock.
 ``rst_n``              in         Synchronous reset from the top's reset pipeline, active low.
 ``adc_data[181:0]``    in         Slices, as ``adc_groupN``.
@@ -273,22 +271,20 @@ Port                   Direction  Description
 ``scan_en``            in         Shift enable.
 ``scan_in[3:0]``       in         Chain inputs.
 ``scan_out[3:0]``      out        Chain outputs.
-=====================  =========  ===============================================================
+=====================  =========  ================================================================
 
 ``corner_turn`` (``u_turn``):
 
-======================  =========  ===========================================================
-Port                    Direction  Description
-======================  =========  ===========================================================
-``adc_clk``             in         Clock.
-``rst_n``               in         Synchronous reset from the top's reset pipeline, active low.
-``slot_data0[174:0]``   in         From the top's bus stations, group 0, as ``slot_data``.
-to ``slot_data3``
-``frame_start``         in         Sampled high at the edge at which the input registers load
-                                   row 0 of a frame (edge D + 6 + 32f).
-``mlse0_data`` to       out        The engine streams, as at the top.
-``mlse3_first``
-``scan_en``             in         Shift enable.
-``scan_in[3:0]``        in         Chain inputs.
-``scan_out[3:0]``       out        Chain outputs.
-======================  =========  ===========================================================
+=======================================  =========  ============================================================
+Port                                     Direction  Description
+=======================================  =========  ============================================================
+``adc_clk``                              in         Clock.
+``rst_n``                                in         Synchronous reset from the top's reset pipeline, active low.
+``slot_data0[174:0]`` to ``slot_data3``  in         From the top's bus stations, group 0, as ``slot_data``.
+``frame_start``                          in         Sampled high at the edge at which the input registers load
+                                                    row 0 of a frame (edge D + 6 + 32f).
+``mlse0_data`` to ``mlse3_first``        out        The engine streams, as at the top.
+``scan_en``                              in         Shift enable.
+``scan_in[3:0]``                         in         Chain inputs.
+``scan_out[3:0]``                        out        Chain outputs.
+=======================================  =========  ============================================================

@@ -33,8 +33,8 @@ configuration in ``signoff/``, named after its module.
 
 As built at D = 12 the levels measure as follows. The partitions' counts come
 from their whole sign-off runs (commit ``65a2abd``), the top's synthesized
-count from its synthesis stage and its placed count from
-``runs/top_signoff.rst``. The dies are those of the floorplan stages.
+count from its synthesis stage and its placed count from the run record
+*Sign-off subset on the top*. The dies are those of the floorplan stages.
 
 =================  =================  ==================  ==============================
 Level              Synthesized cells  Final placed cells  Die (um)
@@ -284,13 +284,13 @@ the corner-turn partition the rest of the die height at its own area. The die
 then stays near 1.6 to 1. The built outlines are in the Levels table, and the
 implementation flow notes derive them from the synthesized areas.
 
-====  ===============  ==============  ===============  =========  ===========
+====  ===============  ==============  ===============  =========  =============
 D     Cells per group  Group area      Group (um)       Die (um)   Latency
-====  ===============  ==============  ===============  =========  ===========
+====  ===============  ==============  ===============  =========  =============
 6     18,640           4,840 um2       87 x 56          146 x 230  41 (bound 44)
 8     20,000           5,190 um2       90 x 58          148 x 238  43 (bound 46)
 12    22,720           5,900 um2       96 x 62          150 x 253  47 (bound 50)
-====  ===============  ==============  ===============  =========  ===========
+====  ===============  ==============  ===============  =========  =============
 
 Choice of D
 ~~~~~~~~~~~
@@ -331,9 +331,9 @@ reset pipeline and the clock's root buffer near mid-height.
 Pins
 ~~~~
 
-===================  =====  ====================================================
+===================  =====  =====================================================
 Level                Edge   Pins
-===================  =====  ====================================================
+===================  =====  =====================================================
 top                  west   ``adc_group0`` to ``adc_group3`` (group 0 north,
                             slices in order), ``adc_clk`` at mid-height,
                             ``adc_rst_n``
@@ -347,7 +347,7 @@ top                  north  register port, ``reg_clk``, ``reg_rst_n``, scan
                             mid-height
 ``corner_turn``      east   engine streams in engine order over the whole edge,
                             engine 0 north
-===================  =====  ====================================================
+===================  =====  =====================================================
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -389,7 +389,8 @@ built partition has a core 36.8 um wide, which gives about 1,020 M3 and 770 M5
 vertical tracks before the macros and straps take their share, so these bits
 fit with room. Its global route kept every gcell edge within capacity. 428
 edges, next to the east edge of the middle band, used part of the 25% reserve
-(``runs/route_hold.rst``).
+(run record *Routing: slew at hold cells and hold on extracted wires*, section
+Hold on extracted wires).
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -442,8 +443,9 @@ insertion, pin to latest sink          at most 600 ps  334 ps
 skew across the hierarchy              at most 100 ps  55 ps over 23,789 sinks
 =====================================  ==============  ======================================
 
-The partition trees are from ``runs/signoff_partial.rst`` and the rest from
-the flat check in ``runs/top_clock_tree.rst``. Sign-off also holds each edge's
+The partition trees are from the run record *Sign-off subset on the final
+layouts* and the rest from the flat check in the run record *Top clock tree*,
+section Figures. Sign-off also holds each edge's
 port registers within 5% of the period (47 ps) of their mean arrival, which is
 tighter than the 100 ps skew. Those registers are therefore balanced together,
 and they came within 5.8 ps (group) and 6.2 ps (corner turn).
@@ -457,7 +459,7 @@ clock pins. The BUFx12f gives 48 ps there, and the worst clock pin of the
 partition reads 24 ps at TT in sign-off, against a limit of 60 ps.
 The builder does not quite meet the leaf's own delay, so the final layout
 clocks the macros 16.5 ps ahead of the register mean at SS and 12.4 ps at FF
-(``runs/macro_clock_lead.rst``). Hold repair covers the macro inputs that
+(run record *Macro clock lead*). Hold repair covers the macro inputs that
 this leaves short.
 
 Power grid
@@ -502,10 +504,10 @@ synchronizer.
 Hold on the shift paths and at the macro inputs (50 ps, an estimate) was the
 main risk to the 8% limit on hold-buffer area. With delay cells allowed in
 hold repair, hold buffers take 4.7% of the group's cell area and 5.3% of the
-corner turn's in the final stages now built, and 5.4% of the top's
-(``runs/top_route.rst``). About 700 of the corner turn's hold cells sit on its
-data inputs, whose minimum input delay of 0 at the mean arrival sets a floor
-(``runs/cts_hold_cells.rst``).
+corner turn's in the final stages now built, and 5.4% of the top's (run
+record *Top routing*, section Final stage). About 700 of the corner turn's hold
+cells sit on its data inputs, whose minimum input delay of 0 at the mean
+arrival sets a floor (run record *Clock tree: hold cells and macro leaves*).
 
 Estimates
 ---------

@@ -64,16 +64,16 @@ Final stage
 The final stage of the scratch copy ran in 4 s and its GDS in 7 s. The top's
 own timing on its extracted parasitics, with the partitions as their views:
 
-==============================  =========
+==============================  =================================
 Figure                          Value
-==============================  =========
+==============================  =================================
 setup WNS, TNS at SS            +55.5 ps, 0
 hold WNS, TNS at FF             +5.1 ps, 0
 shift setup at SS, hold at FF   +623.4 ps, +5.1 ps
 cells, cell area                3,229, 497.6 um2
 hold cells                      457, 26.7 um2 (5.4%)
 thresholds                      LVT 976, RVT 2,239, SLVT 9 (0.3%)
-==============================  =========
+==============================  =================================
 
 ``scripts/merge_gds.py`` put the partitions' final GDS into the top's empty
 cells in 9 s: 32 cells came from the group, 17 from the corner turn, and the

@@ -29,9 +29,9 @@ clocks                 16 of 16 pass
 electrical             12 of 13, port_buffers fails
 =====================  ======================================================
 
-=============================  ===========
+=============================  ======================
 Figure                         Value
-=============================  ===========
+=============================  ======================
 setup slack, func SS           +54.8 ps
 hold slack, func FF            +4.5 ps
 hold slack, func SS            +20.9 ps
@@ -42,7 +42,7 @@ port register skew             6.2 ps
 clock pin slew                 38.6 ps
 wire length, vias              100,037 um, 37,637
 placed cells, cell area        3,224, 497.6 um2
-=============================  ===========
+=============================  ======================
 
 The flow's own final timing read +55.5 ps for setup and +5.1 ps for hold.
 
