@@ -280,7 +280,7 @@ Port                                     Direction  Description
 =======================================  =========  ============================================================
 ``adc_clk``                              in         Clock.
 ``rst_n``                                in         Synchronous reset from the top's reset pipeline, active low.
-``slot_data0[174:0]`` to ``slot_data3``  in         From the top's bus stations, group 0, as ``slot_data``.
+``slot_data0[174:0]`` to ``slot_data3``  in         From the top's bus stations, group g on ``slot_data<g>``.
 ``frame_start``                          in         Sampled high at the edge at which the input registers load
                                                     row 0 of a frame (edge D + 6 + 32f).
 ``mlse0_data`` to ``mlse3_first``        out        The engine streams, as at the top.

@@ -53,9 +53,8 @@ signoff_closure, top ECO     all          flat      +67.8  0    +7.7   --       
 ===========================  ===========  ========  =====  ===  =====  ========  ===  ==========  ==========
 
 The areas of the two runs with a 10 ps margin were not kept. The second
-closure run's flat hold of -0.3 ps was at SS, on a top scan input; its hold
-at FF was +7.7 ps. Of the top's
-runs, only the kept one recorded its overflow and router violations. The flat
-rows time all levels together with the top's constraints. From
-top_port_buffers on, the top's area includes its 1,437 edge port buffers
-(104.8 um2).
+closure run's flat hold of -0.3 ps was at SS, on a top scan input, and its
+hold at FF was +7.7 ps. Of the top's runs, only the kept one recorded its
+overflow and router violations. The flat rows time all levels together with
+the top's constraints. From top_port_buffers on, the top's area includes its
+1,437 edge port buffers (104.8 um2).
