@@ -31,6 +31,12 @@ repaired the last hold miss of the flat run at commit 91f5a1b
 ([Closure runs of make signoff](runs/signoff_closure.rst)).
 `signoff/pending` is empty.
 
+Release 1.0 is commit 7798c47, tagged `v1.0`. From it, `make signoff` with
+the release bars, from an empty build folder, gave SIGNOFF PASS for all three
+levels with every own check passing, and the record check found the figures
+of the closure build again ([Release 1.0](runs/release.rst)). Later commits
+change documents and run records only.
+
 Known weaknesses, none of which fails a check:
 
 - One of the top's 30 mutants survives. It inverts a macro's write clock, which
