@@ -765,3 +765,32 @@ PICTURE_INPUTS := $(BUILD)/xbar_top/xbar_top.gds $(BUILD)/xbar_top/6_final.def $
 .PHONY: picture
 picture: $(PICTURE_INPUTS) scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_INPUTS) $(KIT_DIR)/lef/$(MACROS_corner_turn).lef doc/layout.png 720
+
+# RELEASE 1.1
+# A functional ECO on release 1.0's routed top. The patches in eco/1.1 are
+# applied to a copy of the sources, never to rtl/ or tb/, and the copy is
+# synthesized for the new logic. The partitions stay those of release 1.0.
+ECO_BUILD := $(BUILD)/v1_1
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/1.1/rtl.patch $(wildcard eco/1.1/tb.patch)
+
+$(ECO_BUILD)/src.sha: FORCE
+	@$(STAMP) $@ $(sort $(wildcard rtl/* tb/*)) design.json $(ECO_PATCHES) scripts/eco_design.tcl
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	$(foreach patch,$(ECO_PATCHES),patch -s -d $(ECO_SRC) -p1 < $(patch) &&) true
+	tclsh scripts/eco_design.tcl $(ECO_SRC)/design.json $(ECO_SRC) $@.tmp
+	mv $@.tmp $@
+
+.PHONY: v1.1-src v1.1-synth v1.1-function
+v1.1-src: $(ECO_SRC)/design.json
+
+v1.1-synth $(ECO_BUILD)/xbar_top/1_synth.v: $(ECO_SRC)/design.json FORCE
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SRC)/rtl synth-xbar_top
+
+v1.1-function: $(ECO_SRC)/design.json
+	signoff run signoff/xbar_top_v1_1.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) \
+	  --out $(BUILD)/ci/xbar_top_v1_1
