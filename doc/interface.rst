@@ -169,15 +169,16 @@ Addresses are word addresses. Unused bits read 0 and are ignored on writes.
 =================  ============  ======  ===========  ===========================================
 Address            Name          Access  Reset        Description
 =================  ============  ======  ===========  ===========================================
-0x000              ``ID``        RO      see below    [31:16] 0x5842, [15:8] version 0x01,
+0x000              ``ID``        RO      see below    [31:16] 0x5842, [15:8] version 0x02,
                                                       [7:0] delay-line depth D.
 0x001              ``CONTROL``   WO      0            [0] writing 1 clears the sticky flags of
                                                       ``STATUS``. [1] writing 1 copies the frame
                                                       counter into ``SNAPSHOT``. Reads 0.
 0x002              ``STATUS``    RO      0            [0] swap pending. [1] a map entry above 25
                                                       was refused. [2] a delay code above D was
-                                                      refused. [3] an access to an unused address
-                                                      was made. Bits 1 to 3 are sticky.
+                                                      refused. [3] an access to an unused address,
+                                                      or a write to a read-only register, was
+                                                      made. Bits 1 to 3 are sticky.
 0x003              ``COMMIT``    RW      0            Writing 1 to [0] requests a map swap in all
                                                       groups at the next frame boundary. Reads
                                                       the pending flag in [0].
@@ -189,9 +190,14 @@ Address            Name          Access  Reset        Description
                                                       in [3:0].
 =================  ============  ======  ===========  ===========================================
 
-The ``ID`` reset value is 0x5842_010C for D = 12. The frame counter counts the
+The ``ID`` reset value is 0x5842_020C for D = 12. The frame counter counts the
 frames started at the tap registers since the ``adc_clk`` reset. It reads 0
 until row 0 of frame 0 and 1 from then until row 0 of frame 1.
+
+This map is that of release 1.1. Release 1.0 differs in two points.
+``ID[15:8]`` reads 0x01 there, and a write to a read-only register (``ID``,
+``STATUS``, ``SNAPSHOT`` or an ``ACTIVE`` entry) sets no flag. In both
+releases such a write changes nothing else and is acknowledged.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -203,8 +209,9 @@ Case                                                             Outcome
                                                                  is acknowledged.
 ``DELAY`` write with a code above D                              Not written. ``STATUS[2]`` is set and the write
                                                                  is acknowledged.
-Access to an unused address, or a write to a read-only register  A write does nothing and a read returns 0.
-                                                                 ``STATUS[3]`` is set for an unused address only.
+Access to an unused address, or a write to a read-only register  A write does nothing and is acknowledged, and a
+                                                                 read of an unused address returns 0. ``STATUS[3]``
+                                                                 is set in both cases.
 ``SHADOW`` write while a swap is pending                         Held: neither performed nor acknowledged until the
                                                                  swap has been made, then performed and
                                                                  acknowledged. The swapped map is exactly the one
