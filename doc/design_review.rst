@@ -8,13 +8,25 @@ plans, and the design's own hazards) and recomputed its budgets. Rows 1 to 10
 come from that review. Rows 11 and 12 come from a second reading of the fixed
 plan. The plan was changed as the fix column says, and a later change to the
 architecture is reviewed the same way. The last column names the runs that
-cover each row and what they gave.
+check each row and what they gave. Where they check only part of a fix, the
+cell says which part, and the list at the end collects those rows.
 
-The bench runs are those of the verification notes. They passed on the RTL
-in the partitions' whole sign-off runs (commit ``65a2abd``), and the current
-bench, which adds the sweep run, passes all twelve on the RTL in the
-simulator. The top's timing figures come from the sign-off subset on a scratch
-layout of the top (run record *Sign-off subset on the top*).
+We judge the rows on release 1.0 (commit 7798c47). Its release run of
+``make signoff`` (run record *Release 1.0*) built all three levels from an
+empty build folder and passed sign-off at each of them, flat timing, the
+budget table (*Partition port budgets at the top*) and the project's own
+checks. Its layouts are those of the closure runs (run record *Closure runs
+of make signoff*, section Second clean run, commit 4364ec2 with the top
+continued from its ECO stage at commit 91f5a1b), and it repeated their
+figures.
+
+The bench runs are the twelve of the verification notes (*Verification*,
+section Runs), named here by their test. In the release run each level's
+sign-off ran all twelve on the RTL. Its gate-level runs ran them again on that
+level's synthesized and final netlists from four starting states, with the
+other levels as RTL and without cell delays. Release 1.1 changes only the
+register map (Interface, section Registers) and has not been through these
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +36,7 @@ layout of the top (run record *Sign-off subset on the top*).
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Runs
    * - 1
      - The latency table had no edge for the macro write. Beat 0 of every
        segment (wait 0) would be read on the edge that writes it and return
@@ -32,8 +44,10 @@ layout of the top (run record *Sign-off subset on the top*).
      - serious
      - The count includes the write edge, and beat 0 is read one edge after
        it. The total is D + 35 (47 at D = 12), three cycles under the bound.
-     - workload passed, with a measured latency of 47 cycles in every frame
-       and engine and 100 samples a cycle
+     - In *Release 1.0* (7798c47) ``+test=workload`` measured 47 cycles
+       (D + 35) in every frame and engine and 100 samples a cycle, on the RTL
+       and the netlists. The project's latency check read 47 against the bound
+       of 50.
    * - 2
      - A D-entry delay line behind a D:1 multiplexer has only D settings. At
        D = 8, codes 0 and 8 read the same entry, so slices set to 0 and to 8
@@ -41,8 +55,9 @@ layout of the top (run record *Sign-off subset on the top*).
      - serious
      - A (D+1):1 tap multiplexer with the input register as tap 0. Codes above
        D are refused and flagged.
-     - delays (slices at 0 and at D), collisions (code D + 1) and sweep
-       (every slice at every code) passed
+     - In *Release 1.0* (7798c47) ``+test=delays`` (slices at 0 and at D,
+       codes above D), ``+test=collisions`` (code D + 1) and ``+test=sweep``
+       (every slice at every code) passed on the RTL and the netlists.
    * - 3
      - With the banks stacked by height, the corner-turn partition needs
        1,400 to 2,800 wires across its middle, against 1,300 to 1,600 vertical
@@ -51,12 +66,14 @@ layout of the top (run record *Sign-off subset on the top*).
      - The partition is sliced by bit into three bands, one per macro
        position. Its west pins are placed by band, and the top moves bits
        north and south on M7 over the groups.
-     - The corner turn's global route kept every edge within capacity, 428
-       of them in the 25% reserve (run record *Routing: slew at hold cells and
-       hold on extracted wires*). The top's route did the same, with 68 in the
-       reserve, once the tool's crosstalk cure was left out (run record *Top
-       routing*, section Repairs over the groups). The floorplan check finds
-       all 700 slot bits in their bands.
+     - In *Release 1.0* (7798c47) the corner turn's global route left no
+       gcell edge over its real capacity and 194 in the 25% reserve. The
+       top's did the same with 102 in the reserve, with the router's crosstalk
+       repair left out (run record *Top routing: unused port delays and
+       repairs over the groups*, section Repairs over the groups). No level
+       has a router violation. The floorplan check finds
+       all 700 slot bits in their bands. No check looks at the layers that
+       the slot buses take over the groups.
    * - 4
      - Macro clock pins added after tree synthesis put 600 fF (24 pins of
        25 fF) on leaves built without it. A leaf goes from 55 to 137 ps at SS,
@@ -66,10 +83,16 @@ layout of the top (run record *Sign-off subset on the top*).
      - The macro clock pins are tree sinks from the start, on a leaf buffer
        of its own at each macro (BUFx12f), balanced with the bank's
        registers.
-     - The post-tree clock reports show 24 ps of slew at the worst clock pin
-       (limit 60 ps) and the macros 16.5 ps ahead of the register mean at SS
-       (run record *Macro clock lead*). Hold buffers take 5.3% of the corner
-       turn's cell area after routing and 4.7% of the group's (limit 8%).
+     - In *Release 1.0* (7798c47) the corner turn's worst clock slew is
+       24.9 ps at TT (limit 60 ps), and its final clock report puts the
+       macros 15.0 ps ahead of the register mean at SS and 10.6 ps at FF. The
+       project's clock-tree check holds the whole block, macro pins included,
+       to 52 ps of skew (limit 100 ps). Hold cells take 6.4% of the corner
+       turn's cell area, 4.9% of the group's and 7.8% of the top's (limit
+       8%). The 868 macro input pins pass hold at FF by +15.3 ps or more, but
+       on the register files' typical-only view, so that part is an
+       estimate. No check tests the BUFx12f leaf at each macro, though the
+       release netlist has one at each of the 12 macros.
    * - 5
      - A reset of one domain in mid-handshake. An ``adc_clk`` reset just after
        the acknowledge rises lets ``reg_ack`` rise during the reset or repeats
@@ -79,8 +102,13 @@ layout of the top (run record *Sign-off subset on the top*).
      - Address, data and write bit are held in registers that no reset clears.
        An access that the ``adc_clk`` domain has sampled is performed once.
        No access starts while the ``adc_clk`` domain is not ready (row 12).
-     - adc_reset and reg_reset (mid-handshake, mid-traffic, and an access in
-       the first cycle after the reset ends), four runs, passed
+     - In *Release 1.0* (7798c47) ``+test=adc_reset`` (seeds 4 and 10),
+       ``+test=reg_reset`` (seeds 5 and 12) and the three ``+test=mixed``
+       runs passed on the RTL and the netlists. They reset each domain
+       in mid-handshake, in mid-traffic, and with an access in the first cycle
+       after the reset ends. Both resets at once during an access are left
+       out, as the specification does not say what becomes of that access
+       (*Verification*, section Limits).
    * - 6
      - The platform's model of ``fakeregfile_64x64`` has one address, one
        clock and ``ce_in``, unlike its LEF, and ORs each write into the old
@@ -88,9 +116,11 @@ layout of the top (run record *Sign-off subset on the top*).
      - moderate
      - Our own model with the LEF's pins and plain overwrite, used on the RTL
        and on the netlists.
-     - workload over 24 frames passed on the RTL with our model. Sign-off's
-       macro check finds no difference between the model's pins and the
-       LEF. The gate-level runs are open.
+     - In *Release 1.0* (7798c47) ``+test=workload`` over 24 frames passed
+       with our model on the RTL, and all twelve runs passed on the corner
+       turn's synthesized and final netlists from four starting states.
+       Sign-off's macro check finds no difference between the model's pins,
+       the Liberty view and the LEF.
    * - 7
      - A swap pulse that arrives with row 0 loads the map one edge later and
        the selects two edges later. The new map then starts at row 2, or a
@@ -98,46 +128,67 @@ layout of the top (run record *Sign-off subset on the top*).
      - minor
      - ``map_swap`` is sampled when the taps load row 30, so the selects
        change between rows 31 and 0. Crossbar stage 2 has no selects.
-     - swap (rows 31 and 0 while a spare replaces a slice), collisions
-       (commit at the boundary, shadow write while pending) and sweep
-       passed
+     - In *Release 1.0* (7798c47) ``+test=swap`` (rows 31 and 0 while a
+       spare replaces a slice), ``+test=collisions`` (commit at the boundary,
+       shadow write while pending) and ``+test=sweep`` passed on the RTL and
+       the netlists. A frame built from two maps fails them. The frame in
+       which a swap lands is checked only to the width of the commit's window
+       (*Verification*, section Limits).
    * - 8
      - At D = 12 a group needs about 5,900 um2 at 52%, and four of them no
        longer fit a 238 um column.
      - moderate
      - The floorplan script sizes the outline from the synthesized area at the
        chosen D.
-     - Synthesis gives 14,118 cells at D = 12. The group is 96.4 x 59.9 um,
-       the column 244.4 um and the die 148.8 x 246.8 um. The floorplan check
-       passes on all three levels.
+     - In *Release 1.0* (7798c47) synthesis gives the group 14,118 cells at
+       D = 12. The group is 96.4 x 59.9 um, the column 244.4 um and the die
+       148.8 x 246.8 um. The floorplan check passes on all three levels, with
+       the group's cells at 54.4% of its core against a setting of 52%.
    * - 9
      - Claim: an insertion delay of 600 ps leaves nothing of the 420 ps output
        budget.
      - not taken
      - Port budgets count from the mean clock arrival at the port registers,
        so insertion is not part of them.
-     - Both partitions' whole sign-off runs pass every slack check with
-       172 and 167 ps of insertion inside. The corner turn's worst output
-       setup, a scan output, is +99.9 ps at SS. The top passes 48 of 48
-       slack checks.
+     - In *Release 1.0* (7798c47) both partitions pass all their slack checks
+       with their insertion inside (187.6 ps in the group and 183.3 ps in the
+       corner turn at SS). The corner turn's worst output setup at SS is
+       +48.5 ps on a scan output and +142.3 ps on the engine outputs. The
+       top passes 48 of 48 slack checks, flat timing passes with the whole
+       tree (setup +67.8 ps at SS, hold +7.7 ps at FF), and the budget table
+       meets 120 of 120 rows. The built tree reaches 352 ps at its latest
+       sink, so no run has timed an insertion near the 600 ps target.
    * - 10
      - Claim: the register port's 4.4 ns budget cannot be met with
        ``reg_clk`` at 4 ns in shift.
      - not taken
      - In shift every port has a budget of its own, 1.6 ns each way.
-     - Shift setup at SS is +1,911.6 and +1,947.6 ps in the partitions and
-       +623.1 ps at the top.
+     - In *Release 1.0* (7798c47), with ``reg_clk`` at 4 ns in shift, the
+       register port has +2,108.2 ps of setup at its inputs and +2,138.9 ps at
+       its outputs at SS. The top's worst shift setup is +547.0 ps, on a path
+       inside the block. The partitions' worst is +1,478.1 ps in the group
+       and +1,551.9 ps in the corner turn.
    * - 11
      - Claim: the 600 ps insertion target breaks the engine output setup and
        the ADC input hold if the budgets count from the ``adc_clk`` pin.
      - not taken
      - The specification counts port budgets from the mean clock arrival at
        the port registers, and the neighbours' flops are clocked from a tree
-       balanced to the block's insertion delay (integration notes, section
-       Clocks and timing). The case does not arise under this specification.
-     - Sign-off timing with the budgets at the mean arrival
-       (``at_mean_arrival``) passes in both partitions and at the top. The
-       requirement on the neighbours stays in the integration notes.
+       balanced to the block's insertion delay (Integration notes, section
+       Clocking the neighbours). The case does not arise under this
+       specification.
+     - In *Release 1.0* (7798c47) sign-off timing with the budgets at the
+       mean arrival (``at_mean_arrival``) passes in both partitions and at
+       the top, where the engine outputs have +197.6 ps of setup at SS and
+       the ADC inputs +23.4 ps of hold at FF. Flat timing passes with the
+       real tree, and the budget table meets 120 of 120 rows. In the first
+       closure run (commit 3bd1121) the table failed 53 rows. The edge ports'
+       budgets counted from the top's registers, whose mean arrival lies
+       about 20 ps after the groups' at SS, and the scan and stream ports
+       needed more, so the budgets were raised (*Closure runs of make
+       signoff*, section Partition budgets). The neighbours' side can only be
+       checked with the chip (Integration notes, section Checks for the
+       chip).
    * - 12
      - With each reset asserted asynchronously into the other domain, a reset
        in mid-handshake clears the other side's handshake flops at an
@@ -149,17 +200,35 @@ layout of the top (run record *Sign-off subset on the top*).
        domain through a two-flop synchronizer, so both assertion and release
        are synchronized. ``reg_ack`` is a ``reg_clk`` register. The held
        address and data and the returned read data have no reset.
-     - adc_reset and reg_reset passed. The partitions' crossing checks pass,
-       and the top's, where the resets cross, is open.
+     - In *Release 1.0* (7798c47) ``+test=adc_reset`` and
+       ``+test=reg_reset`` (four runs) passed on the RTL and the netlists.
+       The top's crossing check passes all seven items, among them the
+       resets, the request's synchronizer, and the held access and read data.
+       It checks structure only, and leaves the data's stability to the
+       bench.
+       Recovery and removal pass at all three corners, and the equivalence
+       checker proves the resets of all 914 top registers equal to the RTL.
 
-Open rows
----------
+Rows covered in part
+--------------------
 
-* Row 6 on the netlists. Gate-level simulation in both whole sign-off runs
-  failed all 24 runs at edge 0 (``engine 0 valid is 1 before its first
-  beat``), because the bench judged the outputs before reset had acted from a
-  random start. The bench has been fixed since, and the gate-level runs have
-  not been repeated. Until they are, the netlists are covered only by
-  sign-off's equivalence proofs, which pass in both partitions.
-* Row 12 at the top. The crossing check runs in the top's whole sign-off run,
-  which has not been made.
+The rows that were open before release 1.0 are closed. The release run's
+gate-level runs pass on the netlists (row 6), and the top's crossing check
+passes (row 12). These rows are still checked only in part:
+
+* Row 3. The route closes at all three levels, but no check looks at the
+  layers that the slot buses take over the groups.
+* Row 4. Hold at the macro inputs, like any timing through the register
+  files, rests on their typical-only view and must be repeated once a
+  characterized model replaces it (Integration notes, section Checks for the
+  chip). The BUFx12f leaf at each macro is in the netlist but not checked.
+* Row 7. The bench fails a frame built from two maps, but it checks the frame
+  at which a swap lands only to the width of the commit's window.
+* Row 9. The block's insertion is 352 ps at most, so the 600 ps target has
+  not been timed.
+* Row 11. The neighbours' clock arrival against the block's insertion can
+  only be checked with the chip.
+
+The gate-level runs have no cell delays, and none of them simulates the
+netlists of all three levels together. Timing therefore rests on sign-off's
+static timing and on flat timing.
