@@ -34,6 +34,7 @@ SYNTH_ENV_$(1) = LEVEL=$(1) TOP=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) 
   RTL_DIR=$(RTL_DIR) SDC_FILE=constraints/$(1)_func.sdc
 STAGE_ENV_$(1) = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MACROS="$(MACROS_$(1))"
 
+ifndef PREBUILT
 $(BUILD)/$(1)/1_synth.sha: FORCE
 	@$(STAMP) $$@ $$(RTL_FILES_$(1)) constraints/$(1)_func.sdc flow/lib/kit.tcl $$(TOOL_FILES) \
 	  -s "$$(BLACKBOXES_$(1)) $$(MACROS_$(1))"
@@ -67,6 +68,7 @@ place-$(1): $(BUILD)/$(1)/3_place.odb
 # A level with a layout flow is judged on its placed DEF, the others on the netlist.
 EARLY_INPUT_$(1) := $$(if $$(wildcard flow/$(1)/setup.tcl),$(BUILD)/$(1)/3_place.def,$(BUILD)/$(1)/1_synth.v)
 $(BUILD)/$(1)/3_place.def: $(BUILD)/$(1)/3_place.odb
+endif
 early-$(1): $$(EARLY_INPUT_$(1))
 	@test -f signoff/$(1).toml || { echo "signoff/$(1).toml is missing, so the early check cannot run"; exit 1; }
 	signoff run signoff/$(1).toml --early $$<
@@ -84,7 +86,9 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 # The corner turn spans the group column, so its outline follows the group's.
+ifndef PREBUILT
 $(BUILD)/corner_turn/2_floorplan.sha: $(BUILD)/slice_group/2_floorplan.odb
+endif
 
 # CLOCK TREE, ROUTING AND FINAL
 # The partitions go on from placement through the clock tree and routing to a
@@ -168,7 +172,9 @@ signoff-partial-$(1): $(BUILD)/$(1)/6_final.gds
 	  --out $(BUILD)/signoff/$(1).partial
 endef
 
+ifndef PREBUILT
 $(foreach level,$(HARDENED),$(eval $(call layout_rules,$(level))))
+endif
 
 .PHONY: final
 final: $(addprefix final-,$(HARDENED))
@@ -184,6 +190,7 @@ PARTITIONS_xbar_top := slice_group corner_turn
 define abstract_rules
 ABSTRACT_$(1) := $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
 
+ifeq ($(filter $(1),$(PREBUILT)),)
 $(BUILD)/$(1)/abstract.sha: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb FORCE
 	@$(STAMP) $$@ $$< flow/stages/abstract.tcl $$(LEVEL_FILES_$(1)) -s "$(ABSTRACT_STAGE)"
 
@@ -201,17 +208,21 @@ $(BUILD)/$(1)/abstract/$(1)_%.lib: $(BUILD)/$(1)/abstract.sha
 
 .PHONY: abstract-$(1)
 abstract-$(1): $$(ABSTRACT_$(1))
+endif
 endef
 
 $(foreach partition,$(PARTITIONS_xbar_top),$(eval $(call abstract_rules,$(partition))))
 
 # The top reads the partitions' abstracts from its floorplan on.
 STAGE_ENV_xbar_top += PARTITIONS="$(PARTITIONS_xbar_top)"
+ifndef PREBUILT
 $(BUILD)/xbar_top/2_floorplan.odb: $(foreach partition,$(PARTITIONS_xbar_top),$(ABSTRACT_$(partition)))
+endif
 
 # LAYOUT PICTURE
 OPENROAD ?= openroad
 
+ifndef PREBUILT
 $(BUILD)/xbar_top/3_place.png: $(BUILD)/xbar_top/3_place.def flow/xbar_top/image.tcl
 	@echo "picture of xbar_top"
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/xbar_top PARTITIONS="$(PARTITIONS_xbar_top)" \
@@ -220,6 +231,7 @@ $(BUILD)/xbar_top/3_place.png: $(BUILD)/xbar_top/3_place.def flow/xbar_top/image
 .PHONY: image-xbar_top
 image-xbar_top: $(BUILD)/xbar_top/3_place.png
 place-xbar_top: image-xbar_top
+endif
 
 # TOP BACK END
 # The top goes on from placement like a partition, on the partitions' views,
@@ -227,6 +239,8 @@ place-xbar_top: image-xbar_top
 # empty cells, and scripts/merge_gds.py fills them from their own GDS.
 TOP_VIEWS = $(foreach partition,$(PARTITIONS_xbar_top),$(ABSTRACT_$(partition)))
 TOP_STAGE_FILES = $(LATE_STAGE_FILES) $(LEVEL_FILES_xbar_top) $(TOP_VIEWS)
+
+ifndef PREBUILT
 
 $(BUILD)/xbar_top/4_cts.sha: $(BUILD)/xbar_top/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/stages/cts.tcl flow/xbar_top/clock.tcl $(TOP_STAGE_FILES)
@@ -265,30 +279,35 @@ $(BUILD)/xbar_top/6_final.def $(BUILD)/xbar_top/6_final.v $(BUILD)/xbar_top/6_fi
   $(BUILD)/xbar_top/6_final_FF.spef: $(BUILD)/xbar_top/6_final.odb
 
 TOP_EMPTY_CELLS := $(GDS_EMPTY_CELLS)|$(subst $(eval) ,|,$(PARTITIONS_xbar_top))
+TOP_PARTITION_LEFS := $(foreach partition,$(PARTITIONS_xbar_top),$(BUILD)/$(partition)/abstract/$(partition).lef)
 
-$(BUILD)/xbar_top/6_final_gds.sha: $(BUILD)/xbar_top/6_final.odb $(TOP_VIEWS) FORCE
-	@$(STAMP) $@ $(BUILD)/xbar_top/6_final.def $(foreach partition,$(PARTITIONS_xbar_top),$(BUILD)/$(partition)/abstract/$(partition).lef) \
-	  -s "$(KIT_LEFS) $(KIT_GDS) $(TOP_EMPTY_CELLS)"
+# $(call top_gds_rules,FOLDER) streams the top of FOLDER, and merges it with
+# the partitions' own GDS.
+define top_gds_rules
+$(1)/xbar_top/6_final_gds.sha: $(1)/xbar_top/6_final.odb $(TOP_VIEWS) FORCE
+	@$(STAMP) $$@ $(1)/xbar_top/6_final.def $(TOP_PARTITION_LEFS) -s "$(KIT_LEFS) $(KIT_GDS) $(TOP_EMPTY_CELLS)"
 
-$(BUILD)/xbar_top/6_final.gds: $(BUILD)/xbar_top/6_final_gds.sha
-	@echo "GDS of xbar_top"
+$(1)/xbar_top/6_final.gds: $(1)/xbar_top/6_final_gds.sha
+	@echo "GDS of xbar_top in $(1)"
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
-	  --output $(BUILD)/xbar_top/6_final.lyt --reference-dir $(BUILD)/xbar_top \
-	  --lef-files $(KIT_LEFS) $(foreach partition,$(PARTITIONS_xbar_top),$(BUILD)/$(partition)/abstract/$(partition).lef)
+	  --output $(1)/xbar_top/6_final.lyt --reference-dir $(1)/xbar_top --lef-files $(KIT_LEFS) $(TOP_PARTITION_LEFS)
 	GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=xbar_top \
-	  -rd in_def=$(BUILD)/xbar_top/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= \
-	  -rd tech_file=$(BUILD)/xbar_top/6_final.lyt -rd out_file=$(BUILD)/xbar_top/6_final.tmp.gds \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/xbar_top/logs/6_final_gds.log 2>&1
-	mv $(BUILD)/xbar_top/6_final.tmp.gds $@
+	  -rd in_def=$(1)/xbar_top/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(1)/xbar_top/6_final.lyt -rd out_file=$(1)/xbar_top/6_final.tmp.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/xbar_top/logs/6_final_gds.log 2>&1
+	mv $(1)/xbar_top/6_final.tmp.gds $$@
 
 # The whole block: the top with the partitions' layouts in place
-$(BUILD)/xbar_top/xbar_top.gds: $(BUILD)/xbar_top/6_final.gds scripts/merge_gds.py \
+$(1)/xbar_top/xbar_top.gds: $(1)/xbar_top/6_final.gds scripts/merge_gds.py \
   $(foreach partition,$(PARTITIONS_xbar_top),$(BUILD)/$(partition)/6_final.gds)
-	@echo "merged GDS of xbar_top"
-	$(PYTHON_EXE) scripts/merge_gds.py --top $< --out $@.tmp --allow-empty '$(GDS_EMPTY_CELLS)' \
+	@echo "merged GDS of xbar_top in $(1)"
+	$(PYTHON_EXE) scripts/merge_gds.py --top $$< --out $$@.tmp --allow-empty '$(GDS_EMPTY_CELLS)' \
 	  $(foreach partition,$(PARTITIONS_xbar_top),$(BUILD)/$(partition)/6_final.gds) \
-	  | tee $(BUILD)/xbar_top/logs/merge_gds.log
-	mv $@.tmp $@
+	  | tee $(1)/xbar_top/logs/merge_gds.log
+	mv $$@.tmp $$@
+endef
+
+$(eval $(call top_gds_rules,$(BUILD)))
 
 .PHONY: cts-xbar_top route-xbar_top eco-xbar_top final-xbar_top gds-xbar_top signoff-partial-xbar_top
 cts-xbar_top: $(BUILD)/xbar_top/4_cts.odb
@@ -300,6 +319,7 @@ gds-xbar_top: $(BUILD)/xbar_top/xbar_top.gds
 signoff-partial-xbar_top: $(BUILD)/xbar_top/6_final.gds
 	signoff run signoff/xbar_top.toml --only slack,electrical,clocks,placement,routing -j $(THREADS) \
 	  --out $(BUILD)/signoff/xbar_top.partial
+endif
 
 # FLAT TIMING
 # Both levels at once, each partition copy with its own parasitics. Every path
@@ -353,10 +373,11 @@ CHECK_FLOORPLAN = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MACROS="$(MACROS_$(1))" \
 include tools/equiv.mk
 
 define check_rules
+FLOORPLAN_STAGE_$(1) ?= 3_place
 $(BUILD)/$(1)/3_place.v: $(BUILD)/$(1)/3_place.odb
 
 .PHONY: check-floorplan-$(1) ci-function-$(1) ci-early-$(1)
-check-floorplan-$(1): $(BUILD)/$(1)/3_place.def
+check-floorplan-$(1): $(BUILD)/$(1)/$$(FLOORPLAN_STAGE_$(1)).def
 	@mkdir -p $(BUILD)/$(1)/reports
 	DEF_FILE=$$< $$(call CHECK_FLOORPLAN,$(1)) 2>&1 | tee $(BUILD)/$(1)/reports/check_floorplan.txt \
 	  | grep -E '^(pass|FAIL) |^[0-9]+ passed'
@@ -636,6 +657,7 @@ check-clock-tree-selftest: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.o
 BUDGET_STAGE ?= 3_place
 BUDGET_DIR ?= $(BUILD)/xbar_top/budgets
 BUDGET_THREADS ?= 4
+BUDGET_TABLE ?= doc/budgets.rst
 BUDGET_MODES := func shift
 BUDGET_ENV = BUILD=$(BUILD) STAGE=$(BUDGET_STAGE) WORK_DIR=$(1) CONSTRAINTS=$(2)
 
@@ -653,7 +675,7 @@ budget_table = mkdir -p $(1) && \
 
 .PHONY: budget-table budget-table-selftest
 budget-table:
-	@{ $(call budget_table,$(BUDGET_DIR)/$(BUDGET_STAGE),constraints,doc/budgets.rst); }
+	@{ $(call budget_table,$(BUDGET_DIR)/$(BUDGET_STAGE),constraints,$(BUDGET_TABLE)); }
 
 # A copy of the constraints in which the group's slot data budget is cut to
 # 20 ps, cfg_rdata has no delays, and the top times no path to one group's
@@ -696,20 +718,34 @@ SIGNOFF_CHECKS = flat-timing check-own budget-table check-floorplan-slice_group 
   check-floorplan-xbar_top
 OWN_CHECK_STAGE := CHECK_STAGE=6_final CLOCK_STAGE=6_final BUDGET_STAGE=6_final
 
-.PHONY: signoff signoff-build signoff-checks $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff signoff-1.0 signoff-build signoff-checks $(addprefix signoff-,$(LEVELS))
+
+space := $(eval) $(eval)
+
+# $(call signoff_steps,GROUPS) runs the groups one after another and the
+# steps of a group, joined by +, side by side. A failed step is listed in
+# build/signoff/failed.txt, and the others go on.
+signoff_steps = mkdir -p $(BUILD)/signoff; \
+  step() { \
+    if $(MAKE) --no-print-directory $$1 > $(BUILD)/signoff/$$1.log 2>&1; then echo "signoff: $$1 passed"; \
+    else echo "signoff: $$1 failed"; echo $$1 >> $(BUILD)/signoff/failed.txt; fi; \
+    grep -E '^(SIGNOFF|ci:|[0-9]+ passed|signoff-checks:)' $(BUILD)/signoff/$$1.log | tail -n 12 | sed 's/^/  /'; }; \
+  $(foreach group,$(1),$(foreach name,$(subst +, ,$(group)),step $(name) &) wait;) \
+  if [ -s $(BUILD)/signoff/failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(BUILD)/signoff/failed.txt)"; exit 1; fi
+
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	test $$status -eq 0 && echo "signoff: releases 1.0 and 1.1 passed at every level with every own check"
+
+signoff-1.0:
 	@mkdir -p $(BUILD)/signoff
-	@step() { \
-	  if $(MAKE) --no-print-directory $$1 > $(BUILD)/signoff/$$1.log 2>&1; then echo "signoff: $$1 passed"; \
-	  else echo "signoff: $$1 failed"; echo $$1 >> $(BUILD)/signoff/failed.txt; fi; \
-	  grep -E '^(SIGNOFF|ci:|[0-9]+ passed|signoff-checks:)' $(BUILD)/signoff/$$1.log | tail -n 12 | sed 's/^/  /'; }; \
-	rm -f $(BUILD)/signoff/failed.txt; \
-	echo "signoff: signoff-build"; \
-	$(MAKE) --no-print-directory signoff-build || echo signoff-build >> $(BUILD)/signoff/failed.txt; \
-	step signoff-slice_group & step signoff-corner_turn & wait; \
-	step signoff-xbar_top & step signoff-checks & step handoff & wait; \
-	if [ -s $(BUILD)/signoff/failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(BUILD)/signoff/failed.txt)"; exit 1; fi; \
-	echo "signoff: every level and every own check passed"
+	@rm -f $(BUILD)/signoff/failed.txt
+	@echo "signoff: signoff-build"
+	@$(MAKE) --no-print-directory signoff-build || echo signoff-build >> $(BUILD)/signoff/failed.txt
+	@$(call signoff_steps,signoff-slice_group+signoff-corner_turn signoff-xbar_top+signoff-checks+handoff)
+	@echo "signoff: release 1.0 passed at every level with every own check"
 
 signoff-build:
 	$(MAKE) --no-print-directory -j 2 final-slice_group final-corner_turn
@@ -767,6 +803,7 @@ picture: $(PICTURE_INPUTS) scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_INPUTS) $(KIT_DIR)/lef/$(MACROS_corner_turn).lef doc/layout.png 720
 
 # RELEASE 1.1
+ifndef PREBUILT
 # A functional ECO on release 1.0's routed top. The patches in eco/1.1 are
 # applied to a copy of the sources, never to rtl/ or tb/, and the copy is
 # synthesized for the new logic. The partitions stay those of release 1.0.
@@ -794,3 +831,72 @@ v1.1-synth $(ECO_BUILD)/xbar_top/1_synth.v: $(ECO_SRC)/design.json FORCE
 v1.1-function: $(ECO_SRC)/design.json
 	signoff run signoff/xbar_top_v1_1.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) \
 	  --out $(BUILD)/ci/xbar_top_v1_1
+
+# The ECO runs on release 1.0's final top, whose partitions the copy's build
+# folder links to, and the final stage fills it and writes its views.
+ECO_STAGE_ENV = LEVEL=xbar_top BUILD_DIR=$(ECO_BUILD)/xbar_top MACROS= PARTITIONS="$(PARTITIONS_xbar_top)"
+
+$(ECO_BUILD)/xbar_top/5_eco.sha: $(BUILD)/xbar_top/6_final.odb $(ECO_BUILD)/xbar_top/1_synth.v FORCE
+	@$(STAMP) $@ $(BUILD)/xbar_top/6_final.odb $(ECO_BUILD)/xbar_top/1_synth.v eco/1.1/eco.tcl eco/cone.tcl \
+	  $(TOP_STAGE_FILES)
+
+$(ECO_BUILD)/xbar_top/5_eco.odb: $(ECO_BUILD)/xbar_top/5_eco.sha
+	@echo "ECO of xbar_top for release 1.1"
+	$(foreach partition,$(PARTITIONS_xbar_top),ln -sfn ../$(partition) $(ECO_BUILD)/$(partition) &&) true
+	$(ECO_STAGE_ENV) START_DB=$(BUILD)/xbar_top/6_final.odb ECO_NETLIST=$(ECO_BUILD)/xbar_top/1_synth.v \
+	  $(PNR_RUN) eco/1.1/eco.tcl > $(ECO_BUILD)/xbar_top/logs/eco.log 2>&1
+	@cat $(ECO_BUILD)/xbar_top/reports/eco_summary.txt
+
+$(ECO_BUILD)/xbar_top/6_final.odb: $(ECO_BUILD)/xbar_top/5_eco.odb flow/stages/final.tcl
+	@echo "final stage of xbar_top for release 1.1"
+	$(ECO_STAGE_ENV) $(PNR_RUN) flow/stages/final.tcl > $(ECO_BUILD)/xbar_top/logs/6_final.log 2>&1
+	@cat $(ECO_BUILD)/xbar_top/reports/6_final_summary.txt
+
+.PHONY: v1.1-eco v1.1-final
+v1.1-eco: $(ECO_BUILD)/xbar_top/5_eco.odb
+v1.1-final: $(ECO_BUILD)/xbar_top/6_final.odb
+
+$(eval $(call top_gds_rules,$(ECO_BUILD)))
+.PHONY: v1.1-gds
+v1.1-gds: $(ECO_BUILD)/xbar_top/xbar_top.gds
+
+# CHECKS AND HAND-OFF OF 1.1
+# The own checks, the equivalence proof and the hand-off views run in a make
+# of their own on the 1.1 folder, which takes the partitions' layouts and the
+# top's as built. Release 1.0's placed top stays the reference for counting
+# the top's hold buffers.
+ECO_MAKE = $(MAKE) --no-print-directory PREBUILT="$(HARDENED)" BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SRC)/rtl \
+  DESIGN_FILE_xbar_top=$(ECO_SRC)/design.json FLOORPLAN_STAGE_xbar_top=6_final \
+  BUDGET_TABLE=$(ECO_BUILD)/xbar_top/reports/budgets.rst
+
+$(ECO_BUILD)/xbar_top/3_place.odb $(ECO_BUILD)/xbar_top/3_place.v: $(ECO_BUILD)/xbar_top/%: $(BUILD)/xbar_top/%
+	ln -sfn ../../xbar_top/$* $@
+
+ECO_CHECK_INPUTS := $(ECO_BUILD)/xbar_top/xbar_top.gds $(ECO_BUILD)/xbar_top/3_place.odb $(ECO_BUILD)/xbar_top/3_place.v
+
+.PHONY: signoff-1.1 signoff-xbar_top_v1_1 v1.1-checks v1.1-equiv v1.1-handoff
+v1.1-checks: $(ECO_CHECK_INPUTS)
+	$(ECO_MAKE) $(OWN_CHECK_STAGE) signoff-checks
+
+v1.1-equiv: $(ECO_CHECK_INPUTS)
+	$(ECO_MAKE) CHECK_NETLIST=$(ECO_BUILD)/xbar_top/6_final.v equiv-xbar_top
+
+v1.1-handoff: $(ECO_CHECK_INPUTS)
+	$(ECO_MAKE) handoff
+
+signoff-xbar_top_v1_1: $(ECO_CHECK_INPUTS)
+	signoff run signoff/xbar_top_v1_1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/xbar_top_v1_1
+
+# The top's level check reads the partitions' whole runs, which are made
+# here only when release 1.0's sign-off has not left them.
+PARTITION_REPORTS := $(foreach partition,$(HARDENED),$(BUILD)/signoff/$(partition)/report.json)
+
+signoff-1.1:
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/failed.txt
+	@echo "signoff: signoff-build and v1.1-gds"
+	@$(MAKE) --no-print-directory signoff-build v1.1-gds || echo v1.1-gds >> $(BUILD)/signoff/failed.txt
+	@$(call signoff_steps,$(subst $(space),+,$(foreach partition,$(HARDENED),$(if $(wildcard $(BUILD)/signoff/$(partition)/report.json),,signoff-$(partition)))) \
+	  signoff-xbar_top_v1_1+v1.1-checks+v1.1-equiv+v1.1-handoff)
+	@echo "signoff: release 1.1 passed at every level with every own check"
+endif
