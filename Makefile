@@ -864,15 +864,17 @@ v1.1-gds: $(ECO_BUILD)/xbar_top/xbar_top.gds
 # The own checks, the equivalence proof and the hand-off views run in a make
 # of their own on the 1.1 folder, which takes the partitions' layouts and the
 # top's as built. Release 1.0's placed top stays the reference for counting
-# the top's hold buffers.
+# the top's hold buffers, and its chain list for the scan flush.
 ECO_MAKE = $(MAKE) --no-print-directory PREBUILT="$(HARDENED)" BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SRC)/rtl \
   DESIGN_FILE_xbar_top=$(ECO_SRC)/design.json FLOORPLAN_STAGE_xbar_top=6_final \
   BUDGET_TABLE=$(ECO_BUILD)/xbar_top/reports/budgets.rst
 
-$(ECO_BUILD)/xbar_top/3_place.odb $(ECO_BUILD)/xbar_top/3_place.v: $(ECO_BUILD)/xbar_top/%: $(BUILD)/xbar_top/%
+ECO_LINKS := $(addprefix $(ECO_BUILD)/xbar_top/,3_place.odb 3_place.v scan_chains.txt)
+
+$(ECO_LINKS): $(ECO_BUILD)/xbar_top/%: $(BUILD)/xbar_top/%
 	ln -sfn ../../xbar_top/$* $@
 
-ECO_CHECK_INPUTS := $(ECO_BUILD)/xbar_top/xbar_top.gds $(ECO_BUILD)/xbar_top/3_place.odb $(ECO_BUILD)/xbar_top/3_place.v
+ECO_CHECK_INPUTS := $(ECO_BUILD)/xbar_top/xbar_top.gds $(ECO_LINKS)
 
 .PHONY: signoff-1.1 signoff-xbar_top_v1_1 v1.1-checks v1.1-equiv v1.1-handoff
 v1.1-checks: $(ECO_CHECK_INPUTS)
