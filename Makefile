@@ -876,12 +876,27 @@ $(ECO_LINKS): $(ECO_BUILD)/xbar_top/%: $(BUILD)/xbar_top/%
 
 ECO_CHECK_INPUTS := $(ECO_BUILD)/xbar_top/xbar_top.gds $(ECO_LINKS)
 
-.PHONY: signoff-1.1 signoff-xbar_top_v1_1 v1.1-checks v1.1-equiv v1.1-handoff
+.PHONY: signoff-1.1 signoff-xbar_top_v1_1 v1.1-checks v1.1-equiv v1.1-handoff v1.1-equiv-selftest
 v1.1-checks: $(ECO_CHECK_INPUTS)
 	$(ECO_MAKE) $(OWN_CHECK_STAGE) signoff-checks
 
 v1.1-equiv: $(ECO_CHECK_INPUTS)
 	$(ECO_MAKE) CHECK_NETLIST=$(ECO_BUILD)/xbar_top/6_final.v equiv-xbar_top
+
+# Release 1.0's final top against the 1.1 RTL must end in exit 1, a proven
+# difference.
+.PHONY: v1.1-equiv-selftest
+v1.1-equiv-selftest: $(ECO_CHECK_INPUTS)
+	@status=0; \
+	LEVEL=xbar_top NETLIST=$(BUILD)/xbar_top/6_final.v RUN_DIR=$(ECO_BUILD)/xbar_top/equiv_selftest \
+	  STAGES=$(ECO_BUILD)/xbar_top/1_synth_stages BLACKBOXES="$(BLACKBOXES_xbar_top)" MACROS= RTL_DIR=$(ECO_SRC)/rtl \
+	  RTL_FILES="$$(tclsh scripts/rtl_files.tcl xbar_top '$(BLACKBOXES_xbar_top)' $(ECO_SRC)/rtl)" \
+	  $(EQUIV_RUN) || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "v1.1-equiv-selftest: release 1.0's top against the 1.1 RTL gave exit $$status, not 1"; \
+	  exit 1; \
+	fi; \
+	echo "v1.1-equiv-selftest: release 1.0's top differs from the 1.1 RTL, as it must"
 
 v1.1-handoff: $(ECO_CHECK_INPUTS)
 	$(ECO_MAKE) handoff
@@ -899,6 +914,6 @@ signoff-1.1:
 	@echo "signoff: signoff-build and v1.1-gds"
 	@$(MAKE) --no-print-directory signoff-build v1.1-gds || echo v1.1-gds >> $(BUILD)/signoff/failed.txt
 	@$(call signoff_steps,$(subst $(space),+,$(foreach partition,$(HARDENED),$(if $(wildcard $(BUILD)/signoff/$(partition)/report.json),,signoff-$(partition)))) \
-	  signoff-xbar_top_v1_1+v1.1-checks+v1.1-equiv+v1.1-handoff)
+	  signoff-xbar_top_v1_1+v1.1-checks+v1.1-equiv+v1.1-equiv-selftest+v1.1-handoff)
 	@echo "signoff: release 1.1 passed at every level with every own check"
 endif
