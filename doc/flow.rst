@@ -481,56 +481,82 @@ budgets against what the top's side of the same paths takes, bus by bus in
 both modes, and marks every negative margin. ``make budget-table`` writes it
 again from the top's database of ``BUDGET_STAGE`` and fails on any such row.
 
+Functional ECO
+--------------
+
+Release 1.1 changes the register block on release 1.0's routed top, and the
+frozen RTL, constraints and layout scripts of 1.0 stay as they are. The
+change is kept in ``eco/1.1`` as a patch of the RTL and a patch of the
+testbench. ``make signoff-1.1`` copies ``rtl/``, ``tb/`` and
+``design.json`` into ``build/v1_1/src``, applies both patches there, and
+synthesizes the patched top with the same script as every level.
+
+``eco/1.1/eco.tcl`` then runs on the released top's final database:
+
+* The fill is removed, and the incremental global route is opened.
+* The fan-in cones of the registers that the patch changes are copied from the
+  patched netlist. Registers, ports and partition pins are found by name, and
+  gates and nets are created under the prefix ``eco_1_1_``. The procedures are
+  in ``eco/cone.tcl``.
+* Each register's D pin moves to its new cone, and the gates that then drive
+  nothing are removed, back to the first gate that still has a load.
+* Each new gate starts at the mean place of the cells it drives and is
+  legalized into free sites with every other cell locked, so that no cell of
+  release 1.0 moves.
+* The nets on the new gates are routed again, globally and in detail, and the
+  result is saved as ``5_eco.odb`` in ``build/v1_1/xbar_top``.
+
+The common final stage fills that database, extracts it and writes its views,
+and the top's GDS is streamed and merged with the partitions' GDS of release
+1.0, which are not rebuilt. The list of changed registers is written in the
+script. The proof of the final netlist against the patched RTL shows that it
+is complete, and the same proof of release 1.0's top against that RTL fails.
+
+The sign-off configuration ``signoff/xbar_top_v1_1.toml`` shares the top's
+locked limits and its modes, macros, crossings and budgets. Its frozen table
+starts from release 1.0's final DEF and keeps ports, pins, pin order,
+outline, clock tree and placement, with the five gates that the ECO removes
+named as exceptions. Its goals are the patch's own estimate: no cell moved,
+no more cells added than the 41 gates of the changed cones, and no more nets
+routed again than three times the 62 nets on them, because the detailed
+router also rips up and reroutes neighbouring nets where it works. The
+project's own checks run on the 1.1 layout in a make of their own that takes
+every layout as built.
+
 Results
 -------
 
-The partitions' figures come from their whole sign-off runs on the final
-layouts (commit ``65a2abd``), which agree with the run record *Sign-off
-subset on the final layouts*. The top's come from the sign-off subset that was
-run on a scratch layout with the partitions as views (run record *Sign-off
-subset on the top*).
+The figures come from the whole sign-off runs of release 1.0 (commit
+``7798c47``, run record *Release 1.0*) and, for ``xbar_top`` at 1.1, from
+the layout checks of the 1.1 configuration on the ECO's layout (run record
+*Release 1.1*). Setup is at SS and hold at FF, with extracted parasitics.
 
-================================  ===============  ===============  ===============
-Figure                            ``slice_group``  ``corner_turn``  ``xbar_top``
-================================  ===============  ===============  ===============
-placed cells                      18,111           13,336           3,224
-cell area (um2)                   3,139.5          1,978.3          497.6
-core (um)                         94.4 x 57.8      36.8 x 242.2
-utilization                       58.0%            55.1%
-setup WNS, SS                     +71.2 ps         +71.1 ps         +54.8 ps
-hold WNS, FF                      +7.6 ps          +5.8 ps          +4.5 ps
-shift setup WNS, SS               +1,911.6 ps      +1,947.6 ps      +623.1 ps
-clock arrival at SS               172.2 ps         167.3 ps         315.6 ps
-clock skew                        12.1 ps          13.0 ps          13.9 ps
-port register skew                5.8 ps           6.2 ps           6.2 ps
-SLVT cells                        8                17               9
-router violations                 0                0                0
-================================  ===============  ===============  ===============
+================================  ===============  ===============  ===============  ===============
+Figure                            ``slice_group``  ``corner_turn``  ``xbar_top``     ``xbar_top`` 1.1
+================================  ===============  ===============  ===============  ===============
+placed cells                      18,180           13,973           4,866            4,902
+cell area (um2)                   3,135.9          2,012.8          635.3            638.2
+core (um)                         94.4 x 57.8      36.8 x 242.2     146.7 x 244.6    146.7 x 244.6
+utilization                       57.9%            55.5%            93.0%            93.0%
+setup WNS, SS                     +40.3 ps         +27.8 ps         +65.8 ps         +65.8 ps
+hold WNS, FF                      +4.2 ps          +9.0 ps          +10.5 ps         +10.5 ps
+shift setup WNS, SS               +1,478.1 ps      +1,551.9 ps      +547.0 ps        +427.4 ps
+clock arrival at SS               187.6 ps         183.3 ps         324.2 ps         324.2 ps
+clock skew                        10.8 ps          11.7 ps          13.7 ps          13.7 ps
+port register skew                5.7 ps           6.1 ps           4.3 ps           4.2 ps
+router violations                 0                0                0                0
+================================  ===============  ===============  ===============  ===============
 
 Clock arrivals are register means from each level's own clock pin, the top's
-for its own registers only. The worst hold path of both partitions is a scan
-input into its first flop. The corner turn's 12 macros are not counted among
-its cells.
-
-Since those runs the group has been rebuilt with its ADC minimum at -6 ps.
-Its final stage now reads 18,145 cells, +62.7 ps setup and +6.0 ps hold, and
-34 more hold buffers, 4.7% of the cell area against the corner turn's 5.3%.
-The rebuilt group has not been through sign-off.
+for its own registers only. The corner turn's 12 macros are not counted among
+its cells, and the top's utilization counts the partitions as blocked area.
 
 Open
 ----
 
-* Both whole sign-off runs failed gate-level simulation (0 of 24 runs), because
-  the bench judged the outputs at edge 0, before reset had acted from a random
-  start. The bench has been fixed since, and the gate-level runs have not been
-  repeated.
-* Neither run is recorded yet, which sign-off's record check asks for. The
-  lock comparison did not take part, because those runs were made from a copy
-  outside the project's usual place.
-* DRC ran on 36 windows of each die (60 in the group, 100 in the corner
-  turn), and markers in rules that the kit's own blocks break were not judged.
-  ASAP7 has no LVS deck, so LVS traced the metal to the cells' pins without
-  extracting devices. The kit has no antenna rules.
-* The top built by ``make`` has been through the layout part of sign-off
-  (slack, electrical, clocks, placement, routing), which passed (run record
-  *Top port buffers*, section Sign-off).
+* DRC runs on sampled windows of each die, and markers in rules that the kit's
+  own blocks break are not judged. ASAP7 has no LVS deck, so LVS traces the
+  metal to the cells' pins without extracting devices. The kit has no antenna
+  rules.
+* The register files have a typical-only view, so timing through them, power
+  and IR drop are estimates.
