@@ -171,8 +171,12 @@ and IR-drop figures are estimates as well.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a checkout of the block's repository
-into ``build/handoff``:
+``make handoff`` builds every view of release 1.0 from a checkout of the
+block's repository into ``build/handoff``, and ``make v1.1-handoff`` builds
+those of release 1.1 into ``build/v1_1/handoff``. Release 1.1 is an ECO on
+the top alone, so its partition files are those of 1.0 byte for byte, and
+only the top's GDS, Liberty, netlist, SPEF and constraints are new. Its
+ports, pins, outline and LEF are unchanged.
 
 ====================================================  ==========================================================
 File                                                  Contents
