@@ -202,6 +202,121 @@ so the macros also run while the partition is in reset. Every word they write
 then is written again after the reset before a valid beat reads it, and their
 reads reach the engines only while ``valid`` is low.
 
+Release 1.1
+-----------
+
+In release 1.1 a write to a read-only register (``ID``, ``STATUS``,
+``SNAPSHOT`` or an ``ACTIVE`` entry) sets ``STATUS[3]``, and ``ID`` reads
+version 0x02 (Interface, section Registers). The testbench of release 1.1 is
+this one with ``eco/1.1/tb.patch`` applied in the copy of the sources that
+``make v1.1-src`` writes. Its model sets the flag on such a write and expects
+``ID`` to read 0x5842_020C. The model states that value itself rather than
+taking it from the RTL's header, so a wrong version can no longer pass by
+agreeing with the RTL.
+
+Sign-off accepts at most twelve runs, and release 1.0 already has twelve. We
+therefore keep the same runs and add the new checks at the end of four tests,
+so each run does all that it did in release 1.0 before they start. After each
+of these writes the port idles for three ``reg_clk`` cycles and the bench
+counts the acknowledges, which must be exactly one. A read-back then shows
+that the register has kept its value. For an ``ACTIVE`` entry the slot's
+``SHADOW`` entry is read as well, and the write data name a slice that is in
+neither, so a write that reached either map would show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Checks added in release 1.1
+   * - ``+test=collisions +seed=6 +adc_ns=3.7``
+     - With the port otherwise idle, writes to ``ID`` (twice), ``STATUS``,
+       ``SNAPSHOT`` (twice) and each of the 100 ``ACTIVE`` entries. Each
+       write is judged alone: the register is read before and after it,
+       ``STATUS[3]`` must be set, and a ``CONTROL[0]`` write must clear it. A
+       ``STATUS`` write keeps ``STATUS[1]`` and ``STATUS[2]``. Reads of every
+       read-only register and of ``CONTROL``, and writes to ``CONTROL``,
+       ``COMMIT`` with [0] = 0, ``SHADOW`` and ``DELAY``, must leave
+       ``STATUS[3]`` clear. Then 21 writes in traffic, each after a delay
+       write, a shadow write and a commit. About eight of them meet the
+       pending swap, and each ``ACTIVE`` write goes to the slot being swapped.
+   * - ``+test=adc_reset +seed=4``, ``+test=adc_reset +seed=10 +adc_ns=1.9``
+     - Seven rounds, one for each of ``ID``, ``STATUS``, ``SNAPSHOT`` and an
+       ``ACTIVE`` entry of each group. In each round a write is presented in
+       the first cycle after ``adc_rst_n`` ends, another is the last access
+       before a reset, which must clear the flag, and a third is cut by a
+       reset at one of seven phases of its handshake.
+   * - ``+test=reg_reset +seed=5``, ``+test=reg_reset +seed=12 +adc_ns=1.7``
+     - Seven rounds as in ``adc_reset``, with ``reg_rst_n``. In each round a
+       write is presented in the first cycle after the reset ends, one is
+       held across the reset, and one is cut more than a cycle after
+       acceptance and must be made exactly once.
+
+The change alters these expectations of the release 1.0 runs. The workload,
+swap, delays and sweep runs expect what they did in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Runs
+     - Release 1.0
+     - Release 1.1
+   * - ``collisions`` seed 6
+     - The ``STATUS`` read after the writes to ``ID``, ``STATUS``,
+       ``SNAPSHOT`` and two ``ACTIVE`` entries returns 0.
+     - It returns 0x8.
+   * - ``mixed`` seeds 7, 8 and 9
+     - Random writes to ``ID`` and ``ACTIVE`` entries, and random addresses
+       that hit a read-only register, set no flag.
+     - They set ``STATUS[3]``.
+   * - ``adc_reset``, ``reg_reset``, ``collisions`` and ``mixed``, all seeds
+     - ``ID`` reads 0x5842_010C.
+     - ``ID`` reads 0x5842_020C.
+
+Applied unchanged to the release 1.1 RTL, the release 1.0 bench fails only
+``collisions`` seed 6 and ``mixed`` seed 9, both on a ``STATUS`` read after
+such a write. Seeds 7 and 8 make five and four of these writes, but none of
+their ``STATUS`` reads tells the two releases apart. The release 1.0 model
+passes the ``ID`` reads there only because it takes the value from the RTL's
+header.
+
+The twelve runs take 11 to 13 s together. The added checks lengthen
+``collisions`` from 39 to 105 us of simulated time, ``adc_reset`` by 4 to
+5 us and ``reg_reset`` by 7 to 8 us.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check on release 1.1 (``xbar_top``)
+     - Result
+   * - Bench
+     - 16 of 16 items
+   * - Coverage
+     - 99.2% of lines, 98.9% of branches. Only the ``default`` arm of the
+       register block's state machine is never reached.
+   * - Mutants, draw over all modules
+     - 29 of 30. The survivor inverts a macro's write clock, as in
+       release 1.0.
+   * - Mutants, control draw
+     - 20 of 20, one more proved equivalent and replaced
+
+The draw held no mutant of the new logic, so we put nine faults into a copy
+of the sources by hand:
+
+* each of ``ID``, ``STATUS``, ``SNAPSHOT`` and ``ACTIVE`` dropped in turn
+  from the flag's condition,
+* the flag raised by reads as well,
+* the flag raised outside an access,
+* the new flag cut off from ``STATUS[3]``,
+* the reset of ``STATUS[3]`` lost,
+* version 0x01.
+
+The bench catches every one in at least two runs. The flag raised outside an
+access is caught only by the two ``adc_reset`` runs, where a read-only write
+is the last access before a reset.
+
 Running the bench
 -----------------
 
@@ -240,3 +355,8 @@ Limits
   no output is valid. Such a fault is left to timing.
 * At D = 12 the measured latency is 47 cycles, as the specification states,
   which is over the locked goal of 46 for ``bench_latency_cycles``.
+* Verilator evaluates ``$realtime * 1000.0`` in whole nanoseconds, so the
+  bench keeps reset edges clear of clock edges only to the nanosecond. In
+  ``collisions`` seed 6 the release of ``reg_rst_n`` falls on a ``reg_clk``
+  edge, and the register port's rules are never armed in that run. Only the
+  acknowledge count of release 1.1 holds the acknowledges there.
