@@ -9,6 +9,16 @@ STAMP  := scripts/stamp
 
 include tools/tools.mk
 
+# A step of make ci runs on the threads that the plan in section CI gives it,
+# which no later setting changes.
+ifdef CI_STEP_THREADS
+override CI_THREADS := $(CI_STEP_THREADS)
+override CI_SIGNOFF_THREADS := $(CI_STEP_THREADS)
+override THREADS := $(CI_STEP_THREADS)
+override EQUIV_THREADS := $(CI_STEP_THREADS)
+override SIM_THREADS := $(CI_STEP_THREADS)
+endif
+
 export FLOW_HOME ?= /opt/orfs/flow
 
 # LEVELS
@@ -372,18 +382,30 @@ CHECK_FLOORPLAN = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MACROS="$(MACROS_$(1))" \
 
 include tools/equiv.mk
 
+# FUNCTION RUNS
+# Sign-off builds a run's benches one after another on fewer than five
+# threads, and each build takes minutes. The bench, coverage and mutant
+# checks therefore run as three runs of their own, which can go side by side.
+# $(call function_run,CONFIGURATION,PART,OUT)
+FUNCTION_CHECKS_bench := lock,design,bench
+FUNCTION_CHECKS_coverage := coverage
+FUNCTION_CHECKS_mutants := mutants
+function_run = signoff run $(1) --only $(FUNCTION_CHECKS_$(2)) -j $(CI_SIGNOFF_THREADS) --out $(3).$(2)
+
 define check_rules
 FLOORPLAN_STAGE_$(1) ?= 3_place
 $(BUILD)/$(1)/3_place.v: $(BUILD)/$(1)/3_place.odb
 
-.PHONY: check-floorplan-$(1) ci-function-$(1) ci-early-$(1)
+.PHONY: check-floorplan-$(1) ci-function-$(1) ci-bench-$(1) ci-coverage-$(1) ci-mutants-$(1) ci-early-$(1)
 check-floorplan-$(1): $(BUILD)/$(1)/$$(FLOORPLAN_STAGE_$(1)).def
 	@mkdir -p $(BUILD)/$(1)/reports
 	DEF_FILE=$$< $$(call CHECK_FLOORPLAN,$(1)) 2>&1 | tee $(BUILD)/$(1)/reports/check_floorplan.txt \
 	  | grep -E '^(pass|FAIL) |^[0-9]+ passed'
 
-ci-function-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) --out $(BUILD)/ci/$(1)
+ci-function-$(1): ci-bench-$(1) ci-coverage-$(1) ci-mutants-$(1)
+
+ci-bench-$(1) ci-coverage-$(1) ci-mutants-$(1): ci-%-$(1):
+	$$(call function_run,signoff/$(1).toml,$$*,$(BUILD)/ci/$(1))
 
 ci-early-$(1): $$(call CHECK_EARLY_INPUT,$(1))
 	signoff run signoff/$(1).toml --early $$< -j $(CI_THREADS) --out $(BUILD)/ci/$(1).early
@@ -442,12 +464,53 @@ place-selftest: $(BUILD)/slice_group/2_floorplan.odb
 	@echo "place-selftest: placement stopped on the cut supply pin"
 
 # CI
-CI_STEPS := ci-tools ci-lock $(addprefix ci-function-,$(LEVELS)) \
-  $(foreach level,$(CI_PLACED),synth-$(level) place-$(level)) synth-xbar_top place-selftest \
-  $(addprefix equiv-,$(LEVELS)) equiv-selftest \
+# The steps run side by side on CI_CORES threads, each as a make run of its own
+# target on the threads of the plan below. A step starts once the steps it
+# needs have passed, in the order of the list, and is skipped if one of them
+# failed. The others run on, so that one run lists every failure.
+# scripts/ci_schedule prints the log of each step as it ends, then the times of
+# all steps and the summary.
+CI_CORES := 15
+CI_LOG_DIR := $(BUILD)/ci/steps
+
+CI_STEPS := ci-tools v1.1-src ci-lock \
+  $(addprefix ci-coverage-,$(LEVELS)) v1.1-coverage \
+  ci-mutants-xbar_top v1.1-mutants ci-mutants-slice_group ci-mutants-corner_turn \
+  $(addprefix ci-bench-,$(LEVELS)) v1.1-bench \
+  $(foreach level,$(CI_PLACED),synth-$(level) place-$(level)) synth-xbar_top \
   $(addprefix ci-early-,$(LEVELS)) \
+  place-selftest $(addprefix equiv-,$(LEVELS)) equiv-selftest \
   check-floorplan-selftest $(addprefix check-floorplan-,$(CI_PLACED)) \
   check-scan-selftest $(addprefix check-scan-,$(CI_PLACED)) check-four-state-selftest
+
+# THREAD PLAN
+# A coverage run spends most of its time compiling one file of the testbench,
+# so it gets one thread. The top's mutant runs repeat the bench's runs for each
+# of about 50 mutants and get two. On 15 threads the coverage, mutant and bench
+# runs of all four configurations start at once on 14 of them. The layout
+# steps take the last one, and then the threads of each finished run.
+CI_THREADS_ci-mutants-xbar_top := 2
+CI_THREADS_v1.1-mutants := 2
+ci_threads = $(or $(CI_THREADS_$(1)),1)
+
+# STEP NEEDS
+# A level's checks read the last netlist or DEF that CI builds of it. The
+# corner turn's floorplan follows the group's outline, so its placement waits
+# for the group's. The release 1.1 runs read the patched copy of the sources.
+ci_last_stage = $(if $(filter $(1),$(CI_PLACED)),place-$(1),synth-$(1))
+
+$(foreach step,$(filter-out ci-tools,$(CI_STEPS)),$(eval CI_NEEDS_$(step) := ci-tools))
+$(foreach part,bench coverage mutants,$(eval CI_NEEDS_v1.1-$(part) += v1.1-src))
+$(foreach level,$(CI_PLACED),$(eval CI_NEEDS_place-$(level) += synth-$(level)))
+$(foreach level,$(LEVELS),$(foreach check,equiv ci-early, \
+  $(eval CI_NEEDS_$(check)-$(level) += $(call ci_last_stage,$(level)))))
+$(foreach level,$(CI_PLACED),$(foreach check,check-floorplan check-scan, \
+  $(eval CI_NEEDS_$(check)-$(level) += place-$(level))))
+CI_NEEDS_place-corner_turn += place-slice_group
+CI_NEEDS_place-selftest += place-slice_group
+CI_NEEDS_equiv-selftest += place-slice_group
+CI_NEEDS_check-scan-selftest += place-slice_group
+CI_NEEDS_check-floorplan-selftest += $(addprefix place-,$(CI_PLACED))
 
 .PHONY: ci ci-tools ci-lock
 ci-tools:
@@ -459,20 +522,11 @@ ci-lock:
 	signoff lock
 
 ci:
-	@passed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  start=$$(date +%s); \
-	  if timeout $(CI_STEP_TIMEOUT) $(MAKE) --no-print-directory THREADS=$(CI_THREADS) $$step; then \
-	    passed=$$((passed + 1)); \
-	    echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
-	  else \
-	    echo "ci: $$step failed after $$(($$(date +%s) - start)) s"; \
-	    echo "ci: $$passed passed, 1 failed, $$(($(words $(CI_STEPS)) - passed - 1)) skipped"; \
-	    exit 1; \
-	  fi; \
-	done; \
-	echo "ci: $$passed passed, 0 failed"
+	@rm -rf $(CI_LOG_DIR)
+	@mkdir -p $(CI_LOG_DIR)
+	@printf '%s\n' $(foreach step,$(CI_STEPS),"$(strip $(step) $(call ci_threads,$(step)) $(CI_NEEDS_$(step)))") \
+	  > $(CI_LOG_DIR)/steps.txt
+	@scripts/ci_schedule $(CI_LOG_DIR) $(CI_CORES) $(CI_STEP_TIMEOUT) $(MAKE) --no-print-directory
 
 # OWN CHECKS
 # The scan flush, the four-state run, the targets that sign-off does not bound
@@ -492,9 +546,11 @@ DESIGN_FILE_xbar_top := design.json
 SIM_READY = test -n '$(call sim_run,top,list)' \
   || { echo "FAIL simulator: no command line, tools/sim.mk is missing"; echo "0 passed, 1 failed"; exit 1; }
 
+# Steps of make ci side by side may each write the models, so each writer
+# moves its own copy into place.
 $(CELL_MODELS): scripts/scan_cell_models.tcl flow/lib/kit.tcl
 	@mkdir -p $(dir $@)
-	tclsh scripts/scan_cell_models.tcl $@
+	tclsh scripts/scan_cell_models.tcl $@.$$$$.tmp && mv $@.$$$$.tmp $@
 
 # SCAN FLUSH
 # $(call scan_flush,LEVEL,BUILD FOLDER,WORK FOLDER)
@@ -822,15 +878,16 @@ $(ECO_SRC)/design.json: $(ECO_BUILD)/src.sha
 	tclsh scripts/eco_design.tcl $(ECO_SRC)/design.json $(ECO_SRC) $@.tmp
 	mv $@.tmp $@
 
-.PHONY: v1.1-src v1.1-synth v1.1-function
+.PHONY: v1.1-src v1.1-synth v1.1-function v1.1-bench v1.1-coverage v1.1-mutants
 v1.1-src: $(ECO_SRC)/design.json
 
 v1.1-synth $(ECO_BUILD)/xbar_top/1_synth.v: $(ECO_SRC)/design.json FORCE
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SRC)/rtl synth-xbar_top
 
-v1.1-function: $(ECO_SRC)/design.json
-	signoff run signoff/xbar_top_v1_1.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) \
-	  --out $(BUILD)/ci/xbar_top_v1_1
+v1.1-function: v1.1-bench v1.1-coverage v1.1-mutants
+
+v1.1-bench v1.1-coverage v1.1-mutants: v1.1-%: $(ECO_SRC)/design.json
+	$(call function_run,signoff/xbar_top_v1_1.toml,$*,$(BUILD)/ci/xbar_top_v1_1)
 
 # The ECO runs on release 1.0's final top, whose partitions the copy's build
 # folder links to, and the final stage fills it and writes its views.
