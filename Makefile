@@ -486,11 +486,11 @@ CI_STEPS := ci-tools v1.1-src ci-lock \
 # THREAD PLAN
 # A coverage run spends most of its time compiling one file of the testbench,
 # so it gets one thread. The top's mutant runs repeat the bench's runs for each
-# of about 50 mutants and get two. On 15 threads the coverage, mutant and bench
-# runs of all four configurations start at once on 14 of them. The layout
-# steps take the last one, and then the threads of each finished run.
-CI_THREADS_ci-mutants-xbar_top := 2
-CI_THREADS_v1.1-mutants := 2
+# of about 50 mutants and get three. On 15 threads all four coverage runs, all
+# four mutant runs and three bench runs start at once. The fourth bench run
+# and the layout steps take the threads of the first runs to end.
+CI_THREADS_ci-mutants-xbar_top := 3
+CI_THREADS_v1.1-mutants := 3
 ci_threads = $(or $(CI_THREADS_$(1)),1)
 
 # STEP NEEDS
