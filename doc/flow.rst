@@ -386,7 +386,9 @@ the table is generated again and committed with the change.
 
 ``make ci`` is separate. It places the partitions, proves their placed
 netlists and the top's synthesized netlist equal to the RTL, and runs the
-early sign-off and the floorplan checks.
+early sign-off and the floorplan checks. Its steps run side by side on 15
+threads, each once the steps whose output it reads have passed (the run record
+*CI run time*).
 
 Port budgets
 ------------

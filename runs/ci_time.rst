@@ -1,0 +1,192 @@
+CI run time
+===========
+
+``make ci`` ran its 25 steps one after another and stopped at the first
+failure. In the last two complete runs at release 1.0, on an otherwise idle
+machine, its step times added up to 2,818 s and 3,241 s, against the aim of
+20 minutes. The three function runs (lock, design, bench, coverage and mutant
+checks of one level on eight threads) took 662 to 940 s each, and the other
+cores of the 15-core machine waited for them.
+
+Where a function run spends its time
+------------------------------------
+
+Sign-off builds the testbench three times in each function run: for the bench
+runs, with line coverage for the coverage check, and around the mutated
+netlist for the mutant check. In every build one generated C++ file of the
+reference model takes most of the compile. It holds the model's
+``tally_gaps`` function, whose loops over the groups, slots, slices and delay
+codes the simulator unrolls into 54,192 lines. The file times of the top's
+coverage build at release 1.0 show it::
+
+    02:22:54  Vbench_xbar_model_pkg__03a__03axbar_model__Vclpkg__0.o
+    02:35:55  Vbench_xbar_model_pkg__03a__03axbar_model__Vclpkg__2.o
+
+That one file took about 13 minutes of one thread with line coverage and about
+4 minutes without. The rest of the run is short, apart from the top's 50
+mutants, which repeat the bench's runs for about 20 thread-minutes.
+
+Sign-off gives each build up to four of its threads and starts the next build
+only when one is free, so below five threads a run's three builds go one after
+another. A trial of the top's function run on three threads took 36 minutes,
+with other work on the machine.
+
+Change
+------
+
+- The bench (with lock and design), coverage and mutant checks of each level
+  run as three sign-off runs of their own (``ci-bench-<level>``,
+  ``ci-coverage-<level>``, ``ci-mutants-<level>``), so that their builds go
+  side by side. ``make ci-function-<level>`` still runs all three.
+- The release 1.1 checks join CI as the patched copy of the sources
+  (``v1.1-src``) and its bench, coverage and mutant runs, which
+  ``make v1.1-function`` runs together. The copy takes ``eco/1.1/tb.patch``
+  as well once that file exists.
+- ``scripts/ci_schedule`` runs the steps side by side on 15 threads. A step
+  starts, in the order of the list, once the steps it needs have passed, and
+  a step that waits for threads holds back those after it. A failed step is
+  reported and the steps that need it are skipped, while the others run on.
+  The log gives each step's start, end and seconds, a table of all steps, and
+  the summary line as before.
+- No step writes what another running step reads. Each step needs the step
+  that builds its inputs (placement of a level before its equivalence, early,
+  floorplan and scan checks, the source copy before the release 1.1 runs), and
+  only steps that read the same files run together. The selftests of
+  placement, equivalence and the floorplan write different files of one
+  folder. The scan checks' cell models are written under a temporary name and
+  moved, because more than one step may build them.
+
+Each step's make run gets its threads from the plan (``CI_STEP_THREADS``),
+which sets every thread count of the flow, the equivalence checker, the
+simulator and sign-off:
+
+=============================================  =======  ============================
+Steps                                          Threads  Start
+=============================================  =======  ============================
+coverage runs, four                            1 each   at once
+mutant runs of ``xbar_top`` and release 1.1    3 each   at once
+mutant runs of the partitions                  1 each   at once
+bench runs of the three levels                 1 each   at once
+bench run of release 1.1                       1        when the first runs end
+layout steps, proofs, early runs, own checks   1 each   when their needs have passed
+=============================================  =======  ============================
+
+The coverage runs get one thread because one file bounds their compile. At
+the start the plan takes all 15 threads (4 + 6 + 2 + 3). Placement on one
+thread gave the same figures as on four (15,433 cells, 54.4% utilization and
++60.6 ps at SS for the group).
+
+Measured run
+------------
+
+Commit 35d9c8f was cloned to an empty folder and ``.ci/run`` run there with
+an empty home folder. Other work was on the machine: the load average was
+2.9 at the start (two compiles of another job) and averaged 17 during the
+run, up to 24, while the plan holds ours to 15. The machine's memory in use
+peaked at 18.6 GB of 47 GB.
+
+::
+
+    ci: failed: v1.1-coverage v1.1-mutants v1.1-bench
+    ci: 32 passed, 3 failed, 0 skipped
+    ci: 06:32:10 to 06:56:23, 1453 s in all
+
+=============================  ==========  ===========  ======================
+Run                            Steps       Threads      Time
+=============================  ==========  ===========  ======================
+release 1.0, third run         25          8 and 4      2,818 s, sum of steps
+release 1.0, fourth run        25          8 and 4      3,241 s, sum of steps
+commit 35d9c8f                 35          15 in all    1,453 s
+=============================  ==========  ===========  ======================
+
+The step times of the measured run, in seconds:
+
+===============================  =====  =======  ======
+Step                             Start  Seconds  Result
+===============================  =====  =======  ======
+ci-coverage-slice_group          0      1,424    pass
+ci-coverage-corner_turn          0      1,444    pass
+ci-coverage-xbar_top             0      1,453    pass
+v1.1-coverage                    1      1,442    fail
+ci-mutants-xbar_top              0      1,348    pass
+v1.1-mutants                     9      813      fail
+ci-mutants-slice_group           0      1,135    pass
+ci-mutants-corner_turn           0      882      pass
+ci-bench-slice_group             0      677      pass
+ci-bench-corner_turn             0      651      pass
+ci-bench-xbar_top                0      664      pass
+v1.1-bench                       651    749      fail
+synth-slice_group                0      9        pass
+synth-corner_turn                0      5        pass
+synth-xbar_top                   677    4        pass
+place-slice_group                664    70       pass
+place-corner_turn                734    36       pass
+ci-early-slice_group             770    669      pass
+ci-early-corner_turn             822    392      pass
+ci-early-xbar_top                681    316      pass
+place-selftest                   822    62       pass
+equiv-slice_group                822    37       pass
+equiv-corner_turn                859    16       pass
+equiv-xbar_top                   875    13       pass
+equiv-selftest                   882    72       pass
+check-floorplan-selftest         884    31       pass
+check-floorplan-slice_group      888    19       pass
+check-floorplan-corner_turn      907    17       pass
+check-scan-selftest              915    21       pass
+check-scan-slice_group           924    5        pass
+check-scan-corner_turn           929    4        pass
+check-four-state-selftest        933    2        pass
+ci-tools, v1.1-src, ci-lock      0      0 to 2   pass
+===============================  =====  =======  ======
+
+The coverage runs still bound the run, and the top's mutant run and the
+group's early run end close behind. On one thread the coverage runs took
+1,177 to 1,195 s in a trial with less load on the machine, so an idle machine
+should give about 20 minutes. Only a cheaper reference model would shorten
+them by much, for instance ``tally_gaps`` written so that its loops are not
+unrolled. The testbench is not changed here.
+
+The three release 1.1 steps fail on their own. The release 1.1 RTL sets
+``STATUS[3]`` on a write to a read-only register, and the testbench of
+release 1.0 still expects it clear::
+
+    FAIL  bench        14 of 16 items passed, 744 s
+            fail run/test=collisions,seed=6,adc_ns=3.7: BENCH FAIL, after: ERROR 22558.114 ns [collisions] edge 6076: read of 0x002 returned 0x00000008, expected 0x00000000 apart from bit 0; ...
+            fail run/test=mixed,seed=9,adc_ns=4.1: BENCH FAIL, after: ERROR 9750.808 ns [mixed] edge 128: read of 0x002 returned 0x00000008, expected 0x00000000 apart from bit 0; ...
+
+The coverage and mutant runs stop on the same runs. A passing mutant run of
+release 1.1 would take about as long as the top's, which ended 105 s before
+the last coverage run.
+
+A run with failures
+-------------------
+
+A scratch clone of commit 044cee8, which differs from 35d9c8f only in giving
+the top's mutant runs two threads, was run with ``make ci CI_CORES=6
+RTL_FILES_corner_turn=rtl/missing.v ECO_PATCHES=eco/1.1/missing.patch``. The
+two variables point the corner turn's synthesis and the source copy of
+release 1.1 at files that do not exist. The run went on to the end and listed
+both failures and every step that needed them::
+
+    ci: v1.1-src failed after 0 s, 05:56:16 to 05:56:16
+    ci: v1.1-coverage skipped, as it needs v1.1-src
+    ci: v1.1-mutants skipped, as it needs v1.1-src
+    ci: v1.1-bench skipped, as it needs v1.1-src
+    ci: synth-corner_turn failed after 1 s, 06:18:55 to 06:18:56
+    ci: place-corner_turn skipped, as it needs synth-corner_turn
+    ci: ci-early-corner_turn skipped, as it needs place-corner_turn
+    ...
+    ci: failed: v1.1-src synth-corner_turn
+    ci: skipped: v1.1-coverage v1.1-mutants v1.1-bench place-corner_turn ci-early-corner_turn equiv-corner_turn check-floorplan-selftest check-floorplan-corner_turn check-scan-corner_turn
+    ci: 24 passed, 2 failed, 9 skipped
+
+``make ci`` then exited with an error, so ``.ci/run`` fails.
+
+Not checked
+-----------
+
+The measured clone had no locked files beside it, so the lock comparison
+reported N/A in ``ci-lock`` and in the bench runs. Sign-off starts a wide build as soon as one of its threads
+is free, so a run can briefly use up to three threads more than its plan
+gives it. The 20-minute figure for an idle machine is an estimate from the
+trial, not a measurement.

@@ -90,13 +90,19 @@ The test command is
 It runs these steps on a clean checkout:
 
 - the lock comparison
-- the bench, coverage and mutant checks of sign-off at every level
+- the bench, coverage and mutant checks of sign-off at every level and on the
+  release 1.1 sources
 - synthesis and placement of both partitions
 - equivalence of their placed netlists and of the top's netlist with the RTL
 - the early sign-off runs
 - the project's floorplan, scan and four-state checks with their self-tests
 
-It ends with a line `N passed, N failed`. CI calls it through `.ci/run`.
+The steps run side by side on 15 threads. The measured run took 24 minutes
+with other work on the machine ([CI run time](runs/ci_time.rst)). A failed
+step does not stop the others, and the steps that need its output are
+skipped. The log gives each step's start, end and seconds, and ends with a
+line `ci: N passed, N failed`, with the number skipped after a failure. CI
+calls it through `.ci/run`.
 
 Other targets:
 
