@@ -969,7 +969,7 @@ signoff-1.1:
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/failed.txt
 	@echo "signoff: signoff-build and v1.1-gds"
-	@$(MAKE) --no-print-directory signoff-build v1.1-gds || echo v1.1-gds >> $(BUILD)/signoff/failed.txt
+	@$(MAKE) --no-print-directory signoff-build v1.1-gds $(ECO_LINKS) || echo v1.1-gds >> $(BUILD)/signoff/failed.txt
 	@$(call signoff_steps,$(subst $(space),+,$(foreach partition,$(HARDENED),$(if $(wildcard $(BUILD)/signoff/$(partition)/report.json),,signoff-$(partition)))) \
 	  signoff-xbar_top_v1_1+v1.1-checks+v1.1-equiv+v1.1-equiv-selftest+v1.1-handoff)
 	@echo "signoff: release 1.1 passed at every level with every own check"
