@@ -24,7 +24,7 @@ route_hold, margin 10        corner_turn  6_final   +71.6  0    +8.9   0 (428)  
 route_hold, margin 10        slice_group  6_final   +70.8  0    +9.4   0 (0)     0    --          5.1%
 signoff_partial, margin 7    corner_turn  sign-off  +71.1  0    +5.8   0 (428)   0    1,978       5.3%
 signoff_partial, margin 7    slice_group  sign-off  +71.2  0    +7.6   0 (0)     0    3,140       4.6%
-top_route, cure on           xbar_top     5_groute  --     --   --     GRT-0232  --   --          --
+top_route, cure on           xbar_top     5_groute  --     --   --     stopped   --   --          --
 top_clock_tree, signal nets  xbar_top     6_final   +64.8  0    -3.8   --        --   487         3.6%
 top_clock_tree, clock nets   xbar_top     6_final   +70.2  0    -1.3   --        --   485         3.2%
 top_clock_tree, none early   xbar_top     6_final   +60.6  0    +4.5   --        --   510         7.8%

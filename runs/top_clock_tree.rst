@@ -29,7 +29,7 @@ the final DEF::
 
 The first try gave the trunk twice the width. ASAP7's width table on M6 and
 M7 goes from 0.032 um straight to 0.16 um, so the router wrote all 390 um as
-taper at the least width (DRT-9973). The rule now doubles the spacing only.
+taper at the least width. The rule now doubles the spacing only.
 
 The five pins are reached within 3 ps of each other at SS (116.6 to 119.4 ps,
 mean of early and late).
@@ -83,7 +83,7 @@ about 10 ps at FF and the leaf buffer keeps the long first net of the tree.
 Once the leaf is no more than ``clock_leaf_lead`` ahead at FF, the last pad
 takes the fastest cell of ``clock_pad_trims`` that still keeps it there. We
 kept the sixth row. Most of its hold cells sit on slot inputs of the stations,
-where the hold repair pads endpoints that meet hold narrowly (RSZ-9495), and
+where the hold repair pads endpoints that meet hold narrowly, and
 the top's hold cells are counted against the top's own 498 um2 of cells.
 
 Figures
@@ -105,6 +105,6 @@ Not done
 --------
 
 The shared tree stage calls the tree builder again after ``clock.tcl``. It
-finds every net of the top's clock held (one CTS-9354 warning a net) and adds
+finds every net of the top's clock held (one warning a net) and adds
 nothing. The tree is built on estimates only: the balance above was measured
 on the final stage, not set there.

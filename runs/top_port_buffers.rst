@@ -69,7 +69,7 @@ Slew at a hold cell
 ``hold2850`` was an HB2xp67 at the driver end of a 92 um net from
 ``u_group1/slot_data[45]`` to the station flop that feeds band 0. The
 endpoint met hold by more than 11 ps without it, and the route stage padded
-it as an endpoint that meets hold narrowly (RSZ-9495). The stage's own report
+it as an endpoint that meets hold narrowly. The stage's own report
 on global routes already read 371 ps, because the stage ends on a hold pass
 and no repair of slews follows it. Every station input lies at the far end
 of a long wire from its group, and a delay cell gives about 4 ps of slew per

@@ -29,13 +29,11 @@ Repairs over the groups
 
 The first global route was clean (34 gcell edges into the 25% reserve, none
 over the real capacity). The repair on global routes then added 2,754 and
-1,652 buffers, and the incremental route overflowed::
-
-    [INFO RSZ-9972] Found 1413 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 2754 buffers in 2603 nets.
-    [WARNING GRT-1285] 1580 nets must cross the edge of the area from (96.9, 200.1)
-      to (107.7, 230.3) um, but at these settings the router counts 1186 tracks across it
-    [ERROR GRT-0232] Routing congestion too high.
+1,652 buffers, and the incremental route overflowed. The tool found 1,413
+nets into or over the blocks that it wanted to give sharper edges, and 1,580
+nets then had to cross a 30 um edge beside group 0 (from 96.9, 200.1 to
+107.7, 230.3 um) over which the router counted 1,186 tracks. The log lines are
+in ``tools/log_excerpts.rst``.
 
 The buffers are the place-and-route tool's cure for wires that switching
 neighbours can disturb, which it applies to nets over hardened blocks. No
@@ -49,7 +47,7 @@ repair added 3 buffers.
 ==============================  ==========  =========  ==========  ===========
 Route stage                     Buffers     Overflow   Violations  Run time
 ==============================  ==========  =========  ==========  ===========
-cure on                         4,406       GRT-0232   --          1 min 36 s
+cure on                         4,406       stopped    --          1 min 36 s
 cure off, route hold margin 5   3           0 (68)     0           22 s
 ==============================  ==========  =========  ==========  ===========
 
