@@ -25,8 +25,13 @@ section Runs), named here by their test. In the release run each level's
 sign-off ran all twelve on the RTL. Its gate-level runs ran them again on that
 level's synthesized and final netlists from four starting states, with the
 other levels as RTL and without cell delays. Release 1.1 changes only the
-register map (Interface, section Registers) and has not been through these
-runs.
+register map (Interface, section Registers), as an ECO on the top. Its
+release run (run record *Release 1.1*, commit 38423e0) repeated the
+partitions' whole runs, the top's sign-off on the ECO's layout, flat timing,
+the budget table and the own checks. Their figures came out as in release
+1.0, apart from the top's shift-mode setup (+427 ps against +547 ps). Figures
+that rows take from the layout stages' own reports, such as routing overflow,
+are release 1.0's.
 
 .. list-table::
    :header-rows: 1
