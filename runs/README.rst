@@ -50,6 +50,8 @@ signoff_closure, second      corner_turn  sign-off  +27.8  0    +9.0   0 (194)  
 signoff_closure, second      all          flat      +67.8  0    -0.3   --        --   --          --
 signoff_closure, top ECO     xbar_top     sign-off  +65.8  0    +10.5  0 (102)   0    635         7.8%
 signoff_closure, top ECO     all          flat      +67.8  0    +7.7   --        --   --          --
+release_1_1, ECO             xbar_top     sign-off  +65.8  0    +10.5  --        0    638         7.8%
+release_1_1, ECO             all          flat      +67.8  0    +7.7   --        --   --          --
 ===========================  ===========  ========  =====  ===  =====  ========  ===  ==========  ==========
 
 The areas of the two runs with a 10 ps margin were not kept. The second
@@ -57,4 +59,6 @@ closure run's flat hold of -0.3 ps was at SS, on a top scan input, and its
 hold at FF was +7.7 ps. Of the top's runs, only the kept one recorded its
 overflow and router violations. The flat rows time all levels together with
 the top's constraints. From top_port_buffers on, the top's area includes its
-1,437 edge port buffers (104.8 um2).
+1,437 edge port buffers (104.8 um2). The release 1.1 rows are the top after
+the functional ECO on release 1.0's routed top, whose incremental route
+recorded no overflow figure.
