@@ -76,87 +76,87 @@ the start the plan takes all 15 threads (4 + 6 + 2 + 3). Placement on one
 thread gave the same figures as on four (15,433 cells, 54.4% utilization and
 +60.6 ps at SS for the group).
 
-Measured run
-------------
+Measured runs
+-------------
 
-Commit 35d9c8f was cloned to an empty folder and ``.ci/run`` run there with
-an empty home folder. Other work was on the machine: the load average was
-2.9 at the start (two compiles of another job) and averaged 17 during the
+Each run cloned a commit to an empty folder and ran ``.ci/run`` there with an
+empty home folder. The first, at commit 35d9c8f, shared the machine with
+other work: the load average was 2.9 at the start and averaged 17 during the
 run, up to 24, while the plan holds ours to 15. The machine's memory in use
-peaked at 18.6 GB of 47 GB.
+peaked at 18.6 GB of 47 GB. The release 1.1 testbench patch had not landed
+yet, so its three steps failed on the changed register map (below). The
+second, at commit ee81b50, ran on an otherwise idle machine (load average
+0.04 at the start) with the patch in place, in a clone beside the locked
+limits, so that the lock comparison ran::
 
-::
-
-    ci: failed: v1.1-coverage v1.1-mutants v1.1-bench
-    ci: 32 passed, 3 failed, 0 skipped
-    ci: 06:32:10 to 06:56:23, 1453 s in all
+    ci: 08:33:30 to 08:52:10, 1120 s in all
+    ci: 35 passed, 0 failed
 
 =============================  ==========  ===========  ======================
 Run                            Steps       Threads      Time
 =============================  ==========  ===========  ======================
 release 1.0, third run         25          8 and 4      2,818 s, sum of steps
 release 1.0, fourth run        25          8 and 4      3,241 s, sum of steps
-commit 35d9c8f                 35          15 in all    1,453 s
+commit 35d9c8f, loaded         35          15 in all    1,453 s, 3 failed
+commit ee81b50, idle           35          15 in all    1,120 s, all passed
 =============================  ==========  ===========  ======================
 
-The step times of the measured run, in seconds:
+The step times of the run at ee81b50, in seconds from its start:
 
-===============================  =====  =======  ======
-Step                             Start  Seconds  Result
-===============================  =====  =======  ======
-ci-coverage-slice_group          0      1,424    pass
-ci-coverage-corner_turn          0      1,444    pass
-ci-coverage-xbar_top             0      1,453    pass
-v1.1-coverage                    1      1,442    fail
-ci-mutants-xbar_top              0      1,348    pass
-v1.1-mutants                     9      813      fail
-ci-mutants-slice_group           0      1,135    pass
-ci-mutants-corner_turn           0      882      pass
-ci-bench-slice_group             0      677      pass
-ci-bench-corner_turn             0      651      pass
-ci-bench-xbar_top                0      664      pass
-v1.1-bench                       651    749      fail
-synth-slice_group                0      9        pass
-synth-corner_turn                0      5        pass
-synth-xbar_top                   677    4        pass
-place-slice_group                664    70       pass
-place-corner_turn                734    36       pass
-ci-early-slice_group             770    669      pass
-ci-early-corner_turn             822    392      pass
-ci-early-xbar_top                681    316      pass
-place-selftest                   822    62       pass
-equiv-slice_group                822    37       pass
-equiv-corner_turn                859    16       pass
-equiv-xbar_top                   875    13       pass
-equiv-selftest                   882    72       pass
-check-floorplan-selftest         884    31       pass
-check-floorplan-slice_group      888    19       pass
-check-floorplan-corner_turn      907    17       pass
-check-scan-selftest              915    21       pass
-check-scan-slice_group           924    5        pass
-check-scan-corner_turn           929    4        pass
-check-four-state-selftest        933    2        pass
-ci-tools, v1.1-src, ci-lock      0      0 to 2   pass
-===============================  =====  =======  ======
+===============================  =====  =======  =======
+Step                             Start  Seconds  Threads
+===============================  =====  =======  =======
+ci-coverage-slice_group          0      1,100    1
+ci-coverage-corner_turn          0      1,096    1
+ci-coverage-xbar_top             0      1,096    1
+v1.1-coverage                    1      1,119    1
+ci-mutants-xbar_top              0      972      3
+v1.1-mutants                     7      988      3
+ci-mutants-slice_group           0      777      1
+ci-mutants-corner_turn           0      629      1
+ci-bench-slice_group             0      532      1
+ci-bench-corner_turn             0      536      1
+ci-bench-xbar_top                0      530      1
+v1.1-bench                       530    583      1
+synth-slice_group                0      7        1
+synth-corner_turn                0      4        1
+synth-xbar_top                   536    2        1
+place-slice_group                532    36       1
+place-corner_turn                568    25       1
+ci-early-slice_group             593    514      1
+ci-early-corner_turn             629    219      1
+ci-early-xbar_top                538    164      1
+place-selftest                   702    22       1
+equiv-slice_group                724    15       1
+equiv-corner_turn                739    10       1
+equiv-xbar_top                   749    6        1
+equiv-selftest                   755    35       1
+check-floorplan-selftest         777    14       1
+check-floorplan-slice_group      790    6        1
+check-floorplan-corner_turn      791    7        1
+check-scan-selftest              796    11       1
+check-scan-slice_group           798    6        1
+check-scan-corner_turn           804    2        1
+check-four-state-selftest        806    2        1
+ci-tools, v1.1-src, ci-lock      0      0 to 2   1
+===============================  =====  =======  =======
 
-The coverage runs still bound the run, and the top's mutant run and the
-group's early run end close behind. On one thread the coverage runs took
-1,177 to 1,195 s in a trial with less load on the machine, so an idle machine
-should give about 20 minutes. Only a cheaper reference model would shorten
-them by much, for instance ``tally_gaps`` written so that its loops are not
-unrolled. The testbench is not changed here.
+The four coverage runs bound the run, with the two top-level mutant runs and
+the group's early run ending within three minutes of them. Only a cheaper
+reference model would shorten them by much, for instance ``tally_gaps``
+written so that its loops are not unrolled. That would change release 1.0's
+testbench after its release, so it is not done here.
 
-The three release 1.1 steps fail on their own. The release 1.1 RTL sets
-``STATUS[3]`` on a write to a read-only register, and the testbench of
-release 1.0 still expects it clear::
+In the loaded run at 35d9c8f the three release 1.1 steps failed on their
+own. The release 1.1 RTL sets ``STATUS[3]`` on a write to a read-only
+register, and the testbench of release 1.0 still expected it clear::
 
     FAIL  bench        14 of 16 items passed, 744 s
             fail run/test=collisions,seed=6,adc_ns=3.7: BENCH FAIL, after: ERROR 22558.114 ns [collisions] edge 6076: read of 0x002 returned 0x00000008, expected 0x00000000 apart from bit 0; ...
             fail run/test=mixed,seed=9,adc_ns=4.1: BENCH FAIL, after: ERROR 9750.808 ns [mixed] edge 128: read of 0x002 returned 0x00000008, expected 0x00000000 apart from bit 0; ...
 
-The coverage and mutant runs stop on the same runs. A passing mutant run of
-release 1.1 would take about as long as the top's, which ended 105 s before
-the last coverage run.
+The coverage and mutant runs stopped on the same runs. With the patch in
+place at ee81b50 all three passed.
 
 A run with failures
 -------------------
@@ -185,8 +185,9 @@ both failures and every step that needed them::
 Not checked
 -----------
 
-The measured clone had no locked files beside it, so the lock comparison
-reported N/A in ``ci-lock`` and in the bench runs. Sign-off starts a wide build as soon as one of its threads
-is free, so a run can briefly use up to three threads more than its plan
-gives it. The 20-minute figure for an idle machine is an estimate from the
-trial, not a measurement.
+The first measured clone had no locked files beside it, so the lock
+comparison reported N/A in ``ci-lock`` and in the bench runs there. The second
+clone had them. Sign-off starts a wide build as soon as one of its threads is
+free, so a run can briefly use up to three threads more than its plan gives
+it. The idle run is one measurement, and a loaded machine stretches it, as the
+first run shows.

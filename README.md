@@ -119,8 +119,10 @@ It runs these steps on a clean checkout:
 - the early sign-off runs
 - the project's floorplan, scan and four-state checks with their self-tests
 
-The steps run side by side on 15 threads. The measured run took 24 minutes
-with other work on the machine ([CI run time](runs/ci_time.rst)). A failed
+The steps run side by side on 15 threads. From a clean clone of commit
+ee81b50 on an otherwise idle machine it took 1,120 s (19 minutes), against
+54 minutes when the steps ran one after another, and 24 minutes with other
+work on the machine ([CI run time](runs/ci_time.rst)). A failed
 step does not stop the others, and the steps that need its output are
 skipped. The log gives each step's start, end and seconds, and ends with a
 line `ci: N passed, N failed`, with the number skipped after a failure. CI
