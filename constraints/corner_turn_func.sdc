@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCK
-create_clock -name adc_clk -period 941 [get_ports adc_clk]
+create_clock -name adc_clk -period 888.8 [get_ports adc_clk]
 set_clock_uncertainty -setup 28 [get_clocks adc_clk]
 set_clock_uncertainty -hold 8 [get_clocks adc_clk]
 

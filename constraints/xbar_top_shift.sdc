@@ -70,23 +70,23 @@ set_input_delay -clock adc_clk 0 [get_ports adc_rst_n]
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 # adc_rst_n is asserted asynchronously and released through the adc_clk reset
 # synchronizer, so its path needs only a bound and no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports adc_rst_n]
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports adc_rst_n]
 set_false_path -hold -from [get_ports adc_rst_n]
 # reg_rst_n is asserted asynchronously and released through the reg_clk reset
 # synchronizer, so its path needs only a bound and no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # CLOCK DOMAIN CROSSINGS
 # The request and the other domain's reset reach adc_clk through two-flop synchronizers,
 # and the held address and data are read only after the request has passed them. One
 # adc_clk period bounds the skew between a held bit and the synchronized request.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks adc_clk]
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks adc_clk]
 # Hold is not checked between asynchronous clocks; the synchronizers take any arrival.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks adc_clk]
 # The acknowledge and the other domain's reset reach reg_clk through two-flop synchronizers,
 # and the read data are held until the acknowledge has passed them. One adc_clk period
 # bounds the skew between a held bit and the synchronized acknowledge.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks reg_clk]
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks reg_clk]
 # Hold is not checked between asynchronous clocks; the synchronizers take any arrival.
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks reg_clk]

@@ -12,8 +12,8 @@
  "clocks": [
   {
    "port": "adc_clk",
-   "period_ns": 0.941,
-   "target_ns": 0.941
+   "period_ns": 0.8888,
+   "target_ns": 0.8888
   }
  ],
  "reset": {

@@ -164,6 +164,7 @@ module reg_block (
   wire flag_map = execute && access_write && is_shadow && map_refused;
   wire flag_delay = execute && access_write && is_delay && delay_refused;
   wire flag_unused = execute && !is_used;
+  wire flag_read_only = execute && access_write && (is_id || is_status || is_snapshot || is_active);
 
   always @(posedge adc_clk) begin
     if (!rst_n)
@@ -171,7 +172,7 @@ module reg_block (
     else if (clear_sticky)
       sticky <= 3'b000;
     else
-      sticky <= sticky | {flag_unused, flag_delay, flag_map};
+      sticky <= sticky | {flag_unused || flag_read_only, flag_delay, flag_map};
   end
 
   // SNAPSHOT

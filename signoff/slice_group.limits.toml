@@ -12,7 +12,7 @@ top_supply_layer = "M5"
 [[timing.clock]]
 name = ["adc_clk"]
 modes = ["func"]
-period_ns = 0.941
+period_ns = 0.8888                # 1.125 GHz, rounded down
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]

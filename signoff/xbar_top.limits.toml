@@ -10,12 +10,12 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [timing]
-max_delay_ns = 0.941               # crossings and asynchronous inputs: one adc_clk period
+max_delay_ns = 0.8888              # crossings and asynchronous inputs: one adc_clk period
 
 [[timing.clock]]
 name = ["adc_clk"]
 modes = ["func"]
-period_ns = 0.941
+period_ns = 0.8888                # 1.125 GHz, rounded down
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]

@@ -13,6 +13,7 @@ package xbar_model_pkg;
   localparam int MARGIN  = 2;                   // edges of slack on register-side timing
   localparam int FIRST_BEAT = DEPTH + 11;       // engine 0, beat 0 of frame 0
   localparam int DLOG    = 8;                   // delay changes kept per slice
+  localparam bit [31:0] ID_VALUE = {16'h5842, 8'h02, 8'(DEPTH)};   // version 0x02
 
   // ADDRESS DECODE
   typedef enum int {R_ID, R_CONTROL, R_STATUS, R_COMMIT, R_SNAPSHOT,
@@ -665,7 +666,7 @@ package xbar_model_pkg;
           else
             dcode[g][idx] = int'(a.wdata[3:0]);
         end
-        R_UNUSED: flags[3] = 1;
+        R_ID, R_STATUS, R_SNAPSHOT, R_ACTIVE, R_UNUSED: flags[3] = 1;
         default: ;
       endcase
     endfunction
@@ -679,8 +680,8 @@ package xbar_model_pkg;
       what = $sformatf("read of 0x%03h returned 0x%08h", a.addr, rdata);
       case (kind)
         R_ID:
-          if (rdata !== `XBAR_ID_VALUE)
-            fail($sformatf("%s, expected ID 0x%08h", what, `XBAR_ID_VALUE));
+          if (rdata !== ID_VALUE)
+            fail($sformatf("%s, expected ID 0x%08h", what, ID_VALUE));
         R_CONTROL:
           if (rdata !== 0)
             fail($sformatf("%s, expected 0 from CONTROL", what));
