@@ -25,7 +25,7 @@ set_load 5 [all_outputs]
 set outside [at_mean_arrival adc_clk]
 
 # SLOT DATA FROM THE BUS STATIONS AND FRAME START
-set_input_delay {*}$outside -max 659 [get_ports {slot_data* frame_start}]
+set_input_delay {*}$outside -max 560 [get_ports {slot_data* frame_start}]
 set_input_delay {*}$outside -min 0 [get_ports {slot_data* frame_start}]
 
 # RESET
@@ -37,7 +37,7 @@ set_output_delay {*}$outside -max 470 [get_ports mlse*]
 set_output_delay {*}$outside -min -12 [get_ports mlse*]
 
 # SCAN
-set_input_delay {*}$outside -max 720 [get_ports scan_in*]
+set_input_delay {*}$outside -max 690 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 720 [get_ports scan_out*]
+set_output_delay {*}$outside -max 690 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -29,14 +29,14 @@ set_input_delay {*}$outside -max 480 [get_ports adc_data*]
 set_input_delay {*}$outside -min -6 [get_ports adc_data*]
 
 # SLOT DATA TO THE BUS STATIONS
-set_output_delay {*}$outside -max 659 [get_ports slot_data*]
+set_output_delay {*}$outside -max 560 [get_ports slot_data*]
 set_output_delay {*}$outside -min -12 [get_ports slot_data*]
 
 # CONFIGURATION AND MAP SWAP
 set control_inputs [get_ports {map_swap cfg_write cfg_addr* cfg_wdata*}]
-set_input_delay {*}$outside -max 659 $control_inputs
+set_input_delay {*}$outside -max 600 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max 659 [get_ports cfg_rdata*]
+set_output_delay {*}$outside -max 600 [get_ports cfg_rdata*]
 set_output_delay {*}$outside -min 0 [get_ports cfg_rdata*]
 
 # RESET
@@ -44,7 +44,7 @@ set_input_delay {*}$outside -max 282 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # SCAN
-set_input_delay {*}$outside -max 720 [get_ports scan_in*]
+set_input_delay {*}$outside -max 690 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 720 [get_ports scan_out*]
+set_output_delay {*}$outside -max 690 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -40,9 +40,9 @@ set_input_delay {*}$outside -max 380 [get_ports adc_group*]
 set_input_delay {*}$outside -min 0 [get_ports adc_group*]
 set_output_delay {*}$outside -max 420 [get_ports mlse*]
 set_output_delay {*}$outside -min 0 [get_ports mlse*]
-set_input_delay {*}$outside -max 470 [get_ports $adc_scan_inputs]
+set_input_delay {*}$outside -max 444 [get_ports $adc_scan_inputs]
 set_input_delay {*}$outside -min 0 [get_ports $adc_scan_inputs]
-set_output_delay {*}$outside -max 470 [get_ports $adc_scan_outputs]
+set_output_delay {*}$outside -max 444 [get_ports $adc_scan_outputs]
 set_output_delay {*}$outside -min 0 [get_ports $adc_scan_outputs]
 
 # REGISTER PORT

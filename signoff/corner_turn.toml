@@ -28,12 +28,12 @@ model = ["tb/fakeregfile_64x64.v"]
 [[timing.port]]
 name = ["slot_data*", "frame_start"]
 modes = ["func"]
-input_ns = [0.0, 0.659]
+input_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.72]
+input_ns = [0.0, 0.69]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -48,7 +48,7 @@ output_ns = [-0.012, 0.47]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.72]
+output_ns = [0.0, 0.69]
 
 [[timing.port]]
 name = ["*"]

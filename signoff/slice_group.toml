@@ -34,27 +34,27 @@ input_ns = [0.0, 0.282]
 [[timing.port]]
 name = ["map_swap", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
-input_ns = [0.0, 0.659]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.72]
+input_ns = [0.0, 0.69]
 
 [[timing.port]]
 name = ["slot_data*"]
 modes = ["func"]
-output_ns = [-0.012, 0.659]
+output_ns = [-0.012, 0.56]
 
 [[timing.port]]
 name = ["cfg_rdata*"]
 modes = ["func"]
-output_ns = [0.0, 0.659]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.72]
+output_ns = [0.0, 0.69]
 
 [[timing.port]]
 name = ["*"]

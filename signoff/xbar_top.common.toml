@@ -45,8 +45,8 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
 
 # UNREAD INPUTS
 [[allow]]

@@ -1,6 +1,10 @@
 # FLOORPLAN
 set core_utilization 0.52
 set core_aspect 1.64          ;# width over height, for a die about 1.6 times as tall as wide
+# The outline of release 1.x, which the chip's floorplan holds. Synthesis at
+# 888.8 ps maps a few reset paths anew, and the computed core would be one
+# site narrower.
+set core_size {1748 214}      ;# sites and rows
 set core_margin 1.0
 set tap_distance 25
 
