@@ -70,6 +70,12 @@ repair_design -case_ports
 # and has only two pins.
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
+if {[file exists flow/$level/hold.tcl]} {
+  source flow/$level/hold.tcl
+  unset_dont_use $hold_pad_cells
+  pad_hold_at_loads $hold_pad_margin $hold_pad_cells $hold_pad_setup_reserve {estimate_parasitics -placement}
+  set_dont_use $hold_pad_cells
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # DETAILED PLACEMENT

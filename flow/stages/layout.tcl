@@ -87,13 +87,14 @@ proc report_clock_figures {stage} {
 
 # SUMMARY
 # Adds hold at FF and the hold buffers to the stage summary of report_stage.
-# Hold repair names its cells hold<n>, whichever stage added them.
+# Hold repair names its cells hold<n>, whichever stage added them, and the
+# top's padding at the loads hold_pad<n>.
 proc append_summary {stage} {
   global report_dir
   set count 0
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^hold\d+$} [$inst getName]]} continue
+    if {![regexp {^hold(_pad)?\d+$} [$inst getName]]} continue
     set master [$inst getMaster]
     incr count
     set area [expr {$area + [$master getWidth] * double([$master getHeight]) / 1e6}]

@@ -24,6 +24,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
+if {[file exists flow/$level/hold.tcl]} {
+  source flow/$level/hold.tcl
+  unset_dont_use $hold_pad_cells
+  pad_hold_at_loads $hold_pad_margin $hold_pad_cells $hold_pad_setup_reserve {estimate_parasitics -global_routing}
+  set_dont_use $hold_pad_cells
+}
 repair_timing -hold -hold_margin $route_hold_margin
 
 # A hold cell at the driver end of a long net can break the slew limit (a

@@ -68,9 +68,13 @@ set route_hold_margin 5
 # Hold is padded mostly at the stations' slot inputs, which lie at the far
 # end of long wires from the group pins, and the repair puts its cell at the
 # driver end. A delay cell there breaks the slew limit (HB2xp67 on 92 um read
-# 346 ps against 320 ps), so the top keeps the kit's bar on the delay cells and
-# pads with buffers.
+# 346 ps against 320 ps). Delay cells therefore go only at the loads
+# (hold.tcl), and hold repair keeps the kit's bar on them and pads the rest
+# with buffers.
 set hold_cells {}
+set hold_pad_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_pad_setup_reserve 150   ;# setup slack at SS that a padded path must have, in ps
+set hold_pad_margin 15           ;# hold slack at FF that the pads aim for, in ps
 
 # ROUTING
 set route_adjustment 0.25
