@@ -291,33 +291,27 @@ $(BUILD)/xbar_top/6_final.def $(BUILD)/xbar_top/6_final.v $(BUILD)/xbar_top/6_fi
 TOP_EMPTY_CELLS := $(GDS_EMPTY_CELLS)|$(subst $(eval) ,|,$(PARTITIONS_xbar_top))
 TOP_PARTITION_LEFS := $(foreach partition,$(PARTITIONS_xbar_top),$(BUILD)/$(partition)/abstract/$(partition).lef)
 
-# $(call top_gds_rules,FOLDER) streams the top of FOLDER, and merges it with
-# the partitions' own GDS.
-define top_gds_rules
-$(1)/xbar_top/6_final_gds.sha: $(1)/xbar_top/6_final.odb $(TOP_VIEWS) FORCE
-	@$(STAMP) $$@ $(1)/xbar_top/6_final.def $(TOP_PARTITION_LEFS) -s "$(KIT_LEFS) $(KIT_GDS) $(TOP_EMPTY_CELLS)"
+$(BUILD)/xbar_top/6_final_gds.sha: $(BUILD)/xbar_top/6_final.odb $(TOP_VIEWS) FORCE
+	@$(STAMP) $@ $(BUILD)/xbar_top/6_final.def $(TOP_PARTITION_LEFS) -s "$(KIT_LEFS) $(KIT_GDS) $(TOP_EMPTY_CELLS)"
 
-$(1)/xbar_top/6_final.gds: $(1)/xbar_top/6_final_gds.sha
-	@echo "GDS of xbar_top in $(1)"
+$(BUILD)/xbar_top/6_final.gds: $(BUILD)/xbar_top/6_final_gds.sha
+	@echo "GDS of xbar_top"
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
-	  --output $(1)/xbar_top/6_final.lyt --reference-dir $(1)/xbar_top --lef-files $(KIT_LEFS) $(TOP_PARTITION_LEFS)
+	  --output $(BUILD)/xbar_top/6_final.lyt --reference-dir $(BUILD)/xbar_top --lef-files $(KIT_LEFS) $(TOP_PARTITION_LEFS)
 	GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=xbar_top \
-	  -rd in_def=$(1)/xbar_top/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= \
-	  -rd tech_file=$(1)/xbar_top/6_final.lyt -rd out_file=$(1)/xbar_top/6_final.tmp.gds \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/xbar_top/logs/6_final_gds.log 2>&1
-	mv $(1)/xbar_top/6_final.tmp.gds $$@
+	  -rd in_def=$(BUILD)/xbar_top/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(BUILD)/xbar_top/6_final.lyt -rd out_file=$(BUILD)/xbar_top/6_final.tmp.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/xbar_top/logs/6_final_gds.log 2>&1
+	mv $(BUILD)/xbar_top/6_final.tmp.gds $@
 
 # The whole block: the top with the partitions' layouts in place
-$(1)/xbar_top/xbar_top.gds: $(1)/xbar_top/6_final.gds scripts/merge_gds.py \
+$(BUILD)/xbar_top/xbar_top.gds: $(BUILD)/xbar_top/6_final.gds scripts/merge_gds.py \
   $(foreach partition,$(PARTITIONS_xbar_top),$(BUILD)/$(partition)/6_final.gds)
-	@echo "merged GDS of xbar_top in $(1)"
-	$(PYTHON_EXE) scripts/merge_gds.py --top $$< --out $$@.tmp --allow-empty '$(GDS_EMPTY_CELLS)' \
+	@echo "merged GDS of xbar_top"
+	$(PYTHON_EXE) scripts/merge_gds.py --top $< --out $@.tmp --allow-empty '$(GDS_EMPTY_CELLS)' \
 	  $(foreach partition,$(PARTITIONS_xbar_top),$(BUILD)/$(partition)/6_final.gds) \
-	  | tee $(1)/xbar_top/logs/merge_gds.log
-	mv $$@.tmp $$@
-endef
-
-$(eval $(call top_gds_rules,$(BUILD)))
+	  | tee $(BUILD)/xbar_top/logs/merge_gds.log
+	mv $@.tmp $@
 
 .PHONY: cts-xbar_top route-xbar_top eco-xbar_top final-xbar_top gds-xbar_top signoff-partial-xbar_top
 cts-xbar_top: $(BUILD)/xbar_top/4_cts.odb
@@ -473,10 +467,10 @@ place-selftest: $(BUILD)/slice_group/2_floorplan.odb
 CI_CORES := 15
 CI_LOG_DIR := $(BUILD)/ci/steps
 
-CI_STEPS := ci-tools v1.1-src ci-lock \
-  $(addprefix ci-coverage-,$(LEVELS)) v1.1-coverage \
-  ci-mutants-xbar_top v1.1-mutants ci-mutants-slice_group ci-mutants-corner_turn \
-  $(addprefix ci-bench-,$(LEVELS)) v1.1-bench \
+CI_STEPS := ci-tools ci-lock \
+  $(addprefix ci-coverage-,$(LEVELS)) \
+  ci-mutants-xbar_top ci-mutants-slice_group ci-mutants-corner_turn \
+  $(addprefix ci-bench-,$(LEVELS)) \
   $(foreach level,$(CI_PLACED),synth-$(level) place-$(level)) synth-xbar_top \
   $(addprefix ci-early-,$(LEVELS)) \
   place-selftest $(addprefix equiv-,$(LEVELS)) equiv-selftest \
@@ -485,22 +479,20 @@ CI_STEPS := ci-tools v1.1-src ci-lock \
 
 # THREAD PLAN
 # A coverage run spends most of its time compiling one file of the testbench,
-# so it gets one thread. The top's mutant runs repeat the bench's runs for each
-# of about 50 mutants and get three. On 15 threads all four coverage runs, all
-# four mutant runs and three bench runs start at once. The fourth bench run
-# and the layout steps take the threads of the first runs to end.
+# so it gets one thread. The top's mutant run repeats the bench's runs for each
+# of about 50 mutants and gets three. On 15 threads every coverage, mutant and
+# bench run starts at once, and the synthesis and layout steps share the four
+# threads left.
 CI_THREADS_ci-mutants-xbar_top := 3
-CI_THREADS_v1.1-mutants := 3
 ci_threads = $(or $(CI_THREADS_$(1)),1)
 
 # STEP NEEDS
 # A level's checks read the last netlist or DEF that CI builds of it. The
 # corner turn's floorplan follows the group's outline, so its placement waits
-# for the group's. The release 1.1 runs read the patched copy of the sources.
+# for the group's.
 ci_last_stage = $(if $(filter $(1),$(CI_PLACED)),place-$(1),synth-$(1))
 
 $(foreach step,$(filter-out ci-tools,$(CI_STEPS)),$(eval CI_NEEDS_$(step) := ci-tools))
-$(foreach part,bench coverage mutants,$(eval CI_NEEDS_v1.1-$(part) += v1.1-src))
 $(foreach level,$(CI_PLACED),$(eval CI_NEEDS_place-$(level) += synth-$(level)))
 $(foreach level,$(LEVELS),$(foreach check,equiv ci-early, \
   $(eval CI_NEEDS_$(check)-$(level) += $(call ci_last_stage,$(level)))))
@@ -774,9 +766,7 @@ SIGNOFF_CHECKS = flat-timing check-own budget-table check-floorplan-slice_group 
   check-floorplan-xbar_top
 OWN_CHECK_STAGE := CHECK_STAGE=6_final CLOCK_STAGE=6_final BUDGET_STAGE=6_final
 
-.PHONY: signoff signoff-1.0 signoff-build signoff-checks $(addprefix signoff-,$(LEVELS))
-
-space := $(eval) $(eval)
+.PHONY: signoff signoff-build signoff-checks $(addprefix signoff-,$(LEVELS))
 
 # $(call signoff_steps,GROUPS) runs the groups one after another and the
 # steps of a group, joined by +, side by side. A failed step is listed in
@@ -790,18 +780,12 @@ signoff_steps = mkdir -p $(BUILD)/signoff; \
   if [ -s $(BUILD)/signoff/failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(BUILD)/signoff/failed.txt)"; exit 1; fi
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	test $$status -eq 0 && echo "signoff: releases 1.0 and 1.1 passed at every level with every own check"
-
-signoff-1.0:
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/failed.txt
 	@echo "signoff: signoff-build"
 	@$(MAKE) --no-print-directory signoff-build || echo signoff-build >> $(BUILD)/signoff/failed.txt
 	@$(call signoff_steps,signoff-slice_group+signoff-corner_turn signoff-xbar_top+signoff-checks+handoff)
-	@echo "signoff: release 1.0 passed at every level with every own check"
+	@echo "signoff: release 2.0 passed at every level with every own check"
 
 signoff-build:
 	$(MAKE) --no-print-directory -j 2 final-slice_group final-corner_turn
@@ -858,119 +842,36 @@ PICTURE_INPUTS := $(BUILD)/xbar_top/xbar_top.gds $(BUILD)/xbar_top/6_final.def $
 picture: $(PICTURE_INPUTS) scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_INPUTS) $(KIT_DIR)/lef/$(MACROS_corner_turn).lef doc/layout.png 720
 
-# RELEASE 1.1
-ifndef PREBUILT
-# A functional ECO on release 1.0's routed top. The patches in eco/1.1 are
-# applied to a copy of the sources, never to rtl/ or tb/, and the copy is
-# synthesized for the new logic. The partitions stay those of release 1.0.
-ECO_BUILD := $(BUILD)/v1_1
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/1.1/rtl.patch $(wildcard eco/1.1/tb.patch)
+# EARLIER RELEASES
+# make release RELEASE=1.0 extracts the release's commit into build/release/1.0
+# and runs that commit's own sign-off target there, on its own Makefile, so
+# the build stays inside that folder. The commit is named by its hash, as a
+# clone need not carry the tags.
+RELEASES := 1.0 1.1
+RELEASE_COMMIT_1.0 := 7798c47c52c9b3158d78c99bed700835fff2e0cb
+RELEASE_TARGET_1.0 := signoff
+RELEASE_COMMIT_1.1 := 38423e07f8cb3cfba2633a17178c4f44b252cd83
+RELEASE_TARGET_1.1 := signoff-1.1
+RELEASE_DIR = $(BUILD)/release/$(RELEASE)
 
-$(ECO_BUILD)/src.sha: FORCE
-	@$(STAMP) $@ $(sort $(wildcard rtl/* tb/*)) design.json $(ECO_PATCHES) scripts/eco_design.tcl
+# The release's make gets SIGNOFF_FLAGS from this one's command line and no
+# other setting. Its lock check finds no ../shared/lock beside the folder and
+# compares nothing, so each release is judged on the limits of its own
+# commit. Beside the project the same check would hold them to the current
+# grade and fail.
+COMMAND_LINE_VARIABLES = $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),$(variable)))
 
-$(ECO_SRC)/design.json: $(ECO_BUILD)/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
-	$(foreach patch,$(ECO_PATCHES),patch -s -d $(ECO_SRC) -p1 < $(patch) &&) true
-	tclsh scripts/eco_design.tcl $(ECO_SRC)/design.json $(ECO_SRC) $@.tmp
-	mv $@.tmp $@
+# Called by a name other than MAKE, so that make -n prints the release's build
+# and does not start it.
+RELEASE_MAKE := $(MAKE)
 
-.PHONY: v1.1-src v1.1-synth v1.1-function v1.1-bench v1.1-coverage v1.1-mutants
-v1.1-src: $(ECO_SRC)/design.json
-
-v1.1-synth $(ECO_BUILD)/xbar_top/1_synth.v: $(ECO_SRC)/design.json FORCE
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SRC)/rtl synth-xbar_top
-
-v1.1-function: v1.1-bench v1.1-coverage v1.1-mutants
-
-v1.1-bench v1.1-coverage v1.1-mutants: v1.1-%: $(ECO_SRC)/design.json
-	$(call function_run,signoff/xbar_top_v1_1.toml,$*,$(BUILD)/ci/xbar_top_v1_1)
-
-# The ECO runs on release 1.0's final top, whose partitions the copy's build
-# folder links to, and the final stage fills it and writes its views.
-ECO_STAGE_ENV = LEVEL=xbar_top BUILD_DIR=$(ECO_BUILD)/xbar_top MACROS= PARTITIONS="$(PARTITIONS_xbar_top)"
-
-$(ECO_BUILD)/xbar_top/5_eco.sha: $(BUILD)/xbar_top/6_final.odb $(ECO_BUILD)/xbar_top/1_synth.v FORCE
-	@$(STAMP) $@ $(BUILD)/xbar_top/6_final.odb $(ECO_BUILD)/xbar_top/1_synth.v eco/1.1/eco.tcl eco/cone.tcl \
-	  $(TOP_STAGE_FILES)
-
-$(ECO_BUILD)/xbar_top/5_eco.odb: $(ECO_BUILD)/xbar_top/5_eco.sha
-	@echo "ECO of xbar_top for release 1.1"
-	$(foreach partition,$(PARTITIONS_xbar_top),ln -sfn ../$(partition) $(ECO_BUILD)/$(partition) &&) true
-	$(ECO_STAGE_ENV) START_DB=$(BUILD)/xbar_top/6_final.odb ECO_NETLIST=$(ECO_BUILD)/xbar_top/1_synth.v \
-	  $(PNR_RUN) eco/1.1/eco.tcl > $(ECO_BUILD)/xbar_top/logs/eco.log 2>&1
-	@cat $(ECO_BUILD)/xbar_top/reports/eco_summary.txt
-
-$(ECO_BUILD)/xbar_top/6_final.odb: $(ECO_BUILD)/xbar_top/5_eco.odb flow/stages/final.tcl
-	@echo "final stage of xbar_top for release 1.1"
-	$(ECO_STAGE_ENV) $(PNR_RUN) flow/stages/final.tcl > $(ECO_BUILD)/xbar_top/logs/6_final.log 2>&1
-	@cat $(ECO_BUILD)/xbar_top/reports/6_final_summary.txt
-
-.PHONY: v1.1-eco v1.1-final
-v1.1-eco: $(ECO_BUILD)/xbar_top/5_eco.odb
-v1.1-final: $(ECO_BUILD)/xbar_top/6_final.odb
-
-$(eval $(call top_gds_rules,$(ECO_BUILD)))
-.PHONY: v1.1-gds
-v1.1-gds: $(ECO_BUILD)/xbar_top/xbar_top.gds
-
-# CHECKS AND HAND-OFF OF 1.1
-# The own checks, the equivalence proof and the hand-off views run in a make
-# of their own on the 1.1 folder, which takes the partitions' layouts and the
-# top's as built. Release 1.0's placed top stays the reference for counting
-# the top's hold buffers, and its chain list for the scan flush.
-ECO_MAKE = $(MAKE) --no-print-directory PREBUILT="$(HARDENED)" BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SRC)/rtl \
-  DESIGN_FILE_xbar_top=$(ECO_SRC)/design.json FLOORPLAN_STAGE_xbar_top=6_final \
-  BUDGET_TABLE=$(ECO_BUILD)/xbar_top/reports/budgets.rst
-
-ECO_LINKS := $(addprefix $(ECO_BUILD)/xbar_top/,3_place.odb 3_place.v scan_chains.txt)
-
-$(ECO_LINKS): $(ECO_BUILD)/xbar_top/%: $(BUILD)/xbar_top/%
-	ln -sfn ../../xbar_top/$* $@
-
-ECO_CHECK_INPUTS := $(ECO_BUILD)/xbar_top/xbar_top.gds $(ECO_LINKS)
-
-.PHONY: signoff-1.1 signoff-xbar_top_v1_1 v1.1-checks v1.1-equiv v1.1-handoff v1.1-equiv-selftest
-v1.1-checks: $(ECO_CHECK_INPUTS)
-	$(ECO_MAKE) $(OWN_CHECK_STAGE) signoff-checks
-
-v1.1-equiv: $(ECO_CHECK_INPUTS)
-	$(ECO_MAKE) CHECK_NETLIST=$(ECO_BUILD)/xbar_top/6_final.v equiv-xbar_top
-
-# Release 1.0's final top against the 1.1 RTL must end in exit 1, a proven
-# difference.
-.PHONY: v1.1-equiv-selftest
-v1.1-equiv-selftest: $(ECO_CHECK_INPUTS)
-	@status=0; \
-	LEVEL=xbar_top NETLIST=$(BUILD)/xbar_top/6_final.v RUN_DIR=$(ECO_BUILD)/xbar_top/equiv_selftest \
-	  STAGES=$(ECO_BUILD)/xbar_top/1_synth_stages BLACKBOXES="$(BLACKBOXES_xbar_top)" MACROS= RTL_DIR=$(ECO_SRC)/rtl \
-	  RTL_FILES="$$(tclsh scripts/rtl_files.tcl xbar_top '$(BLACKBOXES_xbar_top)' $(ECO_SRC)/rtl)" \
-	  $(EQUIV_RUN) || status=$$?; \
-	if [ $$status -ne 1 ]; then \
-	  echo "v1.1-equiv-selftest: release 1.0's top against the 1.1 RTL gave exit $$status, not 1"; \
-	  exit 1; \
-	fi; \
-	echo "v1.1-equiv-selftest: release 1.0's top differs from the 1.1 RTL, as it must"
-
-v1.1-handoff: $(ECO_CHECK_INPUTS)
-	$(ECO_MAKE) handoff
-
-signoff-xbar_top_v1_1: $(ECO_CHECK_INPUTS)
-	signoff run signoff/xbar_top_v1_1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/xbar_top_v1_1
-
-# The top's level check reads the partitions' whole runs, which are made
-# here only when release 1.0's sign-off has not left them.
-PARTITION_REPORTS := $(foreach partition,$(HARDENED),$(BUILD)/signoff/$(partition)/report.json)
-
-signoff-1.1:
-	@mkdir -p $(BUILD)/signoff
-	@rm -f $(BUILD)/signoff/failed.txt
-	@echo "signoff: signoff-build and v1.1-gds"
-	@$(MAKE) --no-print-directory signoff-build v1.1-gds $(ECO_LINKS) || echo v1.1-gds >> $(BUILD)/signoff/failed.txt
-	@$(call signoff_steps,$(subst $(space),+,$(foreach partition,$(HARDENED),$(if $(wildcard $(BUILD)/signoff/$(partition)/report.json),,signoff-$(partition)))) \
-	  signoff-xbar_top_v1_1+v1.1-checks+v1.1-equiv+v1.1-equiv-selftest+v1.1-handoff)
-	@echo "signoff: release 1.1 passed at every level with every own check"
-endif
+.PHONY: release
+release:
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: RELEASE must be one of $(RELEASES)"; exit 1; }
+	@git cat-file -e $(RELEASE_COMMIT_$(RELEASE))^{commit} 2> /dev/null \
+	  || { echo "release: commit $(RELEASE_COMMIT_$(RELEASE)) of release $(RELEASE) is not in this clone," \
+	       "which git fetch --unshallow brings into a shallow one"; exit 1; }
+	mkdir -p $(RELEASE_DIR)
+	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_DIR)
+	cd $(RELEASE_DIR) && env -u MAKEFLAGS -u MFLAGS $(addprefix -u ,$(COMMAND_LINE_VARIABLES)) \
+	  $(RELEASE_MAKE) --no-print-directory $(RELEASE_TARGET_$(RELEASE)) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'

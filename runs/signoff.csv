@@ -42,18 +42,3 @@ xbar_top,setup_slack_ns,0.065799
 xbar_top,synth_cells,2032
 xbar_top,timed_endpoints,8202
 xbar_top,wire_length_um,101185
-xbar_top_v1_1,bench_latency_cycles,47
-xbar_top_v1_1,bench_samples_per_cycle,100
-xbar_top_v1_1,cell_area_um2,638.21
-xbar_top_v1_1,core_area_um2,35876.9
-xbar_top_v1_1,die_area_um2,36726.8
-xbar_top_v1_1,excepted_endpoints,228
-xbar_top_v1_1,exceptions,18
-xbar_top_v1_1,hold_slack_ns,0.010517
-xbar_top_v1_1,max_delays_ns,0.941
-xbar_top_v1_1,period_ns,0.941
-xbar_top_v1_1,power_mw,147.392
-xbar_top_v1_1,setup_slack_ns,0.065799
-xbar_top_v1_1,synth_cells,2032
-xbar_top_v1_1,timed_endpoints,8202
-xbar_top_v1_1,wire_length_um,101209
