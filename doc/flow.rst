@@ -363,6 +363,9 @@ Target                              Work
 ``make check-floorplan-<level>``    pins, order, the pin table, bands, macros, scan chains,
                                     layers and utilization on the placed DEF
 ``make signoff``                    all of the above, in order
+``make release RELEASE=1.0``        release 1.0, or 1.1 with ``RELEASE=1.1``, built and
+                                    signed off from its own commit in
+                                    ``build/release/<name>``
 ==================================  =======================================================
 
 ``make signoff`` first builds every level to GDS (both partitions to their
@@ -487,9 +490,12 @@ Functional ECO
 --------------
 
 Release 1.1 changes the register block on release 1.0's routed top, and the
-frozen RTL, constraints and layout scripts of 1.0 stay as they are. The
-change is kept in ``eco/1.1`` as a patch of the RTL and a patch of the
-testbench. ``make signoff-1.1`` copies ``rtl/``, ``tb/`` and
+frozen RTL, constraints and layout scripts of 1.0 stay as they are. It is
+built from its own commit (``38423e0``) by ``make release RELEASE=1.1``,
+which runs that commit's ``make signoff-1.1`` in ``build/release/1.1``. The
+files and build folders named here are those of that tree. The change is
+kept in ``eco/1.1`` as a patch of the RTL and a patch of the testbench.
+``make signoff-1.1`` copies ``rtl/``, ``tb/`` and
 ``design.json`` into ``build/v1_1/src``, applies both patches there, and
 synthesizes the patched top with the same script as every level.
 

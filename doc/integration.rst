@@ -171,9 +171,11 @@ and IR-drop figures are estimates as well.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.0 from a checkout of the
-block's repository into ``build/handoff``, and ``make v1.1-handoff`` builds
-those of release 1.1 into ``build/v1_1/handoff``. Release 1.1 is an ECO on
+``make release RELEASE=1.0`` builds every view of release 1.0 from a
+checkout of the block's repository into ``build/release/1.0/build/handoff``,
+and ``make release RELEASE=1.1`` builds those of release 1.1 into
+``build/release/1.1/build/v1_1/handoff``. ``make handoff`` writes the views
+of the checkout itself into ``build/handoff``. Release 1.1 is an ECO on
 the top alone, so its partition files are those of 1.0 byte for byte, and
 only the top's GDS, Liberty, netlist, SPEF and constraints are new. Its
 ports, pins, outline and LEF are unchanged.

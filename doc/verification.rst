@@ -208,11 +208,11 @@ Release 1.1
 In release 1.1 a write to a read-only register (``ID``, ``STATUS``,
 ``SNAPSHOT`` or an ``ACTIVE`` entry) sets ``STATUS[3]``, and ``ID`` reads
 version 0x02 (Interface, section Registers). The testbench of release 1.1 is
-this one with ``eco/1.1/tb.patch`` applied in the copy of the sources that
-``make v1.1-src`` writes. Its model sets the flag on such a write and expects
-``ID`` to read 0x5842_020C. The model states that value itself rather than
-taking it from the RTL's header, so a wrong version can no longer pass by
-agreeing with the RTL.
+that of release 1.0 with ``eco/1.1/tb.patch`` of its commit applied, in the
+copy of the sources that the release's own build writes. Its model sets the
+flag on such a write and expects ``ID`` to read 0x5842_020C. The model states
+that value itself rather than taking it from the RTL's header, so a wrong
+version can no longer pass by agreeing with the RTL.
 
 Sign-off accepts at most twelve runs, and release 1.0 already has twelve. We
 therefore keep the same runs and add the new checks at the end of four tests,

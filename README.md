@@ -31,12 +31,12 @@ Everything else, the ports, the data path and the latency, is as in 1.0. The
 change was made as an ECO on release 1.0's routed top: 41 gates added and 5
 removed, no cell of 1.0 moved, and the partitions' GDS and abstracts are
 those of 1.0 byte for byte. Release 1.1 is commit 38423e0. From a clean
-clone with an empty build folder, `make signoff-1.1` with the release bars
-rebuilt release 1.0, made the ECO and gave SIGNOFF PASS for `slice_group`,
-`corner_turn` and the 1.1 configuration `xbar_top_v1_1`, whose frozen check
-holds the top to 1.0 (41 cells added, 5 removed, 0 resized, 0 moved, 145 nets
-routed again). The own checks on the 1.1 layout and the equivalence proof
-against the patched RTL passed
+clone of it with an empty build folder, its `make signoff-1.1` with the
+release bars rebuilt release 1.0, made the ECO and gave SIGNOFF PASS for
+`slice_group`, `corner_turn` and the 1.1 configuration `xbar_top_v1_1`, whose
+frozen check holds the top to 1.0 (41 cells added, 5 removed, 0 resized, 0
+moved, 145 nets routed again). The own checks on the 1.1 layout and the
+equivalence proof against the patched RTL passed
 ([Release 1.1](runs/release_1_1.rst)).
 
 Release 1.0 is commit 7798c47, tagged `v1.0`. From it, `make signoff` with
@@ -45,8 +45,9 @@ levels with every own check passing (scan flush through all 24 chains,
 four-state run, flat timing in both modes, targets, clock tree, partition
 budgets, floorplan), and the record check found the figures of the closure
 build again ([Release 1.0](runs/release.rst),
-[Closure runs of make signoff](runs/signoff_closure.rst)). `make signoff-1.0`
-still builds it unchanged. `signoff/pending` is empty.
+[Closure runs of make signoff](runs/signoff_closure.rst)). Both releases are
+built again from their own commits by `make release` (below).
+`signoff/pending` is empty.
 
 Known weaknesses, none of which fails a check:
 
@@ -112,8 +113,7 @@ The test command is
 It runs these steps on a clean checkout:
 
 - the lock comparison
-- the bench, coverage and mutant checks of sign-off at every level and on the
-  release 1.1 sources
+- the bench, coverage and mutant checks of sign-off at every level
 - synthesis and placement of both partitions
 - equivalence of their placed netlists and of the top's netlist with the RTL
 - the early sign-off runs
@@ -134,10 +134,8 @@ Other targets:
 |---|---|
 | `make synth-<level>` ... `final-<level>` | one stage of a level's flow, rerun only when its inputs' content changes |
 | `make eco-<level>` | the post-route ECO stage, which repairs what extraction shows still violated |
-| `make signoff` | `signoff-1.0`, then `signoff-1.1` |
-| `make signoff-1.0` | release 1.0: every level from a clean checkout to GDS, then sign-off of every level, the project's own checks and the hand-off views |
-| `make signoff-1.1` | release 1.1: the 1.0 layouts first if they are missing, then the ECO, its GDS, its sign-off run, the own checks on its layout, its equivalence proof and its hand-off views in `build/v1_1/handoff` |
-| `make v1.1-src`, `v1.1-synth`, `v1.1-eco`, `v1.1-final`, `v1.1-gds` | release 1.1 step by step: patched sources, their synthesis, the ECO on 1.0's routed top, the final stage and the merged GDS |
+| `make signoff` | release 2.0: every level from a clean checkout to GDS, then sign-off of every level, the project's own checks and the hand-off views |
+| `make release RELEASE=1.0` | release 1.0 or 1.1 (`RELEASE=1.1`), built and signed off from its own commit in `build/release/<name>` |
 | `make handoff` | the views for chip integration, in `build/handoff` (below) |
 | `make check-own` | scan flush through every chain, four-state run, targets, clock-tree figures |
 | `make flat-timing` | the whole block timed flat, each group copy with its own parasitics |
@@ -148,11 +146,31 @@ Other targets:
 `build/` may be a link to a folder with enough space (the flow writes several
 GB).
 
+### Earlier releases
+
+The checkout no longer builds releases 1.0 and 1.1 itself. `make release`
+extracts the release's commit into a folder of its own and runs that
+commit's sign-off target there:
+
+| Release | Command | Commit | Runs there | Hand-off views |
+|---|---|---|---|---|
+| 1.0 | `make release RELEASE=1.0` | 7798c47 | `make signoff` | `build/release/1.0/build/handoff` |
+| 1.1 | `make release RELEASE=1.1` | 38423e0 | `make signoff-1.1`, release 1.0's layouts first, then the ECO | `build/release/1.1/build/v1_1/handoff` |
+
+`SIGNOFF_FLAGS` is passed on (`SIGNOFF_FLAGS=--release` for the release
+bars), and the other settings of the make command line are not, so the
+commit's own defaults apply. The build stays in
+`build/release/<name>/build`, away from the checkout's level folders. The
+clone must hold the commit, which a shallow clone does not. No locked files
+lie beside the release's folder, so its lock check compares nothing and the
+release is judged on the limits of its own commit.
+
 ## Hand-off views
 
-`make handoff` writes these into `build/handoff` from release 1.0's final
-databases, and `make v1.1-handoff` into `build/v1_1/handoff` from release
-1.1's. The partitions' files and the top's LEF are the same in both.
+`make handoff` writes these into `build/handoff` from the final databases of
+the checkout. Those of releases 1.0 and 1.1 come from their release builds
+(above). The partitions' files and the top's LEF are the same in both
+releases.
 
 | File | View |
 |---|---|
