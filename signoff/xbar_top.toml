@@ -1,6 +1,14 @@
 include = "signoff/xbar_top.limits.toml"
 design = "design.json"
 
+# The testbench expects D + 35 cycles with D read from the RTL's header, so a
+# deeper delay line would still pass it and the limit of 50. The goal holds
+# the latency at 47 cycles.
+[[goal]]
+figure = "bench_latency_cycles"
+min = 47
+max = 47
+
 [files]
 synth = "build/xbar_top/1_synth.v"
 def = "build/xbar_top/6_final.def"
@@ -53,8 +61,8 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
 
 # UNREAD INPUTS
 [[allow]]
