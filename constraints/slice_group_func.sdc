@@ -29,8 +29,11 @@ set_input_delay {*}$outside -max 480 [get_ports adc_data*]
 set_input_delay {*}$outside -min -6 [get_ports adc_data*]
 
 # SLOT DATA TO THE BUS STATIONS
+# The top pads hold at the stations against the groups' timing views, which
+# hold the slot outputs about 16 ps past the edge at FF, so the groups keep
+# 24 ps.
 set_output_delay {*}$outside -max 560 [get_ports slot_data*]
-set_output_delay {*}$outside -min -12 [get_ports slot_data*]
+set_output_delay {*}$outside -min -24 [get_ports slot_data*]
 
 # CONFIGURATION AND MAP SWAP
 set control_inputs [get_ports {map_swap cfg_write cfg_addr* cfg_wdata*}]
@@ -44,7 +47,9 @@ set_input_delay {*}$outside -max 282 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # SCAN
-set_input_delay {*}$outside -max 690 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# The top's scan wires arrive at least 22 ps after the edge at FF, so the
+# partition keeps only 10 ps of its hold on the chain inputs.
+set_input_delay {*}$outside -max 660 [get_ports scan_in*]
+set_input_delay {*}$outside -min 10 [get_ports scan_in*]
 set_output_delay {*}$outside -max 690 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -27,4 +27,5 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 set_input_delay {*}$outside -min -6 [get_ports adc_data*]
-set_output_delay {*}$outside -min -12 [get_ports slot_data*]
+set_output_delay {*}$outside -min -24 [get_ports slot_data*]
+set_input_delay {*}$outside -min 10 [get_ports scan_in*]

@@ -3,8 +3,10 @@ Integration notes
 
 Tallapoosa-XBAR is delivered as one hard block of 148.824 x 246.780 um in
 ASAP7, placed between the lane's ADC on its west side and the four MLSE
-engines on its east side. It runs on the ADC's divided clock at 1.0625 GHz and
-has a separate 125 MHz register port. Port behaviour, the register map and the
+engines on its east side. Release 2.0 runs on the ADC's divided clock at
+1.125 GHz (888.8 ps) and has a separate 125 MHz register port. It takes the
+place of releases 1.0 and 1.1 (1.0625 GHz) with the same outline, pins and
+latency, and serves both lanes. Port behaviour, the register map and the
 latency are in the interface specification. Figures are from the sign-off
 build of commit 91f5a1b (Tallapoosa-XBAR, Status).
 

@@ -13,8 +13,8 @@ Clocks and resets
 =============  =========  ================================================================
 Signal         Direction  Description
 =============  =========  ================================================================
-``adc_clk``    in         1.0625 GHz (941 ps), the ADC's divided clock. Every datapath
-                          register runs on it.
+``adc_clk``    in         1.125 GHz (888.8 ps), the ADC's divided clock. Every datapath
+                          register runs on it. Releases 1.0 and 1.1 run at 1.0625 GHz.
 ``adc_rst_n``  in         Asynchronous reset of the ``adc_clk`` domain, active low.
 ``reg_clk``    in         125 MHz (8 ns), asynchronous to ``adc_clk``. Register port only.
 ``reg_rst_n``  in         Asynchronous reset of the ``reg_clk`` domain, active low.

@@ -7,10 +7,11 @@ bits from the ADC's four track-and-hold groups, delays each slice into
 alignment, maps 100 of them onto sample order and writes them into a
 corner-turn buffer. The four engines read that buffer as 800-sample segments,
 25 samples a cycle each, and together take 100 samples a cycle without
-gaps. It is built in ASAP7 at 1.0625 GHz (941 ps) as a hierarchy: four copies
-of a group partition, one corner-turn partition with 12 SRAM macros, and a top
-that holds the registers, the frame counter, the bus stations and the clock
-tree.
+gaps. It is built in ASAP7 as a hierarchy: four copies of a group
+partition, one corner-turn partition with 12 SRAM macros, and a top that
+holds the registers, the frame counter, the bus stations and the clock tree.
+Releases 1.0 and 1.1 run at 1.0625 GHz (941 ps) and release 2.0 at
+1.125 GHz (888.8 ps, section Release 2.0).
 
 The ports and registers are specified in the interface specification and are
 not repeated here. Sample, row and frame numbering follow it.
@@ -214,13 +215,14 @@ Clocks, resets and modes
 ===========  ==========  =================  ===============================
 Clock        Func        Shift              Use
 ===========  ==========  =================  ===============================
-``adc_clk``  941 ps      4 ns (250 MHz)     datapath and every partition
+``adc_clk``  888.8 ps    4 ns (250 MHz)     datapath and every partition
 ``reg_clk``  8 ns        4 ns (250 MHz)     register port only
 ===========  ==========  =================  ===============================
 
-The clocks are asynchronous to each other. The SDC names them ``adc_clk`` and
-``reg_clk`` at every level and in both modes. Setup is closed at SS (0.63 V,
-100 C) with 5% OCV and 28 ps of uncertainty, hold also at FF with 8 ps.
+Releases 1.0 and 1.1 ran ``adc_clk`` at 941 ps. The clocks are asynchronous to
+each other. The SDC names them ``adc_clk`` and ``reg_clk`` at every level and
+in both modes. Setup is closed at SS (0.63 V, 100 C) with 5% OCV and 28 ps of
+uncertainty, hold also at FF with 8 ps.
 
 Each domain has its own reset pin, asserted asynchronously into a two-flop
 reset synchronizer of that domain. Every other register is reset synchronously
@@ -399,6 +401,9 @@ Every partition data port is registered at the pin on the partition side, so
 most of a crossing path is the top's wire. Budgets count from the mean clock
 arrival at the port registers, as at the top.
 
+These are release 1.x's budgets. Release 2.0 splits them again at 888.8 ps
+(section Release 2.0).
+
 ==========================  ==============================  =================
 Partition port              Budget outside the partition    Partition keeps
 ==========================  ==============================  =================
@@ -508,6 +513,79 @@ corner turn's in the final stages now built, and 5.4% of the top's (run
 record *Top routing*, section Final stage). About 700 of the corner turn's hold
 cells sit on its data inputs, whose minimum input delay of 0 at the mean
 arrival sets a floor (run record *Clock tree: hold cells and macro leaves*).
+
+Release 2.0
+-----------
+
+Release 2.0 is the same block at 1.125 GHz, for a lane at 112.5 GS/s: an
+``adc_clk`` period of 888.8 ps, rounded down so that the part is never slower
+than the grade. It is a new base layout of every level, and it also serves
+the 1.0625 GHz lane. What stays as in 1.1:
+
+* function, register map and latency (47 cycles), with the 1.1 register
+  change folded into the RTL, and ``rtl/xbar_defs.vh`` as in 1.1 (D = 12)
+* ports, the top's outline, pin positions and pin order, and the
+  partitions' outlines, so that the chip's floorplan takes 2.0 unchanged
+* synthesis settings, uncertainty, derates, the I/O delays at the top and
+  the ``reg_clk`` and shift clocks
+
+Every path loses 52.2 ps. Timed at 888.8 ps, release 1.0's final layouts
+failed only on partition ports: the scan ports (-15.3 ps in the group,
+-25.3 ps in the corner turn) and the corner turn's slot inputs behind their
+hold cells (-24.6 ps). The group's register-to-register paths kept +15.6 ps
+and the top +19.5 ps. The budget table of 1.0 gave the top 291 to 390 ps to
+spare on the slot bus and 116 ps or more on the control ports, so the
+budgets are split again from the same mean clock arrival:
+
+==============================  ==============  ==============  =================
+Partition port                  1.x budget      2.0 budget      Partition keeps
+==============================  ==============  ==============  =================
+group slot outputs              659 ps          560 ps          301 ps
+group ``cfg_*`` and map swap    659 ps          600 ps          261 ps
+corner-turn slot inputs, frame  659 ps          560 ps          301 ps
+scan inputs of both partitions  720 ps          660 ps          201 ps
+group scan outputs              720 ps          690 ps          171 ps
+corner-turn scan outputs        720 ps          660 ps          201 ps
+ADC inputs                      480 ps          480 ps          381 ps
+engine outputs                  470 ps          470 ps          391 ps
+``rst_n``                       282 ps          282 ps          579 ps
+==============================  ==============  ==============  =================
+
+The partition keeps the period less the budget and the 28 ps of setup
+uncertainty. The top's scan ports keep half a period each way in functional
+mode, 444 ps. The top pads hold at the bus stations against the groups'
+timing views, which hold the slot outputs about 16 ps past the edge at FF, so
+the groups' slot outputs now keep 24 ps (a minimum budget of -24 ps, -12 ps in
+1.x). The top's scan wires reach the partitions' chain inputs at least
+22 ps after the edge at FF, so the partitions keep 10 ps of hold there (a
+minimum of +10 ps, 0 in 1.x). The other minimum budgets are as in 1.x, so
+each partition keeps the hold margin that flat timing needs.
+
+The partitions close by threshold and size. SLVT is allowed on up to 35% of
+the cells, flip-flops and clock buffers stay LVT, and the flavours share
+footprints, so a swap moves no cell. Each stage's summary counts the
+thresholds. Paths across a partition boundary are closed by the budgets, not
+by faster cells at the boundary, because hold on those paths is paid at the
+top.
+
+The top pads hold with delay cells at the load pins, where a delay cell
+drives only its pin and meets the slew limit, before hold repair adds buffers
+at the driver end for what is left. This keeps the top under its 8% limit on
+hold cells with room for later ECOs.
+
+Spare cells
+~~~~~~~~~~~
+
+A production base carries spare cells for metal-only fixes. Each level
+places clusters of spare inverters, buffers, NAND2, NOR2, AOI and OAI gates
+and flip-flops on a regular grid after global placement, so that every place
+where that level's own cells sit is within about 30 um of a cluster (at the
+top, the strip and the channels). Their inputs are tied low and their outputs
+left open. They take at most 1% of each level's cell area, and are counted
+apart from the utilization at floorplan, as taps and the clock tree are. The
+gates are dont_touch. The flip-flops are left free, because a dont_touch
+flip-flop stops the tree builder, and a check after each stage finds every
+spare still there. No spare is in a scan chain.
 
 Estimates
 ---------

@@ -76,7 +76,7 @@ Runs
 ----
 
 Every run applies ``reg_clk`` at 8 ns, and six apply ``adc_clk`` at the
-0.941 ns that sign-off passes as ``+period_ns``. The other six slow
+0.8888 ns that sign-off passes as ``+period_ns``. The other six slow
 ``adc_clk`` with ``+adc_ns``. A swap is made within 33 ``adc_clk`` cycles of a
 commit, so at nominal clocks a later access can meet a pending swap only after
 a cut handshake (Interface, section Where requests meet). A slower ``adc_clk`` gives
@@ -328,7 +328,7 @@ model ``tb/fakeregfile_64x64.v`` and the kit's model of the clock-gate cell:
    verilator --binary --timing -Wno-fatal -Irtl --top-module xbar_tb \
      tb/xbar_model.sv tb/xbar_tb.sv rtl/*.v tb/fakeregfile_64x64.v \
      -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-   obj_dir/Vxbar_tb +test=workload +seed=1 +period_ns=0.941
+   obj_dir/Vxbar_tb +test=workload +seed=1 +period_ns=0.8888
 
 ``+verbose`` prints every access, acknowledge and reset edge.
 

@@ -33,7 +33,7 @@ input_ns = [0.0, 0.56]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.69]
+input_ns = [0.01, 0.66]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -48,7 +48,7 @@ output_ns = [-0.012, 0.47]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.69]
+output_ns = [0.0, 0.66]
 
 [[timing.port]]
 name = ["*"]
@@ -60,6 +60,11 @@ output_ns = [0.0, 2.0]
 name = ["mlse*"]
 modes = ["shift"]
 output_ns = [-0.012, 2.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.01, 2.0]
 
 [[timing.port]]
 name = ["*"]

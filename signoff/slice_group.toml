@@ -39,12 +39,12 @@ input_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.69]
+input_ns = [0.01, 0.66]
 
 [[timing.port]]
 name = ["slot_data*"]
 modes = ["func"]
-output_ns = [-0.012, 0.56]
+output_ns = [-0.024, 0.56]
 
 [[timing.port]]
 name = ["cfg_rdata*"]
@@ -70,7 +70,12 @@ input_ns = [-0.006, 2.0]
 [[timing.port]]
 name = ["slot_data*"]
 modes = ["shift"]
-output_ns = [-0.012, 2.0]
+output_ns = [-0.024, 2.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.01, 2.0]
 
 [[timing.port]]
 name = ["*"]
