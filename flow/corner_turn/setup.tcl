@@ -40,6 +40,19 @@ set place_density 0.60
 # SCAN
 set scan_chains {adc_clk {0 1 2 3}}
 
+# SPARE CELLS
+# One column of clusters falls in the channel between the macro columns.
+set spare_pitch 40             ;# um, so no point of the core is more than 28.3 um from a cluster
+set spare_cells {
+  inv  INVx2_ASAP7_75t_L
+  buf  BUFx2_ASAP7_75t_L
+  nand NAND2x1_ASAP7_75t_L
+  nor  NOR2x1_ASAP7_75t_L
+  aoi  AOI21x1_ASAP7_75t_L
+  oai  OAI21x1_ASAP7_75t_L
+  flop DFFHQNx1_ASAP7_75t_L
+}
+
 # CLOCK TREE
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/power.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
@@ -183,9 +184,11 @@ proc bus_bits {name} {
 
 # CHECKS
 # Unclocked registers, ports without delays, unconstrained endpoints and loops
-# stop the flow.
+# stop the flow. The spare flip-flops have their clock tied low and are left
+# out by name.
 proc check_constraints {} {
   with_output_to_variable findings { check_setup -verbose }
+  set findings [without_spares $findings]
   if {[string trim $findings] ne ""} {
     puts $findings
     error "the constraints leave gaps"

@@ -84,4 +84,5 @@ append_summary 4_cts
 report_clock_figures 4_cts
 report_checks -path_delay min -corner FF -group_path_count 20 -fields {slew cap fanout} -digits 1 \
   > $report_dir/4_cts_hold.txt
+check_spares
 save_stage 4_cts

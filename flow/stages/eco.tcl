@@ -142,4 +142,5 @@ if {$count == 0} {
 }
 
 check_constraints
+check_spares
 save_stage 5_eco

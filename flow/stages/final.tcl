@@ -8,6 +8,7 @@ open_stage 5_eco
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+check_spares
 
 # DATABASE
 # Written before extraction, which drops the router's patches.

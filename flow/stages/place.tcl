@@ -10,6 +10,9 @@ global_placement -timing_driven -density $place_density
 # SCAN STITCH
 scan_stitch
 
+# SPARE CELLS
+insert_spares
+
 # PORT BUFFERS
 # scan_en is held by case analysis in the functional constraints, so the port
 # buffers leave it out. It gets a buffer of its own, and its tree comes from
@@ -42,4 +45,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 check_constraints
 estimate_parasitics -placement
 report_stage 3_place
+record_spares 3_place
+check_spares
 save_stage 3_place

@@ -47,4 +47,5 @@ check_constraints
 estimate_parasitics -global_routing
 report_stage 5_route
 append_summary 5_route
+check_spares
 save_stage 5_route

@@ -38,6 +38,21 @@ set max_routing_layer M7
 # PLACEMENT
 set place_density 0.60
 
+# SPARE CELLS
+# Every cluster lands in the strip. The points on the partitions move there and
+# join, and the edge columns are full with a tap and a port buffer in each row.
+# Six clusters take 5.25 um2, under 1% of the top's 555 um2 at placement.
+set spare_pitch 45
+set spare_cells {
+  inv  INVx2_ASAP7_75t_L
+  buf  BUFx2_ASAP7_75t_L
+  nand NAND2x1_ASAP7_75t_L
+  nor  NOR2x1_ASAP7_75t_L
+  aoi  AOI21x1_ASAP7_75t_L
+  oai  OAI21x1_ASAP7_75t_L
+  flop DFFHQNx1_ASAP7_75t_L
+}
+
 # CLOCK TREE
 set clock_trunk_cell BUFx16f_ASAP7_75t_L
 set clock_branch_cell BUFx12f_ASAP7_75t_L
