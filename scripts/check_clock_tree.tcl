@@ -73,6 +73,7 @@ if {$::env(CLOCK_STEP) eq "parasitics"} {
 
 # FLAT DESIGN
 source flow/lib/kit.tcl
+source flow/lib/spares.tcl
 read_lef $kit_tech_lef
 foreach lef $kit_cell_lefs {
   read_lef $lef
@@ -138,10 +139,11 @@ if {[llength $taps]} {
 
 # REGISTER ARRIVALS
 # Every register clock pin of the block, flat across the partitions, on the
-# late edge at SS.
+# late edge at SS. The spare flip-flops have their clock tied low.
 set sinks [dict create]
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
+  if {[is_spare [get_full_name [get_cells -of_objects $pin]]]} continue
   set clocks [get_property $pin clocks]
   set arrival [get_property $pin arrival_max_rise]
   if {[llength $clocks] == 0 || ![string is double -strict $arrival] || abs($arrival) > 1e9} {

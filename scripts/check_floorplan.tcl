@@ -597,14 +597,17 @@ if {[catch {
     report 1 "scan chains" "each scan_in reaches its scan_out through scan flops of one clock ($summary)"
   }
 
-  # Every flop but the reset synchronizers is on a chain.
+  # Every flop but the reset synchronizers and the spares is on a chain.
   set missing {}
   set synchronizers 0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![is_flop $master]} continue
     if {[is_synchronizer_flop $master]} {
       incr synchronizers
+    } elseif {[is_spare [$inst getName]]} {
+      incr spares
     } elseif {![dict exists $chained [$inst getName]]} {
       lappend missing [$inst getName]
     }
@@ -612,7 +615,7 @@ if {[catch {
   if {[llength $missing]} {
     report 0 "scan coverage" "[llength $missing] flops on no chain: [first $missing]"
   } else {
-    report 1 "scan coverage" "[dict size $chained] flops on chains, $synchronizers reset synchronizer flops off them"
+    report 1 "scan coverage" "[dict size $chained] flops on chains, $synchronizers reset synchronizer flops and $spares spare flops off them"
   }
 
   set uneven {}
