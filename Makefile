@@ -463,6 +463,25 @@ place-selftest: $(BUILD)/slice_group/2_floorplan.odb
 	  || { echo "place-selftest: placement stopped for another reason"; tail -3 $(BUILD)/slice_group/selftest/logs/3_place.log; exit 1; }
 	@echo "place-selftest: placement stopped on the cut supply pin"
 
+# The placed group must pass the spare check, and the same layout with one
+# spare gate removed must fail it.
+SPARE_SELFTEST_LOGS := $(BUILD)/slice_group/selftest/logs
+
+.PHONY: check-spares-selftest
+check-spares-selftest: $(BUILD)/slice_group/3_place.odb
+	@mkdir -p $(SPARE_SELFTEST_LOGS)
+	@$(STAGE_ENV_slice_group) $(PNR_RUN) tests/cases/spare_removed.tcl > $(SPARE_SELFTEST_LOGS)/spares_intact.log 2>&1 \
+	  || { echo "check-spares-selftest: the placed group failed the spare check"; tail -3 $(SPARE_SELFTEST_LOGS)/spares_intact.log; exit 1; }
+	@if $(STAGE_ENV_slice_group) REMOVED_SPARE=spare_0_0_nand $(PNR_RUN) tests/cases/spare_removed.tcl \
+	    > $(SPARE_SELFTEST_LOGS)/spare_removed.log 2>&1; then \
+	  echo "check-spares-selftest: the group without spare_0_0_nand passed"; \
+	  exit 1; \
+	fi
+	@grep -qF "spare check: spare_0_0_nand (NAND2x1_ASAP7_75t_L) is missing" $(SPARE_SELFTEST_LOGS)/spare_removed.log \
+	  || { echo "check-spares-selftest: the group without spare_0_0_nand failed for another reason"; \
+	       tail -3 $(SPARE_SELFTEST_LOGS)/spare_removed.log; exit 1; }
+	@echo "check-spares-selftest: the placed group passed, and without spare_0_0_nand it failed as expected"
+
 # CI
 # The steps run side by side on CI_CORES threads, each as a make run of its own
 # target on the threads of the plan below. A step starts once the steps it
@@ -479,7 +498,7 @@ CI_STEPS := ci-tools v1.1-src ci-lock \
   $(addprefix ci-bench-,$(LEVELS)) v1.1-bench \
   $(foreach level,$(CI_PLACED),synth-$(level) place-$(level)) synth-xbar_top \
   $(addprefix ci-early-,$(LEVELS)) \
-  place-selftest $(addprefix equiv-,$(LEVELS)) equiv-selftest \
+  place-selftest check-spares-selftest $(addprefix equiv-,$(LEVELS)) equiv-selftest \
   check-floorplan-selftest $(addprefix check-floorplan-,$(CI_PLACED)) \
   check-scan-selftest $(addprefix check-scan-,$(CI_PLACED)) check-four-state-selftest
 
@@ -508,6 +527,7 @@ $(foreach level,$(CI_PLACED),$(foreach check,check-floorplan check-scan, \
   $(eval CI_NEEDS_$(check)-$(level) += place-$(level))))
 CI_NEEDS_place-corner_turn += place-slice_group
 CI_NEEDS_place-selftest += place-slice_group
+CI_NEEDS_check-spares-selftest += place-slice_group
 CI_NEEDS_equiv-selftest += place-slice_group
 CI_NEEDS_check-scan-selftest += place-slice_group
 CI_NEEDS_check-floorplan-selftest += $(addprefix place-,$(CI_PLACED))
@@ -757,7 +777,7 @@ budget-table-selftest:
 .PHONY: check-own check-own-selftest
 check-own: $(addprefix check-scan-,$(LEVELS)) check-four-state check-targets check-clock-tree
 check-own-selftest: check-scan-selftest check-four-state-selftest check-targets-selftest check-clock-tree-selftest \
-  budget-table-selftest
+  budget-table-selftest check-spares-selftest
 
 # SIGN-OFF
 # Every level from its RTL to GDS, then sign-off: both partitions side by
