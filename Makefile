@@ -844,6 +844,17 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
 	echo "signoff-checks: every own check passed"
 
+# SPARE LISTS
+# The spare cells of each level as its final database holds them
+SPARE_LISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/spare_list.txt)
+
+$(SPARE_LISTS): $(BUILD)/%/spare_list.txt: $(BUILD)/%/6_final.odb scripts/spare_list.tcl flow/lib/spares.tcl
+	@mkdir -p $(BUILD)/$*/logs
+	$(STAGE_ENV_$*) OUTPUT=$@ $(PNR_RUN) scripts/spare_list.tcl > $(BUILD)/$*/logs/spare_list.log 2>&1
+
+.PHONY: spare-list
+spare-list: $(SPARE_LISTS)
+
 # HAND-OFF VIEWS
 # What chip integration takes from the whole block: the merged GDS, the top's
 # abstract and one timing view a corner, the netlists of every level, their
@@ -856,9 +867,10 @@ HANDOFF_ENV = $(STAGE_ENV_xbar_top) HANDOFF_DIR=$(HANDOFF)
 
 .PHONY: handoff
 handoff: $(BUILD)/xbar_top/xbar_top.gds $(ABSTRACT_xbar_top) $(foreach partition,$(HARDENED),$(ABSTRACT_$(partition))) \
-  $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/6_final_SS.spef $(BUILD)/$(level)/6_final_FF.spef)
+  $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/6_final_SS.spef $(BUILD)/$(level)/6_final_FF.spef) \
+  $(SPARE_LISTS)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/partitions $(BUILD)/xbar_top/logs
+	mkdir -p $(HANDOFF)/partitions $(HANDOFF)/spares $(BUILD)/xbar_top/logs
 	$(foreach view,func shift lef,$(HANDOFF_ENV) VIEW=$(view) $(PNR_RUN) flow/stages/handoff.tcl \
 	  > $(BUILD)/xbar_top/logs/handoff_$(view).log 2>&1 &&) true
 	$(foreach level,$(LEVELS),$(foreach corner,SS TT FF,$(STAGE_ENV_$(level)) HANDOFF_DIR=$(HANDOFF) VIEW=clock_$(corner) \
@@ -867,6 +879,7 @@ handoff: $(BUILD)/xbar_top/xbar_top.gds $(ABSTRACT_xbar_top) $(foreach partition
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/6_final.v $(HANDOFF)/$(level).v;)
 	$(foreach level,$(LEVELS),$(foreach corner,SS FF,cp $(BUILD)/$(level)/6_final_$(corner).spef $(HANDOFF)/$(level)_$(corner).spef;))
 	cp $(foreach partition,$(HARDENED),$(ABSTRACT_$(partition))) $(HANDOFF)/partitions/
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/spare_list.txt $(HANDOFF)/spares/$(level).txt;)
 	@cd $(HANDOFF) && find . -type f | sort | sed 's|^\./||'
 
 # README PICTURE
