@@ -22,9 +22,9 @@ synthesis       ``make synth-<level>``        ``1_synth.v``                  RTL
                                                                              boxes at the top
 floorplan       ``make floorplan-<level>``    ``2_floorplan.odb``            outline, pins, macros, taps, power grid,
                                                                              scan swap
-placement       ``make place-<level>``        ``3_place.odb``                global placement, scan stitch, port
-                                                                             buffers, electrical repair, detailed
-                                                                             placement
+placement       ``make place-<level>``        ``3_place.odb``                global placement, scan stitch, spare
+                                                                             cells, port buffers, electrical repair,
+                                                                             detailed placement
 clock tree      ``make cts-<level>``          ``4_cts.odb``                  the level's ``clock.tcl``, tree, root
                                                                              buffers to the common insertion, setup
                                                                              and hold repair
@@ -74,6 +74,7 @@ generic lies in ``flow/lib``:
   along an edge, checks the constraints and writes the reports.
 * ``power.tcl`` builds a standard-cell grid from the level's strap list.
 * ``scan.tcl`` swaps and stitches the scan chains.
+* ``spares.tcl`` inserts, lists and checks the spare cells.
 
 ``flow/stages/layout.tcl`` holds what the later stages share: the clock
 figures, the hold-buffer count in each stage summary, the port constraints
@@ -134,6 +135,8 @@ Setting                                       Meaning
 ``place_density``                             target density of global placement
 ``scan_chains``                               each clock with the numbers of the chains on it, such as
                                               ``{adc_clk {0 1 2 3}}``
+``spare_pitch``, ``spare_cells``              pitch of the spare grid in um, and the kind and cell of each
+                                              spare in a cluster
 ``clock_wire_layer``                          layer whose values estimate clock wires before routing
 ``clock_buffers``, ``clock_root_buffer``      cells of the tree and of its root
 ``clock_max_skew``                            skew bound of the tree builder, 30 ps
@@ -307,6 +310,114 @@ Level            Flops per chain
 ``scan_en`` is held by case analysis in the functional constraints, so the
 port buffers leave it out. It gets a buffer of its own at the pin, and the
 electrical repair builds its tree.
+
+Spare cells
+-----------
+
+Release 2.0 is the base layout for later metal-only ECOs, so every level
+carries clusters of spare cells. The placement stage inserts them after the
+scan stitch, so that none is on a chain, and detailed placement legalizes them
+with the other cells. Each cluster holds one cell of each kind in
+``spare_cells`` and a tie cell:
+
+======  ========================  ===========================================
+Kind    Cell                      Inputs
+======  ========================  ===========================================
+inv     ``INVx2_ASAP7_75t_L``     A
+buf     ``BUFx2_ASAP7_75t_L``     A
+nand    ``NAND2x1_ASAP7_75t_L``   A, B
+nor     ``NOR2x1_ASAP7_75t_L``    A, B
+aoi     ``AOI21x1_ASAP7_75t_L``   A1, A2, B
+oai     ``OAI21x1_ASAP7_75t_L``   A1, A2, B
+flop    ``DFFHQNx1_ASAP7_75t_L``  D, CLK
+tie     ``TIELOx1_ASAP7_75t_L``   none, output L on the cluster's tie net
+======  ========================  ===========================================
+
+The cells are LVT and none of them is barred by the kit. The flip-flop is a
+plain one, not a scan cell. A cluster takes 0.875 um2 in a run of 3.24 um.
+
+The cluster at grid column c and row r, both counted from 0 at the south-west
+corner of the core, holds ``spare_<c>_<r>_<kind>`` for each kind. Its tie
+cell ``spare_<c>_<r>_tie`` drives the net ``spare_<c>_<r>_low``, which holds
+every input of the cluster low, the flip-flop's D and CLK included. The
+outputs are left open. The gates, the tie cells and the tie nets are marked
+dont_touch, so that no repair resizes, buffers or removes them. The
+flip-flops are not, because a dont_touch flip-flop stops the clock tree
+builder. Their clock pin is tied low, so the tree builder never reaches them.
+
+Grid
+~~~~
+
+The core is split into ``ceil(width / spare_pitch)`` columns and
+``ceil(height / spare_pitch)`` rows of equal size, with a grid point in the
+middle of each. A grid point on a block or a placement region moves to the
+nearest piece of row that holds the whole cluster. A point is dropped if no
+own cell lies within 30 um of its place. A point that lands within half a
+pitch of a cluster already kept joins it, and the least moved point is kept.
+
+We measure reach as the distance from the centre of each own cell (no block,
+tap, fill or spare) to the centre of the nearest spare of each kind, after
+detailed placement. The worst over all kinds must stay within 30 um for
+every own cell that has a row within reach that could hold a cluster. A grid
+of pitch p leaves no point of the core more than p / sqrt(2) from a grid
+point, 28.3 um at 40 um. The spares may take at most 1% of the level's own
+cell area, and the insertion stops with an error above that.
+``reports/3_place_spares.txt`` gives the counts, the share and the farthest
+own cell. On placements of the release 2.0 floorplans these are:
+
+===============  =====  ======  ========  =====  ========  =======  ==========
+Level            Pitch  Grid    Clusters  Cells  Area      Share    Farthest
+===============  =====  ======  ========  =====  ========  =======  ==========
+``slice_group``  40     3 x 2   6         48     5.25 um2  0.18%    22.2 um
+``corner_turn``  40     1 x 7   7         56     6.12 um2  0.33%    26.1 um
+``xbar_top``     45     4 x 6   6         48     5.25 um2  0.93%    25.2 um
+===============  =====  ======  ========  =====  ========  =======  ==========
+
+The share is of the own cell area at placement, which grows by 7 to 9% up to
+the final stage. The corner turn's single column of grid points falls in the
+channel between its two macro columns. The group's figures are those of one
+copy, and the block holds four.
+
+The top's own cells lie in the strip and in the two edge columns. The edge
+columns hold exactly one tap and one port buffer in each row, so no cluster
+fits there, and every grid point moves into the strip. The 24 points join
+into six clusters along the strip's west side. The 1,437 port buffers in the
+edge columns are 45 to 51 um (east) and 97 to 101 um (west) from the nearest
+spare, and the report counts them apart as cells with no free row within
+reach. With 555 um2 of own cells when the spares go in, the top's budget is
+5.5 um2. Six full clusters fit in it and seven would not, while a pitch of
+50 um gives only five.
+
+Checks
+~~~~~~
+
+The placement stage writes ``spares.txt`` in the level's build folder, with
+the name, the cell and the place of each spare. The placement, clock tree,
+routing, ECO and final stages then check against it before they save the
+database, and stop with an error that names the faulty spares if any of these
+fails:
+
+* every spare of the list is there with its cell, and no other cell is named
+  like a spare
+* no output of a spare reaches a cell or a port, and each tie cell drives its
+  own tie net
+* every input of a spare is on its cluster's tie net
+* no spare is a scan cell or is listed in ``scan_chains.txt``
+* the gates, the tie cells and the tie nets keep dont_touch
+
+``make check-spares-selftest`` removes ``spare_0_0_nand`` from the placed
+group and must see the check fail on it, after the intact layout has passed.
+
+The flow's constraint check (``check_setup``) reports the spare flip-flops'
+clock pins as unclocked. Their clock is tied low on purpose, so the check
+leaves out findings that name only pins of spares. Sign-off's check of
+unconstrained registers passes on them as they are. For the same reason the
+floorplan check's scan coverage and the clock tree check's register clocks
+leave the spare flip-flops out.
+
+``make spare-list`` writes ``build/<level>/spare_list.txt`` from each level's
+final database, with the name, cell, place in um and orientation of every
+spare, and ``make handoff`` copies the lists into ``spares/``.
 
 Top back end
 ------------

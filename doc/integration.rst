@@ -194,8 +194,40 @@ File                                                  Contents
                                                       them on the final layout, with reference pins and values
                                                       resolved
 ``partitions/``                                       LEF and Liberty (SS, TT, FF) of both partitions
+``spares/<level>.txt``                                spare cells of each level with cell, place and orientation,
+                                                      from the final database
 ``reports/``                                          clock insertion of every level at each corner
 ====================================================  ==========================================================
+
+Spare cells
+-----------
+
+From release 2.0 every level carries clusters of spare cells for metal-only
+ECOs. Each cluster holds an ``INVx2``, a ``BUFx2``, a ``NAND2x1``, a
+``NOR2x1``, an ``AOI21x1``, an ``OAI21x1`` and a ``DFFHQNx1``, all LVT, named
+``spare_<column>_<row>_<kind>`` with the kinds ``inv``, ``buf``, ``nand``,
+``nor``, ``aoi``, ``oai`` and ``flop``. Every own cell of a level lies within
+30 um of a spare of each kind, apart from the top's port buffers in the edge
+columns, whose rows are full. The spares of a partition lie inside its layout
+(``u_group2/spare_1_0_nand``), and a change to the group's layout is made in
+all four copies. The grid, the names and the checks are described in
+*Implementation flow*, section Spare cells.
+
+A metal-only ECO uses them so:
+
+* The nearest spare of the needed kind is picked from ``spares/<level>.txt``,
+  or by its name pattern (``spare_*_nand``) in the level's database.
+* Its dont_touch and that of its cluster's tie net ``spare_<column>_<row>_low``
+  are lifted, because the database refuses to take a pin off a dont_touch net.
+* The inputs that the change needs are taken off the tie net and joined with
+  the output to the ECO's nets. Unused inputs stay on the tie net. A spare
+  flip-flop's clock pin goes to a leaf of its clock's tree, and the skew is
+  checked again.
+* No cell moves, and only the changed nets are routed, in metal and vias, so
+  that the base layers stay as they were. Sign-off's frozen check is run with
+  the base layers kept and the used spares as its exceptions.
+* The used spares are taken off ``spares.txt`` in the level's build folder,
+  or the flow's spare check stops the next stage on them.
 
 Checks for the chip
 -------------------
