@@ -457,6 +457,25 @@ place-selftest: $(BUILD)/slice_group/2_floorplan.odb
 	  || { echo "place-selftest: placement stopped for another reason"; tail -3 $(BUILD)/slice_group/selftest/logs/3_place.log; exit 1; }
 	@echo "place-selftest: placement stopped on the cut supply pin"
 
+# The placed group must pass the spare check, and the same layout with one
+# spare gate removed must fail it.
+SPARE_SELFTEST_LOGS := $(BUILD)/slice_group/selftest/logs
+
+.PHONY: check-spares-selftest
+check-spares-selftest: $(BUILD)/slice_group/3_place.odb
+	@mkdir -p $(SPARE_SELFTEST_LOGS)
+	@$(STAGE_ENV_slice_group) $(PNR_RUN) tests/cases/spare_removed.tcl > $(SPARE_SELFTEST_LOGS)/spares_intact.log 2>&1 \
+	  || { echo "check-spares-selftest: the placed group failed the spare check"; tail -3 $(SPARE_SELFTEST_LOGS)/spares_intact.log; exit 1; }
+	@if $(STAGE_ENV_slice_group) REMOVED_SPARE=spare_0_0_nand $(PNR_RUN) tests/cases/spare_removed.tcl \
+	    > $(SPARE_SELFTEST_LOGS)/spare_removed.log 2>&1; then \
+	  echo "check-spares-selftest: the group without spare_0_0_nand passed"; \
+	  exit 1; \
+	fi
+	@grep -qF "spare check: spare_0_0_nand (NAND2x1_ASAP7_75t_L) is missing" $(SPARE_SELFTEST_LOGS)/spare_removed.log \
+	  || { echo "check-spares-selftest: the group without spare_0_0_nand failed for another reason"; \
+	       tail -3 $(SPARE_SELFTEST_LOGS)/spare_removed.log; exit 1; }
+	@echo "check-spares-selftest: the placed group passed, and without spare_0_0_nand it failed as expected"
+
 # CI
 # The steps run side by side on CI_CORES threads, each as a make run of its own
 # target on the threads of the plan below. A step starts once the steps it
@@ -473,7 +492,7 @@ CI_STEPS := ci-tools ci-lock \
   $(addprefix ci-bench-,$(LEVELS)) \
   $(foreach level,$(CI_PLACED),synth-$(level) place-$(level)) synth-xbar_top \
   $(addprefix ci-early-,$(LEVELS)) \
-  place-selftest $(addprefix equiv-,$(LEVELS)) equiv-selftest \
+  place-selftest check-spares-selftest $(addprefix equiv-,$(LEVELS)) equiv-selftest \
   check-floorplan-selftest $(addprefix check-floorplan-,$(CI_PLACED)) \
   check-scan-selftest $(addprefix check-scan-,$(CI_PLACED)) check-four-state-selftest
 
@@ -500,6 +519,7 @@ $(foreach level,$(CI_PLACED),$(foreach check,check-floorplan check-scan, \
   $(eval CI_NEEDS_$(check)-$(level) += place-$(level))))
 CI_NEEDS_place-corner_turn += place-slice_group
 CI_NEEDS_place-selftest += place-slice_group
+CI_NEEDS_check-spares-selftest += place-slice_group
 CI_NEEDS_equiv-selftest += place-slice_group
 CI_NEEDS_check-scan-selftest += place-slice_group
 CI_NEEDS_check-floorplan-selftest += $(addprefix place-,$(CI_PLACED))
@@ -749,7 +769,7 @@ budget-table-selftest:
 .PHONY: check-own check-own-selftest
 check-own: $(addprefix check-scan-,$(LEVELS)) check-four-state check-targets check-clock-tree
 check-own-selftest: check-scan-selftest check-four-state-selftest check-targets-selftest check-clock-tree-selftest \
-  budget-table-selftest
+  budget-table-selftest check-spares-selftest
 
 # SIGN-OFF
 # Every level from its RTL to GDS, then sign-off: both partitions side by
@@ -808,6 +828,17 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
 	echo "signoff-checks: every own check passed"
 
+# SPARE LISTS
+# The spare cells of each level as its final database holds them
+SPARE_LISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/spare_list.txt)
+
+$(SPARE_LISTS): $(BUILD)/%/spare_list.txt: $(BUILD)/%/6_final.odb scripts/spare_list.tcl flow/lib/spares.tcl
+	@mkdir -p $(BUILD)/$*/logs
+	$(STAGE_ENV_$*) OUTPUT=$@ $(PNR_RUN) scripts/spare_list.tcl > $(BUILD)/$*/logs/spare_list.log 2>&1
+
+.PHONY: spare-list
+spare-list: $(SPARE_LISTS)
+
 # HAND-OFF VIEWS
 # What chip integration takes from the whole block: the merged GDS, the top's
 # abstract and one timing view a corner, the netlists of every level, their
@@ -820,9 +851,10 @@ HANDOFF_ENV = $(STAGE_ENV_xbar_top) HANDOFF_DIR=$(HANDOFF)
 
 .PHONY: handoff
 handoff: $(BUILD)/xbar_top/xbar_top.gds $(ABSTRACT_xbar_top) $(foreach partition,$(HARDENED),$(ABSTRACT_$(partition))) \
-  $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/6_final_SS.spef $(BUILD)/$(level)/6_final_FF.spef)
+  $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/6_final_SS.spef $(BUILD)/$(level)/6_final_FF.spef) \
+  $(SPARE_LISTS)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/partitions $(BUILD)/xbar_top/logs
+	mkdir -p $(HANDOFF)/partitions $(HANDOFF)/spares $(BUILD)/xbar_top/logs
 	$(foreach view,func shift lef,$(HANDOFF_ENV) VIEW=$(view) $(PNR_RUN) flow/stages/handoff.tcl \
 	  > $(BUILD)/xbar_top/logs/handoff_$(view).log 2>&1 &&) true
 	$(foreach level,$(LEVELS),$(foreach corner,SS TT FF,$(STAGE_ENV_$(level)) HANDOFF_DIR=$(HANDOFF) VIEW=clock_$(corner) \
@@ -831,6 +863,7 @@ handoff: $(BUILD)/xbar_top/xbar_top.gds $(ABSTRACT_xbar_top) $(foreach partition
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/6_final.v $(HANDOFF)/$(level).v;)
 	$(foreach level,$(LEVELS),$(foreach corner,SS FF,cp $(BUILD)/$(level)/6_final_$(corner).spef $(HANDOFF)/$(level)_$(corner).spef;))
 	cp $(foreach partition,$(HARDENED),$(ABSTRACT_$(partition))) $(HANDOFF)/partitions/
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/spare_list.txt $(HANDOFF)/spares/$(level).txt;)
 	@cd $(HANDOFF) && find . -type f | sort | sed 's|^\./||'
 
 # README PICTURE
