@@ -543,9 +543,9 @@ Partition port                  1.x budget      2.0 budget      Partition keeps
 group slot outputs              659 ps          560 ps          301 ps
 group ``cfg_*`` and map swap    659 ps          600 ps          261 ps
 corner-turn slot inputs, frame  659 ps          560 ps          301 ps
-scan inputs of both partitions  720 ps          660 ps          201 ps
-group scan outputs              720 ps          690 ps          171 ps
-corner-turn scan outputs        720 ps          660 ps          201 ps
+group scan inputs               720 ps          685 ps          176 ps
+group scan outputs              720 ps          715 ps          146 ps
+corner-turn scan ports          720 ps          660 ps          201 ps
 ADC inputs                      480 ps          480 ps          381 ps
 engine outputs                  470 ps          470 ps          391 ps
 ``rst_n``                       282 ps          282 ps          579 ps

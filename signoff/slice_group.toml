@@ -39,7 +39,7 @@ input_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.01, 0.66]
+input_ns = [0.01, 0.685]
 
 [[timing.port]]
 name = ["slot_data*"]
@@ -54,7 +54,7 @@ output_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.69]
+output_ns = [0.0, 0.715]
 
 [[timing.port]]
 name = ["*"]
