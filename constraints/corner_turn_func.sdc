@@ -37,9 +37,7 @@ set_output_delay {*}$outside -max 470 [get_ports mlse*]
 set_output_delay {*}$outside -min -12 [get_ports mlse*]
 
 # SCAN
-# The top's scan wires arrive at least 22 ps after the edge at FF, so the
-# partition keeps only 10 ps of its hold on the chain inputs.
 set_input_delay {*}$outside -max 660 [get_ports scan_in*]
-set_input_delay {*}$outside -min 10 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 660 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -30,4 +30,3 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 set_output_delay {*}$outside -min -12 [get_ports mlse*]
-set_input_delay {*}$outside -min 10 [get_ports scan_in*]

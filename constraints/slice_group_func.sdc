@@ -47,9 +47,7 @@ set_input_delay {*}$outside -max 282 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # SCAN
-# The top's scan wires arrive at least 22 ps after the edge at FF, so the
-# partition keeps only 10 ps of its hold on the chain inputs.
-set_input_delay {*}$outside -max 685 [get_ports scan_in*]
-set_input_delay {*}$outside -min 10 [get_ports scan_in*]
+set_input_delay {*}$outside -max 680 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 715 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

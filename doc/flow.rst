@@ -93,7 +93,11 @@ The later stages do this:
   buffers at its clock pin, so that every partition sees the clock the same
   delay after its pin. Setup is repaired at SS, then hold at FF. Hold repair
   may use the delay cells ``HB1xp67`` to ``HB4xp67``, which the bar on ``xp``
-  cells would otherwise exclude.
+  cells would otherwise exclude. At the top, where such a cell at the driver
+  end of a long net would break the slew limit, ``flow/xbar_top/hold.tcl``
+  first pads each hold miss that has setup to spare with a delay cell at its
+  load pin, steps the cell up while the miss remains, and names it
+  ``hold_pad<n>``. The same padding runs before hold repair on global routes.
 * Routing. Global routing keeps 25% of every layer free and stops on
   overflow. Repairs on global routes use estimates that follow the kit's
   extraction rules, and hold is repaired to ``route_hold_margin``. A second
@@ -131,6 +135,8 @@ Setting                                       Meaning
 ``core_utilization``                          share of the core that the synthesized cells after the scan
                                               swap and the macros fill
 ``core_aspect``                               core width over height (group only)
+``core_size``                                 sites and rows of an outline that the level holds (group
+                                              only, release 1.x's outline)
 ``min_routing_layer``, ``max_routing_layer``  signal layers, the highest also the clock's
 ``place_density``                             target density of global placement
 ``scan_chains``                               each clock with the numbers of the chains on it, such as
@@ -144,6 +150,9 @@ Setting                                       Meaning
                                               placement estimates (0 at the top)
 ``hold_margin``, ``route_hold_margin``        hold margins at the tree and on global routes
 ``hold_cells``                                delay cells that hold repair may use
+``hold_pad_cells``, ``hold_pad_margin``       delay cells that the top puts at load pins before hold
+                                              repair, and the hold slack at FF they aim for (top only)
+``hold_pad_setup_reserve``                    setup slack at SS that a padded path must keep (top only)
 ``route_adjustment``                          share of each layer that global routing keeps free
 ``fill_cells``                                fill cells of the final stage
 ============================================  ==============================================================

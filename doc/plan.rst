@@ -543,7 +543,7 @@ Partition port                  1.x budget      2.0 budget      Partition keeps
 group slot outputs              659 ps          560 ps          301 ps
 group ``cfg_*`` and map swap    659 ps          600 ps          261 ps
 corner-turn slot inputs, frame  659 ps          560 ps          301 ps
-group scan inputs               720 ps          685 ps          176 ps
+group scan inputs               720 ps          680 ps          181 ps
 group scan outputs              720 ps          715 ps          146 ps
 corner-turn scan ports          720 ps          660 ps          201 ps
 ADC inputs                      480 ps          480 ps          381 ps
@@ -556,10 +556,10 @@ uncertainty. The top's scan ports keep half a period each way in functional
 mode, 444 ps. The top pads hold at the bus stations against the groups'
 timing views, which hold the slot outputs about 16 ps past the edge at FF, so
 the groups' slot outputs now keep 24 ps (a minimum budget of -24 ps, -12 ps in
-1.x). The top's scan wires reach the partitions' chain inputs at least
-22 ps after the edge at FF, so the partitions keep 10 ps of hold there (a
-minimum of +10 ps, 0 in 1.x). The other minimum budgets are as in 1.x, so
-each partition keeps the hold margin that flat timing needs.
+1.x). The other minimum budgets are as in 1.x, so each partition keeps the
+hold margin that flat timing needs. In shift mode the specification gives
+every partition port a minimum of 0, so the chain inputs keep all of their
+hold in both modes.
 
 The partitions close by threshold and size. SLVT is allowed on up to 35% of
 the cells, flip-flops and clock buffers stay LVT, and the flavours share

@@ -10,49 +10,65 @@ the standard-cell area without fill and taps, and the last column the
 hold-buffer share of it. The first column names the record that tells the
 run.
 
-===========================  ===========  ========  =====  ===  =====  ========  ===  ==========  ==========
-Run                          Level        Stage     WNS    TNS  Hold   Overflow  DRC  Area (um2)  Hold cells
-===========================  ===========  ========  =====  ===  =====  ========  ===  ==========  ==========
-cts_hold_cells, first tree   corner_turn  4_cts     +53.6  0    +5.1   --        --   2,105       11.6%
-cts_hold_cells, delay cells  corner_turn  4_cts     +58.0  0    +6.4   --        --   1,971       6.0%
-cts_hold_cells, x12 leaves   corner_turn  4_cts     +44.5  0    +4.9   --        --   1,967       5.6%
-macro_clock_lead, skew 50    corner_turn  4_cts     +40.8  0    +5.1   --        --   1,970       5.6%
-cts_hold_cells, delay cells  slice_group  4_cts     +18.9  0    +5.7   --        --   3,099       3.2%
-route_hold, first route      corner_turn  sign-off  +50.4  0    +7.9   0 (13)    0    1,991       6.9%
-route_hold, new pin order    corner_turn  6_final   +68.1  0    -0.7   0 (428)   0    1,977       5.3%
-route_hold, margin 10        corner_turn  6_final   +71.6  0    +8.9   0 (428)   0    --          5.4%
-route_hold, margin 10        slice_group  6_final   +70.8  0    +9.4   0 (0)     0    --          5.1%
-signoff_partial, margin 7    corner_turn  sign-off  +71.1  0    +5.8   0 (428)   0    1,978       5.3%
-signoff_partial, margin 7    slice_group  sign-off  +71.2  0    +7.6   0 (0)     0    3,140       4.6%
-top_route, cure on           xbar_top     5_groute  --     --   --     stopped   --   --          --
-top_clock_tree, signal nets  xbar_top     6_final   +64.8  0    -3.8   --        --   487         3.6%
-top_clock_tree, clock nets   xbar_top     6_final   +70.2  0    -1.3   --        --   485         3.2%
-top_clock_tree, none early   xbar_top     6_final   +60.6  0    +4.5   --        --   510         7.8%
-top_clock_tree, BUFx4 pads   xbar_top     6_final   +61.3  0    +8.9   --        --   514         8.2%
-top_clock_tree, BUFx2 pads   xbar_top     6_final   +56.8  0    +5.8   --        --   506         7.0%
-top_clock_tree, margin 5     xbar_top     6_final   +55.5  0    +5.1   0 (68)    0    498         5.4%
-top_clock_tree, FF lead 0    xbar_top     6_final   +40.2  0    +4.9   --        --   504         6.7%
-top_flat_timing, flat        all          6_final   +44.7  0    -0.6   --        --   --          --
-top_signoff, inputs named    xbar_top     sign-off  +54.8  0    +4.5   --        0    498         5.4%
-top_port_buffers, HB cells   xbar_top     6_final   +67.0  0    +7.3   0 (38)    0    611         5.5%
-top_port_buffers, HB cells   xbar_top     sign-off  +53.4  0    +6.6   --        0    611         5.5%
-top_port_buffers, buffers    xbar_top     6_final   +53.4  0    +7.1   0 (43)    0    617         6.7%
-top_port_buffers, buffers    xbar_top     sign-off  +51.6  0    +6.5   --        0    617         6.7%
-top_port_buffers, flat       all          6_final   +51.5  0    +6.0   --        --   --          --
-signoff_whole, whole run     slice_group  sign-off  +58.0  0    +5.5   0 (0)     0    3,144       4.7%
-signoff_whole, whole run     corner_turn  sign-off  +71.1  0    +5.8   0 (428)   0    1,978       5.3%
-signoff_closure, first       slice_group  sign-off  +58.0  0    +5.5   0 (0)     0    3,144       4.7%
-signoff_closure, first       corner_turn  sign-off  +71.1  0    +5.8   0 (428)   0    1,978       5.3%
-signoff_closure, first       xbar_top     sign-off  +51.6  0    +6.5   --        0    617         6.7%
-signoff_closure, first       all          flat      +51.5  0    +6.0   --        --   --          --
-signoff_closure, second      slice_group  sign-off  +40.3  0    +4.2   0 (0)     0    3,136       4.9%
-signoff_closure, second      corner_turn  sign-off  +27.8  0    +9.0   0 (194)   0    2,013       6.4%
-signoff_closure, second      all          flat      +67.8  0    -0.3   --        --   --          --
-signoff_closure, top ECO     xbar_top     sign-off  +65.8  0    +10.5  0 (102)   0    635         7.8%
-signoff_closure, top ECO     all          flat      +67.8  0    +7.7   --        --   --          --
-release_1_1, ECO             xbar_top     sign-off  +65.8  0    +10.5  --        0    638         7.8%
-release_1_1, ECO             all          flat      +67.8  0    +7.7   --        --   --          --
-===========================  ===========  ========  =====  ===  =====  ========  ===  ==========  ==========
+===========================  ===========  ========  =====  ======  =====  ========  ===  ==========  ==========
+Run                          Level        Stage     WNS    TNS     Hold   Overflow  DRC  Area (um2)  Hold cells
+===========================  ===========  ========  =====  ======  =====  ========  ===  ==========  ==========
+cts_hold_cells, first tree   corner_turn  4_cts     +53.6  0       +5.1   --        --   2,105       11.6%
+cts_hold_cells, delay cells  corner_turn  4_cts     +58.0  0       +6.4   --        --   1,971       6.0%
+cts_hold_cells, x12 leaves   corner_turn  4_cts     +44.5  0       +4.9   --        --   1,967       5.6%
+macro_clock_lead, skew 50    corner_turn  4_cts     +40.8  0       +5.1   --        --   1,970       5.6%
+cts_hold_cells, delay cells  slice_group  4_cts     +18.9  0       +5.7   --        --   3,099       3.2%
+route_hold, first route      corner_turn  sign-off  +50.4  0       +7.9   0 (13)    0    1,991       6.9%
+route_hold, new pin order    corner_turn  6_final   +68.1  0       -0.7   0 (428)   0    1,977       5.3%
+route_hold, margin 10        corner_turn  6_final   +71.6  0       +8.9   0 (428)   0    --          5.4%
+route_hold, margin 10        slice_group  6_final   +70.8  0       +9.4   0 (0)     0    --          5.1%
+signoff_partial, margin 7    corner_turn  sign-off  +71.1  0       +5.8   0 (428)   0    1,978       5.3%
+signoff_partial, margin 7    slice_group  sign-off  +71.2  0       +7.6   0 (0)     0    3,140       4.6%
+top_route, cure on           xbar_top     5_groute  --     --      --     stopped   --   --          --
+top_clock_tree, signal nets  xbar_top     6_final   +64.8  0       -3.8   --        --   487         3.6%
+top_clock_tree, clock nets   xbar_top     6_final   +70.2  0       -1.3   --        --   485         3.2%
+top_clock_tree, none early   xbar_top     6_final   +60.6  0       +4.5   --        --   510         7.8%
+top_clock_tree, BUFx4 pads   xbar_top     6_final   +61.3  0       +8.9   --        --   514         8.2%
+top_clock_tree, BUFx2 pads   xbar_top     6_final   +56.8  0       +5.8   --        --   506         7.0%
+top_clock_tree, margin 5     xbar_top     6_final   +55.5  0       +5.1   0 (68)    0    498         5.4%
+top_clock_tree, FF lead 0    xbar_top     6_final   +40.2  0       +4.9   --        --   504         6.7%
+top_flat_timing, flat        all          6_final   +44.7  0       -0.6   --        --   --          --
+top_signoff, inputs named    xbar_top     sign-off  +54.8  0       +4.5   --        0    498         5.4%
+top_port_buffers, HB cells   xbar_top     6_final   +67.0  0       +7.3   0 (38)    0    611         5.5%
+top_port_buffers, HB cells   xbar_top     sign-off  +53.4  0       +6.6   --        0    611         5.5%
+top_port_buffers, buffers    xbar_top     6_final   +53.4  0       +7.1   0 (43)    0    617         6.7%
+top_port_buffers, buffers    xbar_top     sign-off  +51.6  0       +6.5   --        0    617         6.7%
+top_port_buffers, flat       all          6_final   +51.5  0       +6.0   --        --   --          --
+signoff_whole, whole run     slice_group  sign-off  +58.0  0       +5.5   0 (0)     0    3,144       4.7%
+signoff_whole, whole run     corner_turn  sign-off  +71.1  0       +5.8   0 (428)   0    1,978       5.3%
+signoff_closure, first       slice_group  sign-off  +58.0  0       +5.5   0 (0)     0    3,144       4.7%
+signoff_closure, first       corner_turn  sign-off  +71.1  0       +5.8   0 (428)   0    1,978       5.3%
+signoff_closure, first       xbar_top     sign-off  +51.6  0       +6.5   --        0    617         6.7%
+signoff_closure, first       all          flat      +51.5  0       +6.0   --        --   --          --
+signoff_closure, second      slice_group  sign-off  +40.3  0       +4.2   0 (0)     0    3,136       4.9%
+signoff_closure, second      corner_turn  sign-off  +27.8  0       +9.0   0 (194)   0    2,013       6.4%
+signoff_closure, second      all          flat      +67.8  0       -0.3   --        --   --          --
+signoff_closure, top ECO     xbar_top     sign-off  +65.8  0       +10.5  0 (102)   0    635         7.8%
+signoff_closure, top ECO     all          flat      +67.8  0       +7.7   --        --   --          --
+release_1_1, ECO             xbar_top     sign-off  +65.8  0       +10.5  --        0    638         7.8%
+release_1_1, ECO             all          flat      +67.8  0       +7.7   --        --   --          --
+release_2_0, 1.0 at 888.8    slice_group  6_final   -15.3  -96     +4.7   --        --   --          --
+release_2_0, 1.0 at 888.8    corner_turn  6_final   -25.3  -2722   +9.0   --        --   --          --
+release_2_0, 1.0 at 888.8    xbar_top     6_final   +19.5  0       +10.9  --        --   --          --
+release_2_0, first build     slice_group  sign-off  +11.4  0       +8.3   --        --   3,119       4.3%
+release_2_0, first build     corner_turn  sign-off  +13.3  0       +7.8   --        --   2,009       6.1%
+release_2_0, first build     xbar_top     sign-off  +54.0  0       +7.9   --        --   620         7.4%
+release_2_0, first build     all          flat      +40.6  0       +8.1   --        --   --          --
+release_2_0, pads at loads   xbar_top     5_groute  +16.8  0       +15.0  --        --   611         6.1%
+release_2_0, spares          slice_group  6_final   +12.3  0       +8.5   0 (1)     0    3,131       4.4%
+release_2_0, spares          corner_turn  6_final   +36.0  0       +8.1   0 (142)   0    2,022       6.4%
+release_2_0, spares          xbar_top     6_final   +36.2  0       +13.3  0 (107)   0    663         6.6%
+release_2_0, spares          all          flat      +61.2  0       +8.1   --        --   --          --
+release_2_0, chain inputs    slice_group  6_final   +18.3  0       +7.6   --        0    3,130       4.4%
+release_2_0, chain inputs    corner_turn  6_final   +31.5  0       +8.1   --        0    2,023       6.5%
+release_2_0, chain inputs    xbar_top     6_final   +54.4  0       +14.6  --        0    664         5.9%
+release_2_0, chain inputs    all          flat      +49.5  0       +7.6   --        --   --          --
+===========================  ===========  ========  =====  ======  =====  ========  ===  ==========  ==========
 
 The areas of the two runs with a 10 ps margin were not kept. The second
 closure run's flat hold of -0.3 ps was at SS, on a top scan input, and its
@@ -61,4 +77,6 @@ overflow and router violations. The flat rows time all levels together with
 the top's constraints. From top_port_buffers on, the top's area includes its
 1,437 edge port buffers (104.8 um2). The release 1.1 rows are the top after
 the functional ECO on release 1.0's routed top, whose incremental route
-recorded no overflow figure.
+recorded no overflow figure. The release_2_0 rows are told in the run
+record *Closure at 888.8 ps*, where "1.0 at 888.8" times release 1.0's final
+layouts against the 2.0 constraints.

@@ -33,7 +33,7 @@ input_ns = [0.0, 0.56]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.01, 0.66]
+input_ns = [0.0, 0.66]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -60,11 +60,6 @@ output_ns = [0.0, 2.0]
 name = ["mlse*"]
 modes = ["shift"]
 output_ns = [-0.012, 2.0]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["shift"]
-input_ns = [0.01, 2.0]
 
 [[timing.port]]
 name = ["*"]

@@ -39,7 +39,7 @@ input_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.01, 0.685]
+input_ns = [0.0, 0.68]
 
 [[timing.port]]
 name = ["slot_data*"]
@@ -71,11 +71,6 @@ input_ns = [-0.006, 2.0]
 name = ["slot_data*"]
 modes = ["shift"]
 output_ns = [-0.024, 2.0]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["shift"]
-input_ns = [0.01, 2.0]
 
 [[timing.port]]
 name = ["*"]
