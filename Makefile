@@ -223,8 +223,10 @@ endef
 
 $(foreach partition,$(PARTITIONS_xbar_top),$(eval $(call abstract_rules,$(partition))))
 
-# The top reads the partitions' abstracts from its floorplan on.
+# The top reads the partitions' abstracts from its floorplan on. Placement
+# and its repairs are timed on the views, so they are inputs of every stage.
 STAGE_ENV_xbar_top += PARTITIONS="$(PARTITIONS_xbar_top)"
+LEVEL_FILES_xbar_top += $(foreach partition,$(PARTITIONS_xbar_top),$(ABSTRACT_$(partition)))
 ifndef PREBUILT
 $(BUILD)/xbar_top/2_floorplan.odb: $(foreach partition,$(PARTITIONS_xbar_top),$(ABSTRACT_$(partition)))
 endif
