@@ -66,8 +66,8 @@ release_2_0, spares          xbar_top     6_final   +36.2  0       +13.3  0 (107
 release_2_0, spares          all          flat      +61.2  0       +8.1   --        --   --          --
 release_2_0, chain inputs    slice_group  6_final   +18.3  0       +7.6   --        0    3,130       4.4%
 release_2_0, chain inputs    corner_turn  6_final   +31.5  0       +8.1   --        0    2,023       6.5%
-release_2_0, chain inputs    xbar_top     6_final   +54.4  0       +14.6  --        0    664         5.9%
-release_2_0, chain inputs    all          flat      +49.5  0       +7.6   --        --   --          --
+release_2_0, chain inputs    xbar_top     6_final   +51.2  0       +14.6  --        0    659         7.1%
+release_2_0, chain inputs    all          flat      +53.1  0       +7.6   --        --   --          --
 ===========================  ===========  ========  =====  ======  =====  ========  ===  ==========  ==========
 
 The areas of the two runs with a 10 ps margin were not kept. The second

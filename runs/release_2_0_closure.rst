@@ -159,9 +159,18 @@ Level        Setup     Hold      Hold cells            SLVT         Spares
 ===========  ========  ========  ====================  ===========  ===========
 group        +18.3 ps  +7.6 ps   2,285, 4.4%           24, 0.1%     48, 5.25 um2
 corner turn  +31.5 ps  +8.1 ps   1,798, 6.5%           13, 0.1%     56, 6.12 um2
-top          +54.4 ps  +14.6 ps  606, 5.9%             28, 0.5%     48, 5.25 um2
+top          +51.2 ps  +14.6 ps  745, 7.1%             27, 0.5%     48, 5.25 um2
 ===========  ========  ========  ====================  ===========  ===========
 
-Flat timing passed 30 of 30 items (setup +49.5 ps at SS, hold +7.6 ps at FF,
+Flat timing passed 30 of 30 items (setup +53.1 ps at SS, hold +7.6 ps at FF,
 +23.5 ps at SS) and the budget table 120 of 120 rows. Sign-off of this build
 is in the run record *Release 2.0*.
+
+The top's hold cells are 556 pads at the tree stage (552 HB1xp67, three
+HB2xp67, one HB4xp67), 32 more pads on global routes and 157 repair
+buffers, 46.9 um2 in all. The top's first build on these views, in the
+working build folder, had kept a placement made on the groups' earlier
+views, because only the floorplan listed the views as inputs and it came out
+the same. That top read 606 hold cells (5.9%) and +54.4 ps, and a clean clone
+gave the figures above. The views are now inputs of every top stage (commit
+d3c8f9d), and the working build then gave the clean clone's DEF files.
