@@ -6,7 +6,9 @@ review worked concrete cases through it (area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards) and recomputed its budgets. Rows 1 to 10
 come from that review. Rows 11 and 12 come from a second reading of the fixed
-plan. The plan was changed as the fix column says, and a later change to the
+plan. Rows 13 to 17 come from a review of the plan's section Release 2.0
+against the requirements, the limits of the 1.125 GHz grade and the locked
+testbench. The plan was changed as the fix column says, and a later change to the
 architecture is reviewed the same way. The last column names the runs that
 check each row and what they gave. Where they check only part of a fix, the
 cell says which part, and the list at the end collects those rows.
@@ -31,7 +33,8 @@ partitions' whole runs, the top's sign-off on the ECO's layout, flat timing,
 the budget table and the own checks. Their figures came out as in release
 1.0, apart from the top's shift-mode setup (+427 ps against +547 ps). Figures
 that rows take from the layout stages' own reports, such as routing overflow,
-are release 1.0's.
+are release 1.0's. Rows 13 to 17 are judged on release 2.0's release runs
+(run record *Release 2.0*), and the other rows keep release 1.0's runs.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +216,74 @@ are release 1.0's.
        bench.
        Recovery and removal pass at all three corners, and the equivalence
        checker proves the resets of all 914 top registers equal to the RTL.
+   * - 13
+     - The locked pending row ``*`` lets any failing item be listed. A second
+       bus station added to close the corner turn gives latency 48, the bench
+       fails, and a listed row turns the verdict to open instead of fail.
+     - serious as the plan was worded
+     - The plan no longer claims more than the lock gives. The bench stays
+       locked, the row stays so that misses can be listed while work goes
+       on, and a release allows nothing open. No station was added.
+     - In *Release 2.0* ``make signoff`` from a clean clone passed all
+       twelve bench runs at every level (16 of 16 items at the top) with
+       ``signoff/pending`` empty. The latency is 47 cycles, so no station
+       was added.
+   * - 14
+     - The locked bench takes D and every register address from
+       ``rtl/xbar_defs.vh``, which is not locked. D = 13 gives latency 48,
+       the bench expects D + 35 = 48 and passes, and the goal of 50 passes
+       too. A moved address passes the same way.
+     - moderate
+     - ``rtl/xbar_defs.vh`` stays as in 1.1. The top's sign-off configuration
+       carries a goal of exactly 47 cycles on ``bench_latency_cycles``.
+     - In *Release 2.0* the top's sign-off met the goal
+       (``bench_latency_cycles`` 47, at least 47 and at most 47) and the
+       bench measured 47 cycles in every frame. ``rtl/xbar_defs.vh`` equals
+       release 1.1's header with its patch applied, and the whole of
+       ``rtl/`` equals release 1.1's patched RTL, compared file for file.
+   * - 15
+     - SLVT on a group's slot output register gains 13.8 ps of clock-to-Q at
+       SS and loses 5.4 ps at FF on all 700 paths to the bus stations, whose
+       hold the top pays for. The top has about 1.3 um2 (some 20 delay
+       cells) left under its 8% hold-cell limit.
+     - serious
+     - Flip-flops stay LVT (barred in the kit settings). Boundary paths close
+       by splitting the budgets again, the groups' slot outputs keep the
+       hold that the top relies on (-24 ps), and the top pads hold with
+       delay cells at the loads before hold repair.
+     - In *Release 2.0* every flip-flop and clock buffer is LVT. The
+       SLVT cells (24, 13 and 27 in group, corner turn and top) are the
+       repairs' data cells and the clock gates, which the placement's
+       electrical repair sized up to SLVT as in release 1.x. Hold cells take
+       4.4%, 6.5% and 7.1% of cell area, with 112.2, 31.3 and 5.8 um2 left
+       under 8%. Flat hold is +7.6 ps at FF, and the budget table on the
+       routed top met 120 of 120 rows, the slot outputs with 9.1 to 14.2 ps
+       of hold margin.
+   * - 16
+     - A spare flip-flop marked dont_touch stops the tree builder, so every
+       level with one stops at clock tree synthesis.
+     - moderate
+     - Spare gates and tie cells are dont_touch. Spare flip-flops are left
+       free with their clock tied low, and every stage checks that each
+       spare is still there and unconnected at its outputs.
+     - Every stage of every level in the release build ran the spare
+       check and passed (placement, clock tree, routing, ECO, final), with 6
+       spare flip-flops in each group, 7 in the corner turn and 6 at the top.
+       ``make check-spares-selftest`` fails the check on the placed group
+       with ``spare_0_0_nand`` removed. Sign-off's structure and constrained
+       checks pass on the spares as they are.
+   * - 17
+     - A 30 um rule over the whole core can't be met at the top, whose cells
+       sit only in the strip and the channels. The centre of a group is
+       29 um or more from any place the top can use.
+     - minor
+     - The rule is stated per level, over the places where that level's own
+       cells sit.
+     - In *Release 2.0* the farthest own cell lies 22.1 um (group),
+       26.1 um (corner turn) and 24.5 um (top) from the nearest spare of
+       each kind, over the top's strip and channels. The top's 1,437 port
+       buffers in its full edge columns, where no cluster fits, are counted
+       apart (45 to 101 um).
 
 Rows covered in part
 --------------------

@@ -184,10 +184,15 @@ D = 8 (Plan, section Choice of D).
 ===============  ==========  =========  ============  ==============================
 Level            Cells       Registers  Area (um2)    Note
 ===============  ==========  =========  ============  ==============================
-``slice_group``  14,118      4,971      2,472.6
+``slice_group``  14,108      4,971      2,471.5       14,118 and 2,472.6 um2 in 1.x
 ``corner_turn``  8,845       3,037      4,180.8       12 macros included, 2,809 um2
-``xbar_top``     2,037       914        330.7         partitions as black boxes
+``xbar_top``     2,040       914        331.2         partitions as black boxes
 ===============  ==========  =========  ============  ==============================
+
+These are release 2.0's counts. Synthesis keeps release 1.x's settings, and
+only the clock differs. The corner turn's netlist comes out as in 1.x. In the
+group, the synthesizer maps the reset fan-out anew against 888.8 ps, which
+gives 10 cells and 1.1 um2 less. The top holds release 1.1's register change.
 
 The synthesized cells are larger than the plan's 0.135 um2 estimate (0.175 um2
 on average in the group), because synthesis uses complex AND-OR cells, so the
@@ -200,8 +205,8 @@ The floorplan sizes each partition's core so that the synthesized cells after
 the scan swap, plus the macros, fill the target (52% in the group, 50% in the
 corner turn) to within the rounding to whole rows and sites. Taps, port and
 repair buffers, the clock tree and the hold buffers come on top of that, so
-the final layouts stand at 58.0% and 55.1% (run record *Sign-off subset on
-the final layouts*).
+the final layouts of release 2.0 stand at 57.8% and 55.6% with the spare
+cells (run record *Release 2.0*).
 The utilization target is a sizing rule, not a bound on the final layout.
 
 Group outline
@@ -218,6 +223,12 @@ to the group. The floorplan log reads 2,835.0 um2 of cells. At 52% and a core
   = 94.392 um
 * die 96.444 x 59.940 um, with margins of 19 sites (1.026 um) and 4 rows
   (1.08 um)
+
+These are release 1.x's figures, and its outline stands in release 2.0.
+There the floorplan log reads 2,833.9 um2 of cells, which would round to
+1,747 sites, so the group's setup holds the 1,748 sites and 214 rows
+(``core_size``). The cells fill that core to 52.0%, and the floorplan stops
+if a held outline is more than one point off the utilization.
 
 The column is four group heights, and the die is about one and a half group
 widths wide. A group 1.64 times as wide as tall therefore gives a die about
@@ -372,18 +383,19 @@ of pitch p leaves no point of the core more than p / sqrt(2) from a grid
 point, 28.3 um at 40 um. The spares may take at most 1% of the level's own
 cell area, and the insertion stops with an error above that.
 ``reports/3_place_spares.txt`` gives the counts, the share and the farthest
-own cell. On placements of the release 2.0 floorplans these are:
+own cell. In the release 2.0 build these are:
 
-===============  =====  ======  ========  =====  ========  =======  ==========
-Level            Pitch  Grid    Clusters  Cells  Area      Share    Farthest
-===============  =====  ======  ========  =====  ========  =======  ==========
-``slice_group``  40     3 x 2   6         48     5.25 um2  0.18%    22.2 um
-``corner_turn``  40     1 x 7   7         56     6.12 um2  0.33%    26.1 um
-``xbar_top``     45     4 x 6   6         48     5.25 um2  0.93%    25.2 um
-===============  =====  ======  ========  =====  ========  =======  ==========
+===============  =====  ======  ========  =====  ========  ===============  ==========
+Level            Pitch  Grid    Clusters  Cells  Area      Share            Farthest
+===============  =====  ======  ========  =====  ========  ===============  ==========
+``slice_group``  40     3 x 2   6         48     5.25 um2  0.18% (0.17%)    22.1 um
+``corner_turn``  40     1 x 7   7         56     6.12 um2  0.33% (0.30%)    26.1 um
+``xbar_top``     45     4 x 6   6         48     5.25 um2  0.88% (0.80%)    24.5 um
+===============  =====  ======  ========  =====  ========  ===============  ==========
 
-The share is of the own cell area at placement, which grows by 7 to 9% up to
-the final stage. The corner turn's single column of grid points falls in the
+The share is of the own cell area at placement, and in brackets of the whole
+cell area of the final layout, which has grown by the tree, repairs and hold
+cells. The corner turn's single column of grid points falls in the
 channel between its two macro columns. The group's figures are those of one
 copy, and the block holds four.
 
@@ -393,8 +405,8 @@ fits there, and every grid point moves into the strip. The 24 points join
 into six clusters along the strip's west side. The 1,437 port buffers in the
 edge columns are 45 to 51 um (east) and 97 to 101 um (west) from the nearest
 spare, and the report counts them apart as cells with no free row within
-reach. With 555 um2 of own cells when the spares go in, the top's budget is
-5.5 um2. Six full clusters fit in it and seven would not, while a pitch of
+reach. With 596 um2 of own cells when the spares go in, the top's budget is
+6.0 um2. Six full clusters fit in it and seven would not, while a pitch of
 50 um gives only five.
 
 Checks
@@ -654,30 +666,36 @@ every layout as built.
 Results
 -------
 
-The figures come from the whole sign-off runs of release 1.0 (commit
-``7798c47``, run record *Release 1.0*) and, for ``xbar_top`` at 1.1, from
-the layout checks of the 1.1 configuration on the ECO's layout (run record
-*Release 1.1*). Setup is at SS and hold at FF, with extracted parasitics.
+The figures come from the whole sign-off runs of release 2.0 (``make
+signoff`` in a clean clone of commit ac9e1e4, run record *Release 2.0*).
+Setup is at SS and hold at FF, with extracted parasitics. Release 1.0's
+figures at 941 ps are in the run record *Release 1.0*.
 
-================================  ===============  ===============  ===============  ===============
-Figure                            ``slice_group``  ``corner_turn``  ``xbar_top``     ``xbar_top`` 1.1
-================================  ===============  ===============  ===============  ===============
-placed cells                      18,180           13,973           4,866            4,902
-cell area (um2)                   3,135.9          2,012.8          635.3            638.2
-core (um)                         94.4 x 57.8      36.8 x 242.2     146.7 x 244.6    146.7 x 244.6
-utilization                       57.9%            55.5%            93.0%            93.0%
-setup WNS, SS                     +40.3 ps         +27.8 ps         +65.8 ps         +65.8 ps
-hold WNS, FF                      +4.2 ps          +9.0 ps          +10.5 ps         +10.5 ps
-shift setup WNS, SS               +1,478.1 ps      +1,551.9 ps      +547.0 ps        +427.4 ps
-clock arrival at SS               187.6 ps         183.3 ps         324.2 ps         324.2 ps
-clock skew                        10.8 ps          11.7 ps          13.7 ps          13.7 ps
-port register skew                5.7 ps           6.1 ps           4.3 ps           4.2 ps
-router violations                 0                0                0                0
-================================  ===============  ===============  ===============  ===============
+================================  ===============  ===============  ===============
+Figure                            ``slice_group``  ``corner_turn``  ``xbar_top``
+================================  ===============  ===============  ===============
+placed cells                      18,041           14,098           5,444
+cell area (um2)                   3,130.4          2,023.1          658.9
+core (um)                         94.4 x 57.8      36.8 x 242.2     146.7 x 244.6
+utilization                       57.8%            55.6%            93.1%
+setup WNS, SS                     +20.2 ps         +32.0 ps         +49.4 ps
+hold WNS, FF                      +7.2 ps          +8.0 ps          +14.5 ps
+shift setup WNS, SS               +1,470.4 ps      +1,624.8 ps      +495.1 ps
+SLVT cells                        24 (0.1%)        13 (0.1%)        27 (0.5%)
+hold cells                        4.4%             6.5%             7.1%
+spare cells                       48               56               48
+clock arrival at SS               172.0 ps         170.6 ps         304.5 ps
+clock skew                        10.7 ps          8.1 ps           19.1 ps
+port register skew                5.0 ps           3.7 ps           8.3 ps
+router violations                 0                0                0
+================================  ===============  ===============  ===============
 
 Clock arrivals are register means from each level's own clock pin, the top's
 for its own registers only. The corner turn's 12 macros are not counted among
 its cells, and the top's utilization counts the partitions as blocked area.
+The SLVT cells are the repairs' data cells and the integrated clock gates,
+which the placement's electrical repair sizes up to SLVT (12 in each group, 6
+at the top, as in release 1.x). Every flip-flop and clock buffer is LVT.
 
 Open
 ----

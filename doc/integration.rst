@@ -8,7 +8,7 @@ engines on its east side. Release 2.0 runs on the ADC's divided clock at
 place of releases 1.0 and 1.1 (1.0625 GHz) with the same outline, pins and
 latency, and serves both lanes. Port behaviour, the register map and the
 latency are in the interface specification. Figures are from the sign-off
-build of commit 91f5a1b (Tallapoosa-XBAR, Status).
+build of release 2.0 (commit ac9e1e4, run record *Release 2.0*).
 
 Ports by edge
 -------------
@@ -45,17 +45,18 @@ final layouts with extracted parasitics (``make handoff``,
 =========================================  ========  ========  ========
 Path                                       SS        TT        FF
 =========================================  ========  ========  ========
-``adc_clk`` pin to the partitions' pins    119.2     86.2      67.6
-group pin to its registers (mean)          188.4     139.7     112.2
-corner-turn pin to its registers (mean)    184.7     138.7     113.1
-``adc_clk`` pin to the top's registers     322.5     232.9     182.1
-``reg_clk`` pin to its registers           77.2      55.5      43.6
+``adc_clk`` pin to the partitions' pins    117.7     85.1      66.7
+group pin to its registers (mean)          172.3     128.6     103.9
+corner-turn pin to its registers (mean)    171.3     128.0     103.4
+``adc_clk`` pin to the top's registers     304.6     220.9     173.2
+``reg_clk`` pin to its registers           76.6      55.0      43.0
 =========================================  ========  ========  ========
 
 All figures are in ps. SS is 0.63 V and 100 C, FF the fast corner. The TT
 figures read the SS parasitics, since the kit has one set of extraction rules.
-The latest ``adc_clk`` sink lies 352 ps after the pin at SS, and the skew
-over all 23,789 sinks of the block is 52 ps.
+The latest ``adc_clk`` sink lies 337 ps after the pin at SS, and the skew
+over all 23,789 sinks of the block is 50 ps. The spare flip-flops have their
+clock pins tied low and are not among the sinks.
 
 Clocking the neighbours
 -----------------------
@@ -147,18 +148,18 @@ Power
 ===============  ===================================================  ========================
 Level            Straps (layer, width at pitch, in um)                Static IR drop
 ===============  ===================================================  ========================
-top              M8 and M9 1.6 at 10.8 (VDD and VSS pairs), M7 over   1.23% (VDD), 1.24% (VSS)
+top              M8 and M9 1.6 at 10.8 (VDD and VSS pairs), M7 over   1.30% (VDD), 1.32% (VSS)
                  the corner turn 0.544 at 5.4, M5 in the strip 0.12
                  at 4.32
-``slice_group``  M5 0.12 at 4.32                                      0.14%
-``corner_turn``  M5 0.12 at 2.16, M6 0.288 at 4.32                    0.57%
+``slice_group``  M5 0.12 at 4.32                                      0.20% (VDD), 0.21% (VSS)
+``corner_turn``  M5 0.12 at 2.16, M6 0.288 at 4.32                    0.59%
 ===============  ===================================================  ========================
 
 Every level has M1 and M2 rails on each row. The block's supply pins are its
 M9 straps. Because the drops of the levels add, the specification's 2.5% per
 rail is split into 1.5% for the top grid and 1.0% for each partition. The
-worst sum over the top and a partition is 1.80% on VDD and 1.81% on VSS, both
-with the corner turn.
+worst sum over the top and a partition is 1.90% on VDD and 1.91% on VSS, both
+with the corner turn (release 2.0 at 1.125 GHz).
 
 The analysis feeds each rail over all of its M9 straps with an ideal supply,
 which assumes bumps on every strap along the block's height. Bumps that reach
@@ -166,8 +167,8 @@ only some straps, and any drop in the package and the chip's bump network,
 add to these figures and must be budgeted by the chip.
 
 The specification assumes that each of the 12 macros draws 1.5 mW (18 mW in
-all). Sign-off's power analysis reads 88.3 mW for the twelve from their
-typical-only view. Both are estimates, so the block's power
+all). Sign-off's power analysis reads 92.3 mW for the twelve from their
+typical-only view, and 155.7 mW for the whole block at TT. Both are estimates, so the block's power
 and IR-drop figures are estimates as well.
 
 Hand-off views

@@ -317,6 +317,54 @@ The bench catches every one in at least two runs. The flag raised outside an
 access is caught only by the two ``adc_reset`` runs, where a read-only write
 is the last access before a reset.
 
+Release 2.0
+-----------
+
+Release 2.0 folds the release 1.1 change into ``rtl/``. The sources equal
+release 1.1's RTL with its patch applied, file for file, and
+``rtl/xbar_defs.vh`` is release 1.1's (D = 12, every address). The
+testbench in ``tb/`` is release 1.1's, locked, so the runs and their checks
+are those of the two sections above, now at the 0.8888 ns period that
+sign-off passes as ``+period_ns``. Because the bench reads D and the
+addresses from the RTL's header, the top's sign-off configuration also holds
+the measured latency at exactly 47 cycles.
+
+In the release 2.0 sign-off runs (run record *Release 2.0*) the twelve runs
+passed at every level, and the gate runs passed on the synthesized and final
+netlists of every level from four start states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Coverage
+     - Mutants, all modules
+     - Mutants, control
+   * - ``xbar_top``
+     - 99.2% of lines, 98.9% of branches
+     - 29 of 30
+     - 19 of 20, one more proved equivalent
+   * - ``slice_group``
+     - 100%, 100%
+     - 30 of 30
+     - 20 of 20
+   * - ``corner_turn``
+     - 100%, 100%
+     - 30 of 30
+     - 17 of 20
+
+The top's lines and branch that stay uncovered are the ``default`` arm of
+the register block's state machine, as in release 1.1. The survivors are the
+inverted macro write clock and the three corner-turn ``bank_enable`` mutants
+of section Mutant check, and one new one in the top's control draw, which
+holds ``group_space`` at 1 in the decode of ``DELAY``. An access outside the
+group space whose low bits match a ``DELAY`` entry (0x040 to 0x059, or the
+same offsets in any other 128-byte block outside the group space) would then
+write a group's delay register. No run
+accesses such an address, and the testbench is locked for release 2.0, so
+the survivor stands as a listed gap of the bench (Limits).
+
 Running the bench
 -----------------
 
@@ -354,7 +402,12 @@ Limits
   does so only while the rows wait for the first frame after a reset, when
   no output is valid. Such a fault is left to timing.
 * At D = 12 the measured latency is 47 cycles, as the specification states,
-  within the locked goal of 50 for ``bench_latency_cycles``.
+  within the locked goal of 50 for ``bench_latency_cycles`` and exactly the
+  top's own goal of 47.
+* No run writes an address outside the group space whose low bits match a
+  ``DELAY`` entry, so a decode that let such a write reach a group's delay
+  register would pass. The testbench is locked in release 2.0, and the
+  mutant that shows this stands as a survivor.
 * Verilator evaluates ``$realtime * 1000.0`` in whole nanoseconds, so the
   bench keeps reset edges clear of clock edges only to the nanosecond. In
   ``collisions`` seed 6 the release of ``reg_rst_n`` falls on a ``reg_clk``

@@ -115,14 +115,20 @@ a minimum of 0::
 The minimum went back to 0 in both modes, so the chain inputs keep all of
 their hold.
 
-With the spare cells in (commit 449c99a) the table failed the chain ports of
-group 3, where the top took 673.6 ps of 660 ps (inputs) and 706.3 ps of
-690 ps (outputs), against 640.1 and 681.0 ps before. The group's own paths
+With the spare cells in (commit 449c99a), ``make budget-table`` failed the
+chain ports of group 3, where the top took 673.6 ps of 660 ps (inputs) and
+706.3 ps of 690 ps (outputs), against 640.1 and 681.0 ps before. That target
+reads the top's placed database with ideal clocks unless ``BUDGET_STAGE`` is
+set, and so did every table of this section after the first, which
+``make signoff-checks`` had written from the routed top. The group's own paths
 had +44.3 ps (inputs, with the +10 ps minimum) and +39.3 ps (outputs). The
 outputs moved to 715 ps (commit d280e6f). With the minimum back at 0, the
 inputs' hold cells take about 17 ps of the group's side, so the inputs moved
 to 680 ps, which leaves the top +6.4 ps and the group's worst path +18.3 ps.
-The table then passed 120 of 120 rows.
+The table on the placed top then passed 120 of 120 rows. On the routed top of
+the release run the same two rows read 636.6 and 659.2 ps (+43.4 and
++55.8 ps), so the placed top's figures for these long wires were 37 and 47 ps
+too high, and 660 and 690 ps would have held there as well.
 
 Path classes
 ------------
@@ -163,7 +169,7 @@ top          +51.2 ps  +14.6 ps  745, 7.1%             27, 0.5%     48, 5.25 um2
 ===========  ========  ========  ====================  ===========  ===========
 
 Flat timing passed 30 of 30 items (setup +53.1 ps at SS, hold +7.6 ps at FF,
-+23.5 ps at SS) and the budget table 120 of 120 rows. Sign-off of this build
++23.5 ps at SS) and the budget table on the routed top 120 of 120 rows. Sign-off of this build
 is in the run record *Release 2.0*.
 
 The top's hold cells are 556 pads at the tree stage (552 HB1xp67, three
