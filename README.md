@@ -44,13 +44,13 @@ Release 2.0 against release 1.x:
 | Function | 1.1: a write to a read-only register sets `STATUS[3]`, `ID` version 0x02 (1.0: neither) | as 1.1, folded into the RTL |
 | Outline, pin positions, pin order | 148.824 x 246.780 um | the same, byte for byte in the DEF |
 | Latency | 47 cycles | 47 cycles |
-| Spare cells | none | 152 in 19 clusters (48 a group, 56 in the corner turn, 48 at the top) for metal-only ECOs |
+| Spare cells | none | 48 in six clusters in each group, 56 in seven in the corner turn, 48 in six at the top, 296 in the block, for metal-only ECOs |
 | Partition budgets | 659 ps slot bus, 720 ps scan ports | split again at 888.8 ps (Plan, section Release 2.0) |
 | Top hold | buffers, 7.8% of cell area | delay cells at the loads first, 7.1% |
 
-The chip takes the 2.0 views (GDS, LEF, Liberty, netlists, SPEF), since the
-layout and its timing are new. The top's footprint, pins and supply straps
-are unchanged.
+The chip takes the 2.0 views (GDS, Liberty, netlists, SPEF), since the
+layout and its timing are new. The top's LEF is release 1.1's byte for byte,
+so its footprint, pins and supply straps are unchanged.
 
 Known weaknesses, none of which fails a check:
 
