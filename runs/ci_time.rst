@@ -158,6 +158,41 @@ register, and the testbench of release 1.0 still expected it clear::
 The coverage and mutant runs stopped on the same runs. With the patch in
 place at ee81b50 all three passed.
 
+Release 2.0
+-----------
+
+At release 2.0 the release 1.1 steps are gone, the lock compares the limits of
+the 1.125 GHz grade, every level's bench, coverage and mutant runs use the
+2.0 sources and the locked testbench, and ``check-spares-selftest`` runs
+after the group's placement. A clean clone of commit d362f45 ran ``.ci/run``
+with an empty home folder, beside the locked limits, on an otherwise idle
+machine::
+
+    ci: 12:10:12 to 12:27:37, 1045 s in all
+    ci: 32 passed, 0 failed
+
+=============================  =====  =======  =======
+Step                           Start  Seconds  Threads
+=============================  =====  =======  =======
+ci-coverage-xbar_top           0      1,045    1
+ci-coverage-corner_turn        0      1,043    1
+ci-coverage-slice_group        0      1,010    1
+ci-mutants-xbar_top            0      955      3
+ci-mutants-slice_group         0      831      1
+ci-mutants-corner_turn         0      627      1
+ci-bench-slice_group           0      560      1
+ci-bench-xbar_top              0      511      1
+ci-bench-corner_turn           0      495      1
+ci-early-slice_group           42     520      1
+ci-early-corner_turn           67     211      1
+ci-early-xbar_top              2      106      1
+check-spares-selftest          70     4        1
+other steps                    0      0 to 34  1
+=============================  =====  =======  =======
+
+The three coverage runs still bound the run, now 17.4 minutes, within the
+20-minute aim.
+
 A run with failures
 -------------------
 

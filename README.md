@@ -124,12 +124,13 @@ It runs these steps on a clean checkout:
 - synthesis and placement of both partitions
 - equivalence of their placed netlists and of the top's netlist with the RTL
 - the early sign-off runs
-- the project's floorplan, scan and four-state checks with their self-tests
+- the project's floorplan, scan, spare-cell and four-state checks with their
+  self-tests
 
 The steps run side by side on 15 threads. From a clean clone of commit
-ee81b50 on an otherwise idle machine it took 1,120 s (19 minutes), against
-54 minutes when the steps ran one after another, and 24 minutes with other
-work on the machine ([CI run time](runs/ci_time.rst)). A failed
+d362f45 (release 2.0) on an otherwise idle machine its 32 steps took 1,045 s
+(17.4 minutes), against 54 minutes when the steps of release 1.0 ran one
+after another ([CI run time](runs/ci_time.rst)). A failed
 step does not stop the others, and the steps that need its output are
 skipped. The log gives each step's start, end and seconds, and ends with a
 line `ci: N passed, N failed`, with the number skipped after a failure. CI
