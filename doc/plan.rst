@@ -32,25 +32,24 @@ standard cells, plus 12 ``fakeregfile_64x64`` macros in the corner-turn
 partition. M8 and M9 carry power only. Each level has its own sign-off
 configuration in ``signoff/``, named after its module.
 
-As built at D = 12 the levels measure as follows. The partitions' counts come
-from their whole sign-off runs (commit ``65a2abd``), the top's synthesized
-count from its synthesis stage and its placed count from the run record
-*Sign-off subset on the top*. The dies are those of the floorplan stages.
+As built at D = 12, release 2.0's levels measure as follows, from its
+sign-off runs (run record *Release 2.0*). The synthesized counts are those of
+sign-off's size check, and the placed counts include taps, the clock tree,
+repair and hold cells and the spare cells.
 
 =================  =================  ==================  ==============================
 Level              Synthesized cells  Final placed cells  Die (um)
 =================  =================  ==================  ==============================
-top                2,037              3,224               148.8 x 246.8 (1.66 to 1)
-group partition    14,118             18,111              96.4 x 59.9
-corner-turn        8,833              13,336              39.0 x 244.4
+top                2,035              5,444               148.8 x 246.8 (1.66 to 1)
+group partition    14,108             18,041              96.4 x 59.9
+corner-turn        8,833              14,098              39.0 x 244.4
 =================  =================  ==================  ==============================
 
-The corner turn's counts leave out its 12 macros. That is 24,988 unique and
-89,004 placed standard cells. The synthesized counts are about half the plan's
+The corner turn's counts leave out its 12 macros. That is 24,976 unique and
+91,706 placed standard cells. The synthesized counts are about half the plan's
 because synthesis uses the library's large AND-OR cells, while the area came
-out near the plan (Floorplan, Choice of D). The top's die is from its last
-floorplan. A change that gives the top's edge ports buffers of their own at
-the die edge may widen it by about 1 to 2 um.
+out near the plan (Floorplan, Choice of D). The top's placed count includes
+1,437 port buffers in its edge columns.
 
 Data flow
 ---------
@@ -437,23 +436,23 @@ partitions' registers at FF.
 Each partition builds its own tree from its pin to a common insertion target,
 with root buffers at the pin if its tree comes out short. We budgeted 250 ps
 from the root to the taps and 300 ps from a tap to the sinks, which leaves
-50 ps under the 600 ps limit. On the final layouts, extracted and at SS:
+50 ps under the 600 ps limit. On the final layouts of release 2.0, extracted
+and at SS:
 
 =====================================  ==============  ======================================
 Figure                                 Target          Measured
 =====================================  ==============  ======================================
-tap arrival spread                     at most 20 ps   2.8 ps (116.6 to 119.4 ps)
-partition tree, pin to register mean   equal           172.2 ps group, 167.3 ps corner turn
-insertion, pin to latest sink          at most 600 ps  334 ps
-skew across the hierarchy              at most 100 ps  55 ps over 23,789 sinks
+tap arrival spread                     at most 20 ps   4 ps (124 to 128 ps)
+partition tree, pin to register mean   equal           172.0 ps group, 170.6 ps corner turn
+insertion, pin to latest sink          at most 600 ps  337 ps
+skew across the hierarchy              at most 100 ps  50 ps over 23,789 sinks
 =====================================  ==============  ======================================
 
-The partition trees are from the run record *Sign-off subset on the final
-layouts* and the rest from the flat check in the run record *Top clock tree*,
-section Figures. Sign-off also holds each edge's
-port registers within 5% of the period (47 ps) of their mean arrival, which is
-tighter than the 100 ps skew. Those registers are therefore balanced together,
-and they came within 5.8 ps (group) and 6.2 ps (corner turn).
+The figures are from the release 2.0 sign-off runs and the project's clock
+tree check (run record *Release 2.0*). Sign-off also holds each edge's port
+registers within 5% of the period (44 ps) of their mean arrival, which is
+tighter than the 100 ps skew. Those registers are therefore balanced
+together, and they came within 5.0 ps (group) and 3.7 ps (corner turn).
 
 The 24 macro clock pins (``wclk`` and ``rclk`` of 12 macros, 25 fF each, an
 estimate) are sinks of the corner-turn tree from the start. Each macro has a
@@ -488,11 +487,11 @@ analysis places the feeds on the M9 straps at four points per net, one near
 the centre of each quadrant of the die. Each macro is assumed to draw 1.5 mW,
 18 mW in all (an estimate).
 
-The partitions' whole sign-off runs read a static drop of 0.13% in the group
-and 0.57% in the corner turn, inside the 1.0% share. The corner turn's run
-counts 88.3 mW at TT in its twelve macros, taken from their typical-only
-view, which is far above the 18 mW assumed here. Both figures are estimates.
-The top grid has not been analyzed yet.
+The release 2.0 sign-off runs read a static drop of 0.21% in the group and
+0.59% in the corner turn, inside the 1.0% share, and 1.32% in the top grid,
+inside its 1.5%. The corner turn's run counts 92.3 mW at TT in its twelve
+macros, taken from their typical-only view, which is far above the 18 mW
+assumed here. All these figures are estimates.
 
 Test
 ----
@@ -508,9 +507,9 @@ synchronizer.
 
 Hold on the shift paths and at the macro inputs (50 ps, an estimate) was the
 main risk to the 8% limit on hold-buffer area. With delay cells allowed in
-hold repair, hold buffers take 4.7% of the group's cell area and 5.3% of the
-corner turn's in the final stages now built, and 5.4% of the top's (run
-record *Top routing*, section Final stage). About 700 of the corner turn's hold
+hold repair, hold cells take 4.4% of the group's cell area and 6.5% of the
+corner turn's in release 2.0, and 7.1% of the top's, which pads with delay
+cells at the loads first (run record *Release 2.0*). About 700 of the corner turn's hold
 cells sit on its data inputs, whose minimum input delay of 0 at the mean
 arrival sets a floor (run record *Clock tree: hold cells and macro leaves*).
 
