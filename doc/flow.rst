@@ -542,27 +542,36 @@ the port registers.
 ===============  ===============================  ========  ======  ======  =============
 Partition        Ports                            Way       Max     Min     Partition has
 ===============  ===============================  ========  ======  ======  =============
-``slice_group``  ``adc_data``                     in        480     -6      433
-``slice_group``  ``slot_data``                    out       659     -12     254
-``slice_group``  ``map_swap``, ``cfg_write``,     in        659     0       254
+``slice_group``  ``adc_data``                     in        480     -6      381
+``slice_group``  ``slot_data``                    out       560     -24     301
+``slice_group``  ``map_swap``, ``cfg_write``,     in        600     0       261
                  ``cfg_addr``, ``cfg_wdata``
-``slice_group``  ``cfg_rdata``                    out       659     0       254
-``slice_group``  ``rst_n``                        in        282     0       631
-``corner_turn``  ``slot_data0`` to                in        659     0       254
+``slice_group``  ``cfg_rdata``                    out       600     0       261
+``slice_group``  ``rst_n``                        in        282     0       579
+``slice_group``  ``scan_in``                      in        680     0       181
+``slice_group``  ``scan_out``                     out       715     0       146
+``corner_turn``  ``slot_data0`` to                in        560     0       301
                  ``slot_data3``, ``frame_start``
-``corner_turn``  ``rst_n``                        in        282     0       631
-``corner_turn``  ``mlse*``                        out       470     -12     443
-both             ``scan_in`` and ``scan_out``     in, out   720     0       193
+``corner_turn``  ``rst_n``                        in        282     0       579
+``corner_turn``  ``mlse*``                        out       470     -12     391
+``corner_turn``  ``scan_in`` and ``scan_out``     in, out   660     0       201
 ===============  ===============================  ========  ======  ======  =============
 
-Times are in ps in the functional mode. The last column is the period less the
-outside delay and the 28 ps setup uncertainty. A negative minimum on an output
-is a hold requirement outside, so the partition must hold the output that long
-after the mean arrival. In the shift mode every port has 2,000 ps, and the
-minimums are those of the functional mode on ``adc_data``, ``slot_data`` and
-``mlse*`` and 0 elsewhere. The flow repairs hold in the functional mode only,
-and a shift minimum of -6 ps on the scan inputs left a group's first scan flop
-1.3 ps short of hold in the shift mode.
+Times are in ps in the functional mode of release 2.0. The last column is the
+period (888.8 ps) less the outside delay and the 28 ps setup uncertainty. A
+negative minimum on an output is a hold requirement outside, so the partition
+must hold the output that long after the mean arrival. In the shift mode
+every port has 2,000 ps, and the minimums are those of the functional mode on
+``adc_data``, ``slot_data`` and ``mlse*`` and 0 elsewhere, as the
+specification wants for shift. The flow repairs hold in the functional mode
+only, and a shift minimum of -6 ps on the scan inputs left a group's first
+scan flop 1.3 ps short of hold in the shift mode.
+
+Release 1.x had 659 ps outside on the slot and control ports, 720 ps on the
+scan ports and -12 ps on the slot outputs, at 941 ps. Release 2.0 split them
+again from the routed tops' use of them (Plan, section Release 2.0, and the
+run record *Closure at 888.8 ps*). The reasons below are those of the first
+derivation, and still say where each outside part goes.
 
 The outside parts come from the top's paths:
 
@@ -605,10 +614,10 @@ The outside parts come from the top's paths:
 At the top, ``adc_group*`` has 380 ps in and ``mlse*`` 420 ps out on
 ``adc_clk``, and the register port 4.4 ns each way on ``reg_clk``. The two
 asynchronous resets and every crossing between ``adc_clk`` and ``reg_clk``
-are bounded by one ``adc_clk`` period (941 ps) with
+are bounded by one ``adc_clk`` period (888.8 ps) with
 ``set_max_delay -ignore_clock_latency`` and have no hold check. The top's
 scan ports take half the period of their chain's clock in the functional mode
-(470 ps on ``adc_clk``, 4 ns on ``reg_clk``). ``reg_wdata[31:5]`` reach no
+(444 ps on ``adc_clk``, 4 ns on ``reg_clk``). ``reg_wdata[31:5]`` reach no
 register, so they get plain delays on ``reg_clk``. A delay from the mean
 arrival names a reference pin, and with one the timer would count each of
 these inputs as an endpoint without a check.

@@ -228,7 +228,7 @@ Swap request and frame boundary in the same cycle                A commit perfor
 ===============================================================  ==================================================
 
 A commit is performed at the edge at which the ``adc_clk`` domain completes the
-``COMMIT`` write. A pending swap is made within 33 ``adc_clk`` cycles (31 ns),
+``COMMIT`` write. A pending swap is made within 33 ``adc_clk`` cycles (29 ns),
 and the next access needs at least five ``reg_clk`` cycles (40 ns) at 125 MHz.
 So at the nominal clocks a ``SHADOW`` write or a second ``COMMIT`` meets a
 pending swap only when a ``reg_clk`` reset has cut the commit's handshake short,
