@@ -226,8 +226,9 @@ are release 1.0's. Rows 13 to 17 are judged on release 2.0's release runs
        on, and a release allows nothing open. No station was added.
      - In *Release 2.0* ``make signoff`` from a clean clone passed all
        twelve bench runs at every level (16 of 16 items at the top) with
-       ``signoff/pending`` empty. The latency is 47 cycles, so no station
-       was added.
+       ``signoff/pending`` empty, and the run with the release bars on commit
+       1e6e632, which allows nothing open, passed at every level. The
+       latency is 47 cycles, so no station was added.
    * - 14
      - The locked bench takes D and every register address from
        ``rtl/xbar_defs.vh``, which is not locked. D = 13 gives latency 48,

@@ -676,7 +676,8 @@ Results
 -------
 
 The figures come from the whole sign-off runs of release 2.0 (``make
-signoff`` in a clean clone of commit ac9e1e4, run record *Release 2.0*).
+signoff`` in clean clones of commits ac9e1e4 and 1e6e632, and the latter's
+run with the release bars, run record *Release 2.0*).
 Setup is at SS and hold at FF, with extracted parasitics. Release 1.0's
 figures at 941 ps are in the run record *Release 1.0*.
 

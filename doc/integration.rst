@@ -8,7 +8,8 @@ engines on its east side. Release 2.0 runs on the ADC's divided clock at
 place of releases 1.0 and 1.1 (1.0625 GHz) with the same outline, pins and
 latency, and serves both lanes. Port behaviour, the register map and the
 latency are in the interface specification. Figures are from the sign-off
-build of release 2.0 (commit ac9e1e4, run record *Release 2.0*).
+build of release 2.0 (commit 1e6e632, tag ``v2.0``, run record *Release 2.0*),
+which gave the same figures as that of commit ac9e1e4.
 
 Ports by edge
 -------------

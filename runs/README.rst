@@ -68,6 +68,10 @@ release_2_0, chain inputs    slice_group  6_final   +18.3  0       +7.6   --    
 release_2_0, chain inputs    corner_turn  6_final   +31.5  0       +8.1   --        0    2,023       6.5%
 release_2_0, chain inputs    xbar_top     6_final   +51.2  0       +14.6  --        0    659         7.1%
 release_2_0, chain inputs    all          flat      +53.1  0       +7.6   --        --   --          --
+release_2_0, release         slice_group  sign-off  +20.2  0       +7.2   --        0    3,130       4.4%
+release_2_0, release         corner_turn  sign-off  +32.0  0       +8.0   --        0    2,023       6.5%
+release_2_0, release         xbar_top     sign-off  +49.4  0       +14.5  --        0    659         7.1%
+release_2_0, release         all          flat      +53.1  0       +7.6   --        --   --          --
 ===========================  ===========  ========  =====  ======  =====  ========  ===  ==========  ==========
 
 The areas of the two runs with a 10 ps margin were not kept. The second
@@ -79,4 +83,6 @@ the top's constraints. From top_port_buffers on, the top's area includes its
 the functional ECO on release 1.0's routed top, whose incremental route
 recorded no overflow figure. The release_2_0 rows are told in the run
 record *Closure at 888.8 ps*, where "1.0 at 888.8" times release 1.0's final
-layouts against the 2.0 constraints.
+layouts against the 2.0 constraints, apart from the "release" rows: the
+release runs of commits ac9e1e4 and 1e6e632 (run record *Release 2.0*),
+which gave the same figures.

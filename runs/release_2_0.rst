@@ -24,6 +24,64 @@ chains, the four-state run, the targets (10 of 10), the clock tree (5 of 5),
 the budget table on the routed top (120 of 120) and the floorplan checks of
 all three levels, the top's against its pin table.
 
+Release runs of commit 1e6e632
+------------------------------
+
+The release was run again on commit 1e6e632, whose changes since ac9e1e4
+are the Makefile's restamping of the top's stages on the partitions' views,
+the run records and the documents. The build folder of the first run was
+lost before its run with the release bars had ended, and the runs below
+start again from empty folders.
+
+1. A clean clone with an empty build folder ran ``make signoff`` with
+   ``--record`` (37 minutes). Every level passed, every own check passed, and
+   the recorded figures left ``runs/signoff.csv`` unchanged. No copy of the
+   locked limits lay beside that clone, so its lock check was not
+   applicable::
+
+       SIGNOFF PASS corner_turn: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+       SIGNOFF PASS slice_group: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+       SIGNOFF PASS xbar_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+       signoff: release 2.0 passed at every level with every own check
+
+2. On the same build, ``make signoff SIGNOFF_FLAGS="--release --record"``
+   stopped at once at all three levels, since sign-off takes no record in a
+   release run ("CI and releases compare figures with the record; write it
+   in a run of your own"). The own checks and the hand-off passed.
+
+3. On the same build, with the locked limits beside the clone, ``make
+   signoff SIGNOFF_FLAGS=--release`` ran sign-off with the release bars,
+   which allow nothing open and compare the lock and the record (48
+   minutes)::
+
+       SIGNOFF PASS corner_turn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+       SIGNOFF PASS slice_group: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+       SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+       signoff: release 2.0 passed at every level with every own check
+
+   The record check passed at each level (16 of 16 items in the group), so
+   the main figures lie within 2% of the recorded ones. Tag ``v2.0`` names
+   commit 1e6e632.
+
+4. A second clean clone of commit 1e6e632, with an empty build folder and
+   the locked limits beside it, ran ``make signoff`` with ``--record`` (57
+   minutes, with another build on the machine for its last half). The
+   lock check passed at each level, and the recorded figures left
+   ``runs/signoff.csv`` unchanged::
+
+       SIGNOFF PASS corner_turn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+       SIGNOFF PASS slice_group: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+       SIGNOFF PASS xbar_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+       signoff: release 2.0 passed at every level with every own check
+
+The own checks of each run gave the same results as that of ac9e1e4: flat
+timing 30 of 30, the targets 10 of 10, the clock tree 5 of 5, the budget
+table 120 of 120, and the floorplan checks 11, 14 and 12 of 11, 14 and 12.
+``make picture`` on the build of run 1 drew ``doc/layout.png`` byte for byte
+as committed. The two clean builds of 1e6e632 wrote the same final DEF at
+every level and the same final reports, and their merged GDS files differ
+only in the header's date. The figures below are those of these runs.
+
 Figures
 -------
 
