@@ -193,6 +193,14 @@ other steps                    0      0 to 34  1
 The three coverage runs still bound the run, now 17.4 minutes, within the
 20-minute aim.
 
+A clean clone of commit 2ec64b6, which changes only documents and the
+recorded figures since d362f45, ran ``.ci/run`` the same way on a
+replacement machine. The last sign-off step of a release 1.1 build (eight
+threads) ran beside it for its first eleven minutes or so::
+
+    ci: 15:41:03 to 15:55:47, 884 s in all
+    ci: 32 passed, 0 failed
+
 A run with failures
 -------------------
 

@@ -160,6 +160,35 @@ Hand-off
     spares/slice_group.txt  spares/corner_turn.txt  spares/xbar_top.txt
     reports/<level>_clock_SS.txt, _TT.txt, _FF.txt for each of the three levels
 
+Earlier releases built again
+----------------------------
+
+``make release`` was run to its end for both earlier releases, from a
+checkout at commit 1e6e632 (release 1.1) and at 2ec64b6 (release 1.0), whose
+release target is the same. Each release's folder under ``build/release``
+started empty, and no locked limits lay beside it, so that each is judged on
+the limits of its own commit.
+
+``make release RELEASE=1.1`` ran commit 38423e0's ``make signoff-1.1``
+(53 minutes): release 1.0's layouts from RTL, the ECO on the top, and
+sign-off of the three levels with 1.1's configuration. Its figures,
+recorded with ``--record``, left that commit's ``runs/signoff.csv``
+unchanged::
+
+    SIGNOFF PASS corner_turn: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS slice_group: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS xbar_top_v1_1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    signoff: release 1.1 passed at every level with every own check
+
+``make release RELEASE=1.0`` ran commit 7798c47's ``make signoff`` (48
+minutes) from RTL to GDS and sign-off. Its recorded figures left that
+commit's ``runs/signoff.csv`` unchanged::
+
+    SIGNOFF PASS corner_turn: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS slice_group: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS xbar_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    signoff: every level and every own check passed
+
 Against release 1.x
 -------------------
 

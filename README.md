@@ -175,7 +175,10 @@ commit's own defaults apply. The build stays in
 `build/release/<name>/build`, away from the checkout's level folders. The
 clone must hold the commit, which a shallow clone does not. No locked files
 lie beside the release's folder, so its lock check compares nothing and the
-release is judged on the limits of its own commit.
+release is judged on the limits of its own commit. Both were run so to their
+end from empty release folders, and passed sign-off at every level with
+every own check, their figures equal to their commits' records (run record
+*Release 2.0*, section Earlier releases built again).
 
 ## Hand-off views
 
