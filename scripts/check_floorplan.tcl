@@ -127,14 +127,17 @@ proc source_port {net} {
 }
 
 # Scan inputs and scan output ports that a net reaches through buffers and
-# inverters
+# inverters. A plain flop counts as well where the net reaches its D pin
+# through gates, one of which scan_en drives: a scan mux built from spare
+# gates by a metal-only ECO.
 proc scan_successors {net} {
   set found {}
   set visited {}
-  set frontier [list $net]
+  set frontier [list [list $net 0]]
   for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
     set next {}
-    foreach current $frontier {
+    foreach entry $frontier {
+      lassign $entry current muxed
       if {[dict exists $visited $current]} continue
       dict set visited $current 1
       foreach bterm [$current getBTerms] {
@@ -145,12 +148,30 @@ proc scan_successors {net} {
       foreach iterm [$current getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
           lappend found [list flop $inst]
+        } elseif {[is_flop $master]} {
+          if {$muxed && $pin eq "D" && [$master findMTerm SI] eq "NULL"} {
+            lappend found [list flop $inst]
+          }
         } elseif {[is_repeater $inst]} {
           set output [[lindex [signal_pins $inst output] 0] getNet]
           if {$output ne "NULL"} {
-            lappend next $output
+            lappend next [list $output $muxed]
+          }
+        } elseif {![$master isBlock]} {
+          set selected $muxed
+          foreach input [signal_pins $inst input] {
+            if {[$input getNet] ne "NULL" && [source_port [$input getNet]] eq "scan_en"} {
+              set selected 1
+            }
+          }
+          foreach output [signal_pins $inst output] {
+            if {[$output getNet] ne "NULL" && $selected} {
+              lappend next [list [$output getNet] 1]
+            }
           }
         }
       }
@@ -568,7 +589,8 @@ if {[catch {
         dict set chained $name $chain
         lappend flops $flop
         set master [$flop getMaster]
-        if {[$master findMTerm SE] eq "NULL" || [$flop findITerm QN] eq "NULL"} {
+        set plain [expr {[$master findMTerm SI] eq "NULL"}]
+        if {(!$plain && [$master findMTerm SE] eq "NULL") || [$flop findITerm QN] eq "NULL"} {
           lappend broken "chain $chain passes $name, which is no scan flop"
           break
         }
@@ -576,9 +598,11 @@ if {[catch {
         if {$flop_clock ne $clock} {
           lappend broken "chain $chain on $clock passes $name, clocked by '$flop_clock'"
         }
-        set enable [source_port [[$flop findITerm SE] getNet]]
-        if {$enable ne "scan_en"} {
-          lappend broken "chain $chain passes $name, whose enable comes from '$enable'"
+        if {!$plain} {
+          set enable [source_port [[$flop findITerm SE] getNet]]
+          if {$enable ne "scan_en"} {
+            lappend broken "chain $chain passes $name, whose enable comes from '$enable'"
+          }
         }
         set net [[$flop findITerm QN] getNet]
       }
@@ -603,12 +627,12 @@ if {[catch {
   set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![is_flop $master]} continue
+    if {![is_flop $master] || [dict exists $chained [$inst getName]]} continue
     if {[is_synchronizer_flop $master]} {
       incr synchronizers
     } elseif {[is_spare [$inst getName]]} {
       incr spares
-    } elseif {![dict exists $chained [$inst getName]]} {
+    } else {
       lappend missing [$inst getName]
     }
   }

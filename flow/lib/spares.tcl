@@ -440,9 +440,11 @@ proc check_spares {} {
     }
   }
 
-  # Spares outside the list, such as copies made by a repair
+  # Spares outside the list, such as copies made by a repair. Spares that a
+  # metal-only ECO has put to use are listed apart and are not checked.
+  set used [used_spares]
   foreach inst [$block getInsts] {
-    if {[is_spare [$inst getName]] && ![dict exists $expected [$inst getName]]} {
+    if {[is_spare [$inst getName]] && ![dict exists $expected [$inst getName]] && [$inst getName] ni $used} {
       lappend faults "[$inst getName] is not in $list_file"
     }
   }
@@ -454,5 +456,28 @@ proc check_spares {} {
     }
     error "spare check: $text"
   }
-  puts "spare check: [dict size $expected] spares as listed, outputs open, inputs tied low, on no scan chain"
+  set text "spare check: [dict size $expected] spares as listed, outputs open, inputs tied low, on no scan chain"
+  if {[llength $used]} {
+    append text ", [llength $used] in use"
+  }
+  puts $text
+}
+
+# Spares in use since a metal-only ECO, from spares_used.txt in the build
+# folder
+proc used_spares {} {
+  global build_dir
+  set path $build_dir/spares_used.txt
+  if {![file exists $path]} {
+    return {}
+  }
+  set file [open $path]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $names {
+    if {![is_spare $name]} {
+      error "spare check: $path has a line that is not understood: $name"
+    }
+  }
+  return $names
 }
