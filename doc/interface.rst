@@ -169,7 +169,7 @@ Addresses are word addresses. Unused bits read 0 and are ignored on writes.
 =================  ============  ======  ===========  ===========================================
 Address            Name          Access  Reset        Description
 =================  ============  ======  ===========  ===========================================
-0x000              ``ID``        RO      see below    [31:16] 0x5842, [15:8] version 0x02,
+0x000              ``ID``        RO      see below    [31:16] 0x5842, [15:8] version 0x03,
                                                       [7:0] delay-line depth D.
 0x001              ``CONTROL``   WO      0            [0] writing 1 clears the sticky flags of
                                                       ``STATUS``. [1] writing 1 copies the frame
@@ -178,7 +178,8 @@ Address            Name          Access  Reset        Description
                                                       was refused. [2] a delay code above D was
                                                       refused. [3] an access to an unused address,
                                                       or a write to a read-only register, was
-                                                      made. Bits 1 to 3 are sticky.
+                                                      made. [4] a map swap has been made. Bits 1
+                                                      to 4 are sticky.
 0x003              ``COMMIT``    RW      0            Writing 1 to [0] requests a map swap in all
                                                       groups at the next frame boundary. Reads
                                                       the pending flag in [0].
@@ -190,14 +191,22 @@ Address            Name          Access  Reset        Description
                                                       in [3:0].
 =================  ============  ======  ===========  ===========================================
 
-The ``ID`` reset value is 0x5842_020C for D = 12. The frame counter counts the
+The ``ID`` reset value is 0x5842_030C for D = 12. The frame counter counts the
 frames started at the tap registers since the ``adc_clk`` reset. It reads 0
 until row 0 of frame 0 and 1 from then until row 0 of frame 1.
 
-This map is that of release 1.1. Release 1.0 differs in two points.
-``ID[15:8]`` reads 0x01 there, and a write to a read-only register (``ID``,
-``STATUS``, ``SNAPSHOT`` or an ``ACTIVE`` entry) sets no flag. In both
-releases such a write changes nothing else and is acknowledged.
+``STATUS[4]`` is set at the ``adc_clk`` edge at which a swap is made, the edge
+at which ``STATUS[0]`` falls and the groups load the swap. Only an ``adc_clk``
+reset or a write of 1 to ``CONTROL[0]`` clears it, so a ``reg_clk`` reset alone
+leaves it as it was. Firmware needs it because a swap is made within 33 cycles,
+less than one register access, so a ``COMMIT[0]`` that reads 0 does not tell a
+made swap from a commit that a ``reg_clk`` reset cut short.
+
+This map is that of release 2.1. Releases 2.0 and 1.1 differ in two points:
+``ID[15:8]`` reads 0x02 there, and ``STATUS[4]`` reads 0. Release 1.0 differs
+from 1.1 in two more. ``ID[15:8]`` reads 0x01 there, and a write to a read-only
+register (``ID``, ``STATUS``, ``SNAPSHOT`` or an ``ACTIVE`` entry) sets no flag.
+In every release such a write changes nothing else and is acknowledged.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -225,6 +234,13 @@ Access to an unused address, or a write to a read-only register  A write does no
 Swap request and frame boundary in the same cycle                A commit performed at or after the edge at which
                                                                  the tap registers load row 30 of a frame waits for
                                                                  the boundary after that frame.
+``CONTROL[0]`` clear on the edge at which a swap is made         ``STATUS[4]`` is set, and bits 1 to 3 are cleared.
+                                                                 A made swap is never lost.
+``STATUS`` read around a swap                                    A read performed before the edge that makes the
+                                                                 swap returns [0] = 1. A read performed at or after
+                                                                 it returns [0] = 0 and [4] = 1. No read between a
+                                                                 commit and the next clear or ``adc_clk`` reset
+                                                                 shows [0] and [4] both at 0.
 ===============================================================  ==================================================
 
 A commit is performed at the edge at which the ``adc_clk`` domain completes the
