@@ -804,7 +804,7 @@ signoff_steps = mkdir -p $(BUILD)/signoff; \
   step() { \
     if $(MAKE) --no-print-directory $$1 > $(BUILD)/signoff/$$1.log 2>&1; then echo "signoff: $$1 passed"; \
     else echo "signoff: $$1 failed"; echo $$1 >> $(BUILD)/signoff/failed.txt; fi; \
-    grep -E '^(SIGNOFF|ci:|[0-9]+ passed|signoff-checks:)' $(BUILD)/signoff/$$1.log | tail -n 12 | sed 's/^/  /'; }; \
+    grep -E '^(SIGNOFF|ci:|[0-9]+ passed|signoff-checks:|masks changed:|v2.1-equiv-selftest:|xbar_top: (NOT-)?EQUIVALENT)' $(BUILD)/signoff/$$1.log | tail -n 12 | sed 's/^/  /'; }; \
   $(foreach group,$(1),$(foreach name,$(subst +, ,$(group)),step $(name) &) wait;) \
   if [ -s $(BUILD)/signoff/failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(BUILD)/signoff/failed.txt)"; exit 1; fi
 
@@ -1036,6 +1036,15 @@ v2.1-equiv-selftest: $(V21_CHECK_INPUTS)
 v2.1-handoff: $(V21_CHECK_INPUTS)
 	$(V21_MAKE) handoff
 
+# The drawn layers on which the 2.1 GDS differs from 2.0's, for the
+# integration notes
+.PHONY: v2.1-masks
+v2.1-masks: $(V21_BUILD)/xbar_top/xbar_top.gds $(BUILD)/xbar_top/xbar_top.gds scripts/mask_diff.py
+	@mkdir -p $(V21_BUILD)/xbar_top/reports
+	$(PYTHON_EXE) scripts/mask_diff.py $(BUILD)/xbar_top/xbar_top.gds $(V21_BUILD)/xbar_top/xbar_top.gds \
+	  $(KIT_DIR)/KLayout/asap7.lyp > $(V21_BUILD)/xbar_top/reports/mask_diff.txt
+	@tail -n 1 $(V21_BUILD)/xbar_top/reports/mask_diff.txt
+
 signoff-xbar_top_v2_1: $(V21_CHECK_INPUTS)
 	signoff run signoff/xbar_top_v2_1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/xbar_top_v2_1
 
@@ -1044,6 +1053,6 @@ signoff-2.1:
 	@rm -f $(BUILD)/signoff/failed.txt
 	@echo "signoff: v2.1-gds"
 	@$(MAKE) --no-print-directory v2.1-gds $(V21_CHECK_INPUTS) || echo v2.1-gds >> $(BUILD)/signoff/failed.txt
-	@$(call signoff_steps,signoff-xbar_top_v2_1+v2.1-checks v2.1-equiv+v2.1-equiv-selftest+v2.1-handoff)
+	@$(call signoff_steps,signoff-xbar_top_v2_1+v2.1-checks+v2.1-masks v2.1-equiv+v2.1-equiv-selftest+v2.1-handoff)
 	@echo "signoff: release 2.1 passed with every own check"
 endif

@@ -41,6 +41,9 @@ views           ``make final-<partition>``    ``abstract/<level>.lef``,      LEF
 merge           ``make gds-xbar_top``         ``xbar_top.gds``               the top's GDS with the partitions' GDS in
                                                                              their cells
 hand-off        ``make handoff``              ``build/handoff/``             the views for chip integration
+2.1 ECO         ``make v2.1-eco``             ``5_eco.odb`` in ``v2_1``      the metal-only ECO of release 2.1 on 2.0's
+                                                                             final top (section Metal-only ECO)
+2.1 final       ``make v2.1-gds``             ``xbar_top.gds`` in ``v2_1``   final stage, GDS and merge of release 2.1
 ==============  ============================  =============================  ============================================
 
 A stage is redone when the content of its inputs changes, not their dates.
@@ -671,6 +674,47 @@ routed again than three times the 62 nets on them, because the detailed
 router also rips up and reroutes neighbouring nets where it works. The
 project's own checks run on the 1.1 layout in a make of their own that takes
 every layout as built.
+
+Metal-only ECO
+--------------
+
+Release 2.1 is built on release 2.0's final top with no cell added, removed,
+moved or resized. ``make signoff`` builds and signs off release 2.0 first,
+then runs ``make signoff-2.1``, which works in ``build/v2_1``. The patches in
+``eco/2.1`` are applied to a copy of the sources in ``build/v2_1/src`` as for
+release 1.1, and the copy is synthesized as the reference for the proofs.
+The stage ``build/v2_1/xbar_top/5_eco.odb`` runs four scripts:
+
+* ``eco.tcl`` reads release 2.0's final database, counts the spares of each
+  kind, maps the new logic onto them and reconnects the pins. Each group of
+  gates takes the nearest cluster that has all its kinds, the read terms
+  first, since the read data register is clocked through its gate ahead of
+  its launch registers. Nets that the flop joins (clock leaf, scan enable) are
+  chosen among those with no wiring above M5. Every net whose pins changed
+  loses its wiring, and the script stops if one of them has wiring on M6 or
+  above. It writes the edited DEF, the list of changed nets, the spare lists
+  and the chain list with the new flop.
+* ``route.tcl`` reads the edited DEF in a scratch session, turns every other
+  net into a special net whose wires and vias are its special wiring, and
+  routes the changed nets on M2 to M5. A violation left by the router stops
+  the stage. An incremental route on the routed database would rip up
+  neighbours and the clock spine, and fixed wires do not stop it.
+* ``splice.tcl`` replaces the changed nets of the edited DEF with their routed
+  entries from the scratch DEF, and leaves every other line as it was.
+* ``import.tcl`` reads the spliced DEF, puts dont_touch back on the spares and
+  their tie nets, checks placement and spares, and times the result on
+  extracted parasitics.
+
+The common final stage then writes the views. Its fill step finds no free
+site, so the fill stays as released. The frozen table of
+``signoff/xbar_top_v2_1.toml`` starts from release 2.0's final DEF, keeps
+ports, pins, pin order, outline, placement and base layers, and holds M6 to
+M9 and the vias above M5. Its goals are no cell added, removed, moved or
+resized and at most 26 nets routed again, the count that the mapping gives
+before the route. The own checks, the proofs and the hand-off run on the 2.1
+folder in a make of their own, as for release 1.1, and ``make v2.1-masks``
+lists the drawn layers on which the merged GDS differs from 2.0's. The run
+record *Release 2.1* gives the mapping and the runs that led to it.
 
 Results
 -------

@@ -129,9 +129,13 @@ Chain  Clock     Partition               Length (flops)
 0-15   adc_clk   ``u_group0`` to         1,243, 1,243, 1,243, 1,242
                  ``u_group3``, 4 each
 16-19  adc_clk   ``u_turn``              760, 760, 760, 757
-20-22  adc_clk   top                     281, 281, 280
+20-22  adc_clk   top                     281, 281, 280 (2.1: 281, 282, 280)
 23     reg_clk   top                     56
 =====  ========  ======================  ==========================
+
+In release 2.1 chain 21 takes the flop of ``STATUS[4]``, a plain spare flop
+behind a scan mux of spare gates, between ``u_station1.slot_out[109]`` and
+``u_station2.slot_out[151]``. It shifts without inversion as before.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` on the north edge. No
 chain crosses a clock domain inside the block. If the chip joins chains of
@@ -175,14 +179,21 @@ and IR-drop figures are estimates as well.
 Hand-off views
 --------------
 
-``make release RELEASE=1.0`` builds every view of release 1.0 from a
-checkout of the block's repository into ``build/release/1.0/build/handoff``,
-and ``make release RELEASE=1.1`` builds those of release 1.1 into
-``build/release/1.1/build/v1_1/handoff``. ``make handoff`` writes the views
-of the checkout itself into ``build/handoff``. Release 1.1 is an ECO on
-the top alone, so its partition files are those of 1.0 byte for byte, and
-only the top's GDS, Liberty, netlist, SPEF and constraints are new. Its
-ports, pins, outline and LEF are unchanged.
+``make signoff`` writes the views of release 2.0 into ``build/handoff`` and
+those of release 2.1 into ``build/v2_1/handoff``. ``make release
+RELEASE=1.0`` builds every view of release 1.0 from a checkout of the block's
+repository into ``build/release/1.0/build/handoff``, and ``make release
+RELEASE=1.1`` builds those of release 1.1 into
+``build/release/1.1/build/v1_1/handoff``. Releases 1.1 and 2.1 are ECOs on
+the top alone, so their partition files are those of 1.0 and 2.0 byte for
+byte, and only the top's GDS, Liberty, netlist, SPEF, constraints and spare
+list are new. Their ports, pins and outline are unchanged.
+
+Release 2.1 is a metal-only change of release 2.0. Against 2.0's GDS it
+changes the masks V1, M2, V2, M3, V3, M4, V4 and M5 of the top, and no other
+layer (``make v2.1-masks`` compares the two merged GDS layer by layer). The
+base layers, V0, M1, M6 to M9 and the vias above M5 stay as released, so
+only those eight masks are made again.
 
 ====================================================  ==========================================================
 File                                                  Contents
@@ -230,10 +241,18 @@ A metal-only ECO uses them so:
   flip-flop's clock pin goes to a leaf of its clock's tree, and the skew is
   checked again.
 * No cell moves, and only the changed nets are routed, in metal and vias, so
-  that the base layers stay as they were. Sign-off's frozen check is run with
-  the base layers kept and the used spares as its exceptions.
-* The used spares are taken off ``spares.txt`` in the level's build folder,
-  or the flow's spare check stops the next stage on them.
+  that the base layers stay as they were. An incremental route rips up
+  neighbours and clock trunks, so the changed nets are routed in a scratch
+  session in which every other net is held as special wiring, and their
+  wiring is spliced into the edited DEF (``eco/2.1``). Sign-off's frozen check
+  is run with the base layers kept and the upper metal held.
+* The used spares are taken off ``spares.txt`` in the level's build folder and
+  listed in ``spares_used.txt``, which the spare check and the spare list of
+  the hand-off take as exceptions.
+
+Release 2.1 used 10 gates and one flop of the top's six clusters, and left
+37 spares at the top (``spares/xbar_top.txt`` of its hand-off lists them).
+The partitions' spares are all free.
 
 Checks for the chip
 -------------------
