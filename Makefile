@@ -1036,6 +1036,24 @@ v2.1-equiv-selftest: $(V21_CHECK_INPUTS)
 v2.1-handoff: $(V21_CHECK_INPUTS)
 	$(V21_MAKE) handoff
 
+# The 2.1 top with its scan mux's select pins on the tie net must fail the
+# floorplan check's chain trace.
+V21_SELFTEST_DIR := $(V21_BUILD)/xbar_top/selftest
+
+.PHONY: v2.1-floorplan-selftest
+v2.1-floorplan-selftest: $(V21_CHECK_INPUTS)
+	tclsh tests/cases/scan_mux_select.tcl $(V21_BUILD)/xbar_top $(V21_SELFTEST_DIR)
+	@if DEF_FILE=$(V21_SELFTEST_DIR)/6_final.def $(call CHECK_FLOORPLAN,xbar_top) \
+	    > $(V21_SELFTEST_DIR)/check_floorplan.txt 2>&1; then \
+	  echo "v2.1-floorplan-selftest: the scan mux without scan_en passed"; \
+	  exit 1; \
+	fi
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(V21_SELFTEST_DIR)/check_floorplan.txt \
+	    || { echo "v2.1-floorplan-selftest: no line '$$expected'"; exit 1; }; \
+	done < tests/cases/scan_mux_select.expected
+	@echo "v2.1-floorplan-selftest: the scan mux without scan_en failed as expected"
+
 # The drawn layers on which the 2.1 GDS differs from 2.0's, for the
 # integration notes
 .PHONY: v2.1-masks
@@ -1053,6 +1071,6 @@ signoff-2.1:
 	@rm -f $(BUILD)/signoff/failed.txt
 	@echo "signoff: v2.1-gds"
 	@$(MAKE) --no-print-directory v2.1-gds $(V21_CHECK_INPUTS) || echo v2.1-gds >> $(BUILD)/signoff/failed.txt
-	@$(call signoff_steps,signoff-xbar_top_v2_1+v2.1-checks+v2.1-masks v2.1-equiv+v2.1-equiv-selftest+v2.1-handoff)
+	@$(call signoff_steps,signoff-xbar_top_v2_1+v2.1-checks+v2.1-masks v2.1-equiv+v2.1-equiv-selftest+v2.1-floorplan-selftest+v2.1-handoff)
 	@echo "signoff: release 2.1 passed with every own check"
 endif
