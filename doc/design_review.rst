@@ -8,7 +8,10 @@ plans, and the design's own hazards) and recomputed its budgets. Rows 1 to 10
 come from that review. Rows 11 and 12 come from a second reading of the fixed
 plan. Rows 13 to 17 come from a review of the plan's section Release 2.0
 against the requirements, the limits of the 1.125 GHz grade and the locked
-testbench. The plan was changed as the fix column says, and a later change to the
+testbench. Rows 18 to 21 come from a review of its section Release 2.1
+against the requirements, the 2.0 register block, frame timer, spare cells
+and sign-off configuration, and the sign-off command's description of
+frozen layouts. The plan was changed as the fix column says, and a later change to the
 architecture is reviewed the same way. The last column names the runs that
 check each row and what they gave. Where they check only part of a fix, the
 cell says which part, and the list at the end collects those rows.
@@ -34,7 +37,8 @@ the budget table and the own checks. Their figures came out as in release
 1.0, apart from the top's shift-mode setup (+427 ps against +547 ps). Figures
 that rows take from the layout stages' own reports, such as routing overflow,
 are release 1.0's. Rows 13 to 17 are judged on release 2.0's release runs
-(run record *Release 2.0*), and the other rows keep release 1.0's runs.
+(run record *Release 2.0*), rows 18 to 21 on release 2.1's (run record
+*Release 2.1*), and the other rows keep release 1.0's runs.
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +289,62 @@ are release 1.0's. Rows 13 to 17 are judged on release 2.0's release runs
        each kind, over the top's strip and channels. The top's 1,437 port
        buffers in its full edge columns, where no cluster fits, are counted
        apart (45 to 101 um).
+   * - 18
+     - The plan listed the layers that the ECO changes under the frozen
+       ``layers`` key, which holds the named layers unchanged. The first new
+       M2 wire would fail the check, while M6 to M9 went unchecked. An
+       incremental route also rips up neighbours and the M7 clock spine,
+       which fixed wires do not stop.
+     - serious
+     - ``layers`` holds M6 to M9 and the vias above M5. The changed nets are
+       routed in a scratch session in which every other net is held as
+       special wiring, with M5 as their top layer, and spliced into the
+       edited DEF. The bound on nets routed again is set from the mapping
+       before the run.
+     - In *Release 2.1* the frozen check of ``xbar_top_v2_1`` passed all 15
+       items: ports, pins, pin order, outline, placement and base layers
+       unchanged, and no change on V5, M6, V6, M7, V7, M8, V8, M9 or V9.
+       It counted 26 nets routed again, the mapping's count, and 0 cells
+       added, removed, moved or resized. The GDS differs from 2.0's on V1 and
+       M2 to M5 with their vias alone (``make v2.1-masks``).
+   * - 19
+     - Taken from a ``map_swap`` register's output, the flag rises one edge
+       after ``swap_pending`` falls. A ``STATUS`` read loaded on that edge
+       shows bits 0 and 4 both at 0 after a made swap, or, if the RTL sets it
+       a cycle earlier, equivalence fails on a clear at that edge.
+     - serious
+     - The set is taken from the net at a ``map_swap`` register's D pin, so
+       the flag rises on the edge at which ``swap_pending`` falls.
+     - The patched bench reads ``STATUS`` on every edge from three before to
+       three after a swap and never sees bits 0 and 4 both at 0 after the
+       commit (``collisions``, each of the seven placements counted), and it
+       fails a copy of the RTL that sets the flag one edge late. The proof of
+       the ECO's netlist against the synthesized patched RTL passes, and the
+       same proof of release 2.0's top fails.
+   * - 20
+     - A plain spare flip-flop outside the chains leaves every stuck-at fault
+       on its next-state gates undetectable, and breaks full scan.
+     - moderate
+     - A scan mux from spare gates, and the flag spliced into a top
+       ``adc_clk`` chain with its polarity kept. The chain list follows.
+     - The flag's flop sits in chain 21 between ``u_station1.slot_out[109]``
+       and ``u_station2.slot_out[151]``. The scan flush through all 24
+       chains of the 2.1 top passed (chain 21 with 282 flops), the floorplan
+       check traces the chain through the mux, and shift-mode hold passed at
+       sign-off. A copy with the mux's select taken off ``scan_en`` fails
+       the floorplan check.
+   * - 21
+     - The 48 spares at the top include six tie cells, so 36 gates and 6
+       flip-flops can be used, one of each kind a cluster. A second gate of a
+       kind lies about 40 um away, not within 30 um.
+     - minor
+     - The plan states the usable count, and the gates of each kind are
+       counted before the clusters are chosen.
+     - The ECO script counts the spares of each kind before it maps (6 of
+       each) and uses 10 gates and one flop: three inverters, two NAND2, two
+       AOI21, two OAI21 and a buffer from three clusters, listed with their
+       roles in ``reports/eco_spares.txt``. The hand-off's spare list of the
+       2.1 top leaves those 11 out and lists 37.
 
 Rows covered in part
 --------------------

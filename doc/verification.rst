@@ -365,6 +365,88 @@ write a group's delay register. No run
 accesses such an address, and the testbench is locked for release 2.0, so
 the survivor stands as a listed gap of the bench (Limits).
 
+Release 2.1
+-----------
+
+Release 2.1 adds the sticky swap flag ``STATUS[4]`` and reads ``ID`` version
+0x03 (Interface, section Registers). As for release 1.1, its testbench is the
+one in ``tb/`` with ``eco/2.1/tb.patch`` applied, in the copy of the sources
+in ``build/v2_1/src``, and the locked bench at head still judges release 2.0.
+The model expects ``ID`` to read 0x5842_030C and judges ``STATUS[4]`` on
+every ``STATUS`` read against the window in which the access may have been
+performed: it may be set only if a swap can have been made since the last
+clear, it must be set if one was certainly made, and no read after a commit
+with no clear since may show bits 0 and 4 both at 0. The twelve runs stay,
+and the new checks sit inside four of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Checks added in release 2.1
+   * - ``+test=swap +seed=2``
+     - The flag is set by a swap and held over five frames. Writes of
+       ``CONTROL`` with [0] = 0, a ``STATUS`` write and a ``COMMIT`` of 0
+       leave it set. ``CONTROL[0]`` clears it, it stays clear over three
+       frames, and a commit of the unchanged map sets it again.
+   * - ``+test=adc_reset``, seeds 4 and 10
+     - With the flag set, an ``adc_clk`` reset in traffic with the port idle
+       clears it. A ``STATUS`` read in the first cycle after the reset reads
+       0, and so does one cut by a reset in mid-read.
+   * - ``+test=reg_reset``, seeds 5 and 12
+     - With the flag set, a ``reg_clk`` reset alone keeps it. A read in the
+       first cycle after the reset and one cut by the reset read 1, and a
+       clear cut more than a cycle after acceptance clears it.
+   * - ``+test=collisions +seed=6 +adc_ns=3.7``
+     - Six unused addresses whose low bits name a ``DELAY`` entry (0x04c,
+       0x0d3, 0x341, 0x3d8, 0x959, 0x6c7) each take a write with a new code,
+       then a ``STATUS`` read (bit 3 set), a read of the address (0) and a
+       read-back of the ``DELAY`` register it aliases (unchanged). Then the
+       bench learns from the port alone how long after acceptance a write
+       and a read are performed, from the frame that a commit reaches and from
+       the pending flag, and places accesses on chosen edges around a swap:
+       a ``STATUS`` read on every edge from three before to three after the
+       swap's edge, and clears one edge before, on (twice) and one after it.
+       A read before the edge must return 0x01 and one at or after it 0x10,
+       and the clears must leave bit 4 at 1, 1 and 0. Each placement is
+       counted and a missed one fails the run, which prints
+       ``reads at -3 to +3: 1 1 1 1 1 1 1; clears at -1, 0, +1: 1 2 1``.
+
+The patch also reads ``$realtime`` into a variable before scaling it, so
+that reset edges are kept clear of clock edges to the picosecond (see
+Limits). In ``collisions`` the register port's rules are now armed.
+
+Five faulty copies of the 2.1 RTL were run against the patched bench, and
+each failed it: the flag set one edge late (from a ``map_swap`` register's
+output), set one edge early, cleared when a clear meets the swap's edge, not
+cleared by the ``adc_clk`` reset, and cleared by any ``CONTROL`` write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check on the 2.1 copy (``xbar_top_v2_1``)
+     - Result
+   * - Bench
+     - 16 of 16 items, latency 47, 100 samples a cycle
+   * - Coverage
+     - 99.24% of lines (261 of 263), 98.91% of branches (91 of 92). Only
+       the ``default`` arm of the register block's state machine is never
+       reached.
+   * - Mutants, draw over all modules
+     - 29 of 30. The survivor inverts a macro's write clock (Limits).
+   * - Mutants, control draw
+     - 20 of 20, one more proved equivalent and replaced. The release 2.0
+       survivor that holds ``group_space`` at 1 in the ``DELAY`` decode is
+       caught, by ``collisions`` and by ``mixed`` seed 8.
+
+``collisions`` grows from 105 to 134 us of simulated time. The placement of
+accesses around a swap needs ``adc_clk`` at about 3 ns or slower, so it runs
+only in ``collisions``, whose clock is 3.7 ns. The bench takes the time of a
+``CONTROL`` write to equal that of a ``COMMIT`` write, from which it learns
+the write lag, and the clears one edge before and after the swap bracket it.
+
 Running the bench
 -----------------
 
@@ -404,12 +486,17 @@ Limits
 * At D = 12 the measured latency is 47 cycles, as the specification states,
   within the locked goal of 50 for ``bench_latency_cycles`` and exactly the
   top's own goal of 47.
-* No run writes an address outside the group space whose low bits match a
-  ``DELAY`` entry, so a decode that let such a write reach a group's delay
-  register would pass. The testbench is locked in release 2.0, and the
-  mutant that shows this stands as a survivor.
-* Verilator evaluates ``$realtime * 1000.0`` in whole nanoseconds, so the
-  bench keeps reset edges clear of clock edges only to the nanosecond. In
-  ``collisions`` seed 6 the release of ``reg_rst_n`` falls on a ``reg_clk``
-  edge, and the register port's rules are never armed in that run. Only the
-  acknowledge count of release 1.1 holds the acknowledges there.
+* In release 2.0 no run writes an address outside the group space whose low
+  bits match a ``DELAY`` entry, so a decode that let such a write reach a
+  group's delay register would pass. The testbench is locked in release 2.0,
+  and the mutant that shows this stands as a survivor there. The release 2.1
+  bench writes six such addresses and catches it.
+* In release 2.0 Verilator evaluates ``$realtime * 1000.0`` in whole
+  nanoseconds, so the bench keeps reset edges clear of clock edges only to
+  the nanosecond. In ``collisions`` seed 6 the release of ``reg_rst_n`` falls
+  on a ``reg_clk`` edge, and the register port's rules are never armed in
+  that run. Only the acknowledge count of release 1.1 holds the acknowledges
+  there. The release 2.1 patch mends this.
+* The bench rounds each clock period to the picosecond with ``int'(x +
+  0.5)``, so every clock runs 1 ps long (8.001 and 3.701 ns). The release 2.1
+  checks allow for it.

@@ -62,8 +62,8 @@ Each run started from release 2.0's final top, in the local build.
 1. Gates took the nearest cluster with their kind, one at a time. The chain
    splice took the net at the first flop's QN. The router's last iteration
    had no violation (11, 1, 1 and 0 in its four passes), but its final check
-   found two at one spot: "1 Min Area
-   on M2, 1 Short on M2" at (106.59, 185.33). The link between the two chain
+   found two at one spot, a minimum-area violation and a short on M2 at
+   (106.59, 185.33). The link between the two chain
    flops ran through a hold cell, ``hold_pad3533097``, and moving the second
    flop's scan input left that cell's output net with one pin and its old
    wiring, which was held and which the new net touched. The splice now takes
