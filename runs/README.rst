@@ -72,6 +72,11 @@ release_2_0, release         slice_group  sign-off  +20.2  0       +7.2   --    
 release_2_0, release         corner_turn  sign-off  +32.0  0       +8.0   --        0    2,023       6.5%
 release_2_0, release         xbar_top     sign-off  +49.4  0       +14.5  --        0    659         7.1%
 release_2_0, release         all          flat      +53.1  0       +7.6   --        --   --          --
+release_2_1, spread gates    xbar_top     5_eco     -219   --      +14.6  --        0    659         7.1%
+release_2_1, whole groups    xbar_top     5_eco     +51.1  0       +14.6  --        0    659         7.1%
+release_2_1, repeater        xbar_top     sign-off  +48.5  0       +14.5  --        0    659         7.1%
+release_2_1, release         xbar_top     sign-off  +48.5  0       +14.5  --        0    659         7.1%
+release_2_1, release         all          flat      +53.1  0       +7.6   --        --   --          --
 ===========================  ===========  ========  =====  ======  =====  ========  ===  ==========  ==========
 
 The areas of the two runs with a 10 ps margin were not kept. The second
@@ -85,4 +90,7 @@ recorded no overflow figure. The release_2_0 rows are told in the run
 record *Closure at 888.8 ps*, where "1.0 at 888.8" times release 1.0's final
 layouts against the 2.0 constraints, apart from the "release" rows: the
 release runs of commits ac9e1e4 and 1e6e632 (run record *Release 2.0*),
-which gave the same figures.
+which gave the same figures. The release_2_1 rows are the metal-only ECO on
+release 2.0's final top (run record *Release 2.1*). Its DRC column is the
+router's count in the scratch route, and its area and hold-cell share are
+release 2.0's, as no cell changed.

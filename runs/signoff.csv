@@ -42,3 +42,18 @@ xbar_top,setup_slack_ns,0.049403
 xbar_top,synth_cells,2035
 xbar_top,timed_endpoints,8202
 xbar_top,wire_length_um,102537
+xbar_top_v2_1,bench_latency_cycles,47
+xbar_top_v2_1,bench_samples_per_cycle,100
+xbar_top_v2_1,cell_area_um2,658.943
+xbar_top_v2_1,core_area_um2,35876.9
+xbar_top_v2_1,die_area_um2,36726.8
+xbar_top_v2_1,excepted_endpoints,228
+xbar_top_v2_1,exceptions,18
+xbar_top_v2_1,hold_slack_ns,0.014537
+xbar_top_v2_1,max_delays_ns,0.8888
+xbar_top_v2_1,period_ns,0.8888
+xbar_top_v2_1,power_mw,155.676
+xbar_top_v2_1,setup_slack_ns,0.048451
+xbar_top_v2_1,synth_cells,2040
+xbar_top_v2_1,timed_endpoints,8204
+xbar_top_v2_1,wire_length_um,102846
