@@ -883,9 +883,10 @@ handoff: $(BUILD)/xbar_top/xbar_top.gds $(ABSTRACT_xbar_top) $(foreach partition
 	@cd $(HANDOFF) && find . -type f | sort | sed 's|^\./||'
 
 # README PICTURE
-# doc/layout.png is drawn from the merged GDS and committed with the README.
-# The top's DEF gives the bus and clock nets, the corner turn's DEF its macros.
-PICTURE_INPUTS := $(BUILD)/xbar_top/xbar_top.gds $(BUILD)/xbar_top/6_final.def $(BUILD)/corner_turn/6_final.def
+# doc/layout.png is drawn from the merged GDS of release 2.1 and committed
+# with the README. The top's DEF gives the bus and clock nets, the corner
+# turn's DEF its macros.
+PICTURE_INPUTS := $(BUILD)/v2_1/xbar_top/xbar_top.gds $(BUILD)/v2_1/xbar_top/6_final.def $(BUILD)/corner_turn/6_final.def
 
 .PHONY: picture
 picture: $(PICTURE_INPUTS) scripts/layout_picture.py
