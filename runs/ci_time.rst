@@ -201,6 +201,39 @@ threads) ran beside it for its first eleven minutes or so::
     ci: 15:41:03 to 15:55:47, 884 s in all
     ci: 32 passed, 0 failed
 
+Release 2.1
+-----------
+
+Release 2.1 adds four steps: ``v2.1-src`` writes the patched copy of the
+sources, and ``v2.1-bench``, ``v2.1-coverage`` and ``v2.1-mutants`` run
+sign-off's function checks on it, with one, one and three threads as the
+same runs of release 2.0. A clean clone of commit 1d93e1e ran ``.ci/run``
+with an empty home folder, beside the locked limits, on an otherwise idle
+machine::
+
+    ci: 20:03:50 to 20:16:56, 786 s in all
+    ci: 36 passed, 0 failed
+
+=============================  =====  ========  =======
+Step                           Start  Seconds   Threads
+=============================  =====  ========  =======
+v2.1-coverage                  0      786       1
+ci-coverage-corner_turn        0      777       1
+ci-coverage-slice_group        0      776       1
+ci-coverage-xbar_top           0      772       1
+ci-mutants-xbar_top            0      648       3
+v2.1-mutants                   5      603       3
+ci-mutants-slice_group         0      577       1
+v2.1-bench                     328    417       1
+ci-bench-slice_group           0      376       1
+ci-early-slice_group           370    327       1
+other steps                    0      0 to 337  1
+=============================  =====  ========  =======
+
+The four coverage runs bound the run at 13.1 minutes, within the 20-minute
+aim. The release 2.0 runs above were measured on other machines, so their
+totals are no measure of what the four steps cost.
+
 A run with failures
 -------------------
 

@@ -97,3 +97,64 @@ sign-off, against +49.4 and +14.5 ps for release 2.0. Its frozen check passed
 all 15 items, with 0 cells added, removed, moved or resized and 26 nets
 routed again. The drawn masks that differ from release 2.0 are V1, M2, V2,
 M3, V3, M4, V4 and M5 (``make v2.1-masks``).
+
+Sign-off from a clean clone
+---------------------------
+
+A clean clone of commit e24d828 with an empty build folder, beside the
+locked limits, ran ``make signoff`` (68 minutes). It built every level of
+release 2.0 from RTL to GDS, signed off the three levels, ran the own checks
+and wrote the 2.0 hand-off views, then made the ECO in ``build/v2_1``, signed
+off ``xbar_top_v2_1``, ran the own checks, proofs and self-tests on the 2.1
+folder and wrote its hand-off views::
+
+    SIGNOFF PASS corner_turn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS slice_group: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS xbar_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: release 2.0 passed at every level with every own check
+      masks changed: V1, M2, V2, M3, V3, M4, V4, M5
+    SIGNOFF PASS xbar_top_v2_1: 30 passed; not applicable: antenna, rebuilt, faults, record
+      xbar_top: NOT-EQUIVALENT (exit 1) (3.9 s, .../build/v2_1/xbar_top/equiv_selftest)
+      v2.1-equiv-selftest: release 2.0's top differs from the 2.1 RTL, as it must
+    signoff: v2.1-floorplan-selftest passed
+      xbar_top: EQUIVALENT (exit 0) ... (6.5 s, .../build/v2_1/xbar_top/equiv)
+    signoff: release 2.1 passed with every own check
+    signoff: releases 2.0 and 2.1 passed at every level with every own check
+
+Release 2.0's figures came out as recorded, and its top's final DEF equals
+that of the release 2.0 build of commit 1e6e632 byte for byte. The 2.1 top's
+final DEF equals that of the local runs above. The run recorded the figures
+of ``xbar_top_v2_1`` into ``runs/signoff.csv``, which commit 6a1bd72 took up.
+
+The 2.1 sign-off ran every check but antenna, for which the kit has no rules.
+Its frozen check passed all 15 items (0 cells added, removed, moved or
+resized, 26 nets routed again), the bench passed 16 of 16 items, the gate
+runs 24 of 24 on the synthesized and final netlists, coverage 3 of 3, the
+mutant draw 2 of 2 (29 of 30, 20 of 20), and the level check found both
+partitions' whole runs on this GDS. The own checks on the 2.1 folder:
+
+===============================  ==============================================
+Check                            Result
+===============================  ==============================================
+flat timing, both modes          30 of 30: setup +53.1 ps (SS), hold +7.6 ps
+                                 (FF) and +23.5 ps (SS)
+scan flush                       24 of 24 chains, chain 21 with 282 flops
+four-state run                   20 of 20
+targets                          10 of 10: top hold cells 7.1% (46.9 of
+                                 658.9 um2), SLVT 27 cells, latency 47
+clock tree                       5 of 5: tap arrivals within 4 ps, insertion
+                                 337 ps, skew 50 ps over 23,789 sinks
+budget table on the routed top   120 of 120
+floorplan checks                 11, 14 and 12 of each, the top's chains traced
+                                 through the flag's scan mux
+===============================  ==============================================
+
+Power at TT is 155.7 mW and the static drop 1.32% at the top, as in release
+2.0 (estimates, as the register files have a typical-only view).
+
+CI
+--
+
+A clean clone of commit 1d93e1e ran ``.ci/run`` with an empty home folder on
+an otherwise idle machine: 36 of 36 steps passed in 786 s, the four release
+2.1 steps among them (run record *CI run time*).
