@@ -187,7 +187,9 @@ RELEASE=1.1`` builds those of release 1.1 into
 ``build/release/1.1/build/v1_1/handoff``. Releases 1.1 and 2.1 are ECOs on
 the top alone, so their partition files are those of 1.0 and 2.0 byte for
 byte, and only the top's GDS, Liberty, netlist, SPEF, constraints and spare
-list are new. Their ports, pins and outline are unchanged.
+list are new. Their ports, pins and outline are unchanged. Release 2.1's top
+LEF holds the same pins, shapes and blockages as 2.0's, with the two supply
+pins written first.
 
 Release 2.1 is a metal-only change of release 2.0. Against 2.0's GDS it
 changes the masks V1, M2, V2, M3, V3, M4, V4 and M5 of the top, and no other

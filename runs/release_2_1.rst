@@ -152,6 +152,21 @@ floorplan checks                 11, 14 and 12 of each, the top's chains traced
 Power at TT is 155.7 mW and the static drop 1.32% at the top, as in release
 2.0 (estimates, as the register files have a typical-only view).
 
+The flag's own paths, timed on the same final top with its extracted
+parasitics (local build, whose final DEF equals the clean clone's):
+
+==============================================  =========  ========
+Path                                            Mode       Slack
+==============================================  =========  ========
+into the flag's D, setup at SS                  func       +193.3
+into the flag's D, hold at FF                   func       +84.1
+chain link into the flag's D, hold at FF        shift      +32.4
+flag's QN into the next chain flop, hold at FF  shift      +62.4
+==============================================  =========  ========
+
+No hold cell was needed on either new link, so the top's hold cells stay at
+7.1%, 5.8 um2 under the 8% target.
+
 CI
 --
 
