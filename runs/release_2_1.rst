@@ -167,6 +167,30 @@ flag's QN into the next chain flop, hold at FF  shift      +62.4
 No hold cell was needed on either new link, so the top's hold cells stay at
 7.1%, 5.8 um2 under the 8% target.
 
+Release run
+-----------
+
+On the same build, at commit 1d93e1e, which adds the record of
+``xbar_top_v2_1`` and the run records and CI's package check to e24d828,
+``make signoff SIGNOFF_FLAGS=--release`` ran sign-off with the release bars,
+which allow nothing open and compare the lock and the recorded figures (47
+minutes). The build stages found their inputs unchanged and were not run
+again::
+
+    SIGNOFF PASS corner_turn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS slice_group: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: release 2.0 passed at every level with every own check
+      masks changed: V1, M2, V2, M3, V3, M4, V4, M5
+    SIGNOFF PASS xbar_top_v2_1: 31 passed; not applicable: antenna, rebuilt, faults
+      v2.1-equiv-selftest: release 2.0's top differs from the 2.1 RTL, as it must
+    signoff: v2.1-floorplan-selftest passed
+    signoff: v2.1-equiv passed
+    signoff: release 2.1 passed with every own check
+    signoff: releases 2.0 and 2.1 passed at every level with every own check
+
+Tag ``v2.1`` is on commit 1d93e1e.
+
 CI
 --
 
