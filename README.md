@@ -57,9 +57,10 @@ empty.
 
 Release 2.0 (commit 1e6e632, tag `v2.0`) stays signed off ([Release
 2.0](runs/release_2_0.rst)), and `make signoff` still builds and signs it
-off first, from the RTL, testbench and flow at head. Releases 1.0 (commit 7798c47, tag `v1.0`) and 1.1 (commit
-38423e0, tag `v1.1`) at 1.0625 GHz stay signed off, and `make release`
-builds either again from its own commit (section Earlier releases).
+off first, from the RTL, testbench and flow at head. Releases 1.0 (commit
+7798c47, tag `v1.0`) and 1.1 (commit 38423e0, tag `v1.1`) at 1.0625 GHz stay
+signed off, and `make release` builds either again from its own commit
+(section Earlier releases).
 
 Release 2.1 against release 2.0:
 
@@ -125,9 +126,9 @@ Known weaknesses, none of which fails a check:
 Figures are release 2.0's, from `make signoff` in a clean clone of commit
 1e6e632 with an empty build folder ([Release 2.0](runs/release_2_0.rst)).
 Release 2.1 changes only the top's metal, and its run gave the same figures
-for every row but the top's setup slack (+48.5 against +49.4 ps), with the
-ECO's own figures in section Status.
-Setup is at SS (0.63 V, 100 C), hold at FF, with extracted parasitics and 5%
+for every row but two: the top's setup slack (+48.5 against +49.4 ps) and
+its spare cells, of which 11 are in use in 2.1. The ECO's own figures are in
+section Status. Setup is at SS (0.63 V, 100 C), hold at FF, with extracted parasitics and 5%
 OCV. Figures on paths through the register-file macros, and every power and
 IR-drop figure, rest on the macros' typical-only view and are estimates.
 
