@@ -234,6 +234,13 @@ The four coverage runs bound the run at 13.1 minutes, within the 20-minute
 aim. The release 2.0 runs above were measured on other machines, so their
 totals are no measure of what the four steps cost.
 
+A clean clone of commit e3a6105, which changes only documents and records
+since 1d93e1e, ran ``.ci/run`` the same way an hour later. Every step was
+faster, the coverage runs by about 40%, and the reason was not looked into::
+
+    ci: 21:09:07 to 21:16:57, 470 s in all
+    ci: 36 passed, 0 failed
+
 A run with failures
 -------------------
 

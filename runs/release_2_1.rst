@@ -196,4 +196,5 @@ CI
 
 A clean clone of commit 1d93e1e ran ``.ci/run`` with an empty home folder on
 an otherwise idle machine: 36 of 36 steps passed in 786 s, the four release
-2.1 steps among them (run record *CI run time*).
+2.1 steps among them. A clean clone of e3a6105 passed 36 of 36 again, in
+470 s (run record *CI run time*).
