@@ -15,6 +15,7 @@ module reg_block (
   output reg [31:0] read_data,      // held for reg_clk until the next read
   input             swap_pending,
   input             swap_busy,
+  input             swap_now,       // a map swap is made at this edge
   input      [31:0] frame_count,
   output            commit,
   output reg [3:0]  cfg_write,
@@ -175,6 +176,19 @@ module reg_block (
       sticky <= sticky | {flag_unused || flag_read_only, flag_delay, flag_map};
   end
 
+  // SWAP FLAG
+  // Set on the edge that makes a map swap, the one at which swap_pending falls, so that no
+  // read after a made swap shows both STATUS[0] and STATUS[4] at 0. A clear on that edge
+  // leaves it set.
+  reg swap_made;
+
+  always @(posedge adc_clk) begin
+    if (!rst_n)
+      swap_made <= 1'b0;
+    else
+      swap_made <= swap_now || (swap_made && !clear_sticky);
+  end
+
   // SNAPSHOT
   wire take_snapshot = execute && access_write && is_control && access_wdata[1];
   wire snapshot_enable = !rst_n || take_snapshot;
@@ -214,7 +228,7 @@ module reg_block (
     else if (is_id)
       read_value = `XBAR_ID_VALUE;
     else if (is_status)
-      read_value = {28'd0, sticky, swap_pending};
+      read_value = {27'd0, swap_made, sticky, swap_pending};
     else if (is_commit)
       read_value = {31'd0, swap_pending};
     else if (is_snapshot)

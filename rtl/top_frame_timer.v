@@ -12,6 +12,7 @@ module top_frame_timer (
   output            swap_busy,      // shadow writes must wait
   output reg [31:0] frame_count,
   output reg [3:0]  map_swap,       // one copy per group
+  output            swap_now,       // the edge that loads map_swap, for the sticky swap flag
   output reg        frame_start
 );
 
@@ -67,7 +68,7 @@ module top_frame_timer (
   // A commit made at the edge that loads map_swap still joins this frame's swap, so only
   // commits from the row 30 edge on wait for the next frame.
   wire swap_request = swap_pending || commit;
-  wire swap_now = swap_request && row == ROW_SWAP;
+  assign swap_now = swap_request && row == ROW_SWAP;
 
   always @(posedge adc_clk) begin
     if (!rst_n) begin

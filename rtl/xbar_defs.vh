@@ -28,6 +28,6 @@
 `define XBAR_CFG_SHADOW     7'h00     // 25 entries
 `define XBAR_CFG_ACTIVE     7'h20     // 25 entries
 `define XBAR_CFG_DELAY      7'h40     // 26 entries
-`define XBAR_ID_VALUE       {16'h5842, 8'h02, 8'd`XBAR_DEPTH}
+`define XBAR_ID_VALUE       {16'h5842, 8'h03, 8'd`XBAR_DEPTH}
 
 `endif

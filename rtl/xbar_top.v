@@ -55,6 +55,7 @@ module xbar_top (
   wire [31:0]                 frame_count;
   wire                        commit;
   wire                        swap_pending;
+  wire                        swap_now;
   wire                        swap_busy;
   wire                        adc_ready;
   wire                        adc_ack;
@@ -206,6 +207,7 @@ module xbar_top (
     .swap_busy    (swap_busy),
     .frame_count  (frame_count),
     .map_swap     (map_swap),
+    .swap_now     (swap_now),
     .frame_start  (frame_start)
   );
 
@@ -223,6 +225,7 @@ module xbar_top (
     .read_data    (adc_read_data),
     .swap_pending (swap_pending),
     .swap_busy    (swap_busy),
+    .swap_now     (swap_now),
     .frame_count  (frame_count),
     .commit       (commit),
     .cfg_write    (cfg_write),

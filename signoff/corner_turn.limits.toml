@@ -22,8 +22,16 @@ period_ns = 4.0
 uncertainty_ns = [0.008, 0.028]
 
 [power]
+mode = "func"
+corner = "TT"
+workload = "+test=workload +seed=1"     # the sustained workload over its whole run, as in release 2.0
 macro_mw = { fakeregfile_64x64 = 1.5 }   # estimate for each macro, as the specification assumes
 
 [[goal]]
 figure = "die_area_um2"
 max = 9527                       # outline at RTL freeze, from 50% utilization
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 15.45                      # standard cells at TT, 5.2% below release 2.0's 16.29 mW

@@ -9,6 +9,11 @@ ir_drop_pct = 1.0                  # partition's share of 2.5% per rail
 top_layer = "M5"
 top_supply_layer = "M5"
 
+[power]
+mode = "func"
+corner = "TT"
+workload = "+test=workload +seed=1"     # the sustained workload over its whole run, as in release 2.0
+
 [[timing.clock]]
 name = ["adc_clk"]
 modes = ["func"]
@@ -24,3 +29,8 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "die_area_um2"
 max = 5781                       # outline at RTL freeze, from 52% utilization
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 8.85                       # standard cells at TT, 15% below release 2.0's 10.41 mW

@@ -9,6 +9,11 @@ ir_drop_pct = 1.5                  # top grid's share of 2.5% per rail; partitio
 top_layer = "M7"
 top_supply_layer = "M9"
 
+[power]
+mode = "func"
+corner = "TT"
+workload = "+test=workload +seed=1"     # the sustained workload over its whole run, as in release 2.0
+
 [timing]
 max_delay_ns = 0.8888              # crossings and asynchronous inputs: one adc_clk period
 
@@ -68,3 +73,7 @@ max = 50                           # 38 + D at the frozen delay-line depth D = 1
 [[goal]]
 figure = "die_area_um2"
 max = 36727                        # outline at RTL freeze, from the partitions' utilization
+
+[[goal]]
+figure = "power_mw"
+max = 149.3                      # whole block at TT: standard cells 10% below release 2.0's 63.37 mW, macros as locked

@@ -13,7 +13,7 @@ package xbar_model_pkg;
   localparam int MARGIN  = 2;                   // edges of slack on register-side timing
   localparam int FIRST_BEAT = DEPTH + 11;       // engine 0, beat 0 of frame 0
   localparam int DLOG    = 8;                   // delay changes kept per slice
-  localparam bit [31:0] ID_VALUE = {16'h5842, 8'h02, 8'(DEPTH)};   // version 0x02
+  localparam bit [31:0] ID_VALUE = {16'h5842, 8'h03, 8'(DEPTH)};   // version 0x03
 
   // ADDRESS DECODE
   typedef enum int {R_ID, R_CONTROL, R_STATUS, R_COMMIT, R_SNAPSHOT,
@@ -65,6 +65,11 @@ package xbar_model_pkg;
   // Edge at which the tap registers load row 30 of frame f - 1, where map_swap is sampled for frame f.
   function automatic int swap_edge(int f);
     return DEPTH + 32 * f - 1;
+  endfunction
+
+  // Edge at which the top loads map_swap for frame f, ends the pending flag and sets STATUS[4].
+  function automatic int made_edge(int f);
+    return swap_edge(f) - 1;
   endfunction
 
   // First frame that a commit performed at edge x can reach.
@@ -212,6 +217,8 @@ package xbar_model_pkg;
     bit       shadow_maybe [4][SLOTS];
     int       dcode [4][SLICES];
     bit [3:1] flags;
+    int       clear_lo;     // window of the last CONTROL[0] write
+    int       clear_hi;
     int       snap_lo;
     int       snap_hi;
     bit [31:0] last_rdata;
@@ -292,6 +299,8 @@ package xbar_model_pkg;
         end
       end
       flags = 0;
+      clear_lo = -NEVER;
+      clear_hi = -NEVER;
       snap_lo = 0;
       snap_hi = 0;
       tl_from.delete();
@@ -560,6 +569,36 @@ package xbar_model_pkg;
       return 0;
     endfunction
 
+    // STATUS[4]: could be set for a read performed within [lo, hi]. A swap made on the edge of
+    // the clear keeps the flag.
+    function bit made_possible(int lo, int hi);
+      foreach (commits[i]) begin
+        int first = made_edge(commits[i].s_lo);
+        int last = commits[i].s_hi >= NEVER - 64 ? NEVER : made_edge(commits[i].s_hi);
+        if (first < hi + MARGIN && last >= clear_lo - MARGIN)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // STATUS[4]: set at every edge of [lo, hi].
+    function bit made_certain(int lo, int hi);
+      foreach (commits[i]) begin
+        if (commits[i].c_hi != NEVER && commits[i].s_hi < NEVER - 64 &&
+            made_edge(commits[i].s_hi) < lo - MARGIN && made_edge(commits[i].s_lo) >= clear_hi + MARGIN)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // A commit performed before [lo, hi] and after the last clear leaves STATUS[0] or STATUS[4] set.
+    function bit swap_owed(int lo);
+      foreach (commits[i])
+        if (commits[i].c_hi != NEVER && commits[i].c_hi < lo && clear_hi < commits[i].c_lo)
+          return 1;
+      return 0;
+    endfunction
+
     // A valid SHADOW write presented while a swap was certainly pending is held until the swap.
     function void held_check(access a);
       foreach (commits[i]) begin
@@ -644,8 +683,11 @@ package xbar_model_pkg;
       kind = decode(a.addr, g, idx);
       case (kind)
         R_CONTROL: begin
-          if (a.wdata[0])
+          if (a.wdata[0]) begin
             flags = 0;
+            clear_lo = a.x_lo;
+            clear_hi = a.x_hi;
+          end
           if (a.wdata[1]) begin
             snap_lo = frame_count(a.x_lo - MARGIN);
             snap_hi = frame_count(a.x_hi + MARGIN);
@@ -688,7 +730,18 @@ package xbar_model_pkg;
         R_STATUS, R_COMMIT: begin
           bit [31:0] fixed;
           fixed = kind == R_STATUS ? {28'd0, flags, 1'b0} : 32'd0;
-          if ((rdata & ~32'd1) !== fixed)
+          if (kind == R_STATUS) begin
+            if ((rdata & ~32'h11) !== fixed)
+              fail($sformatf("%s, expected 0x%08h apart from bits 0 and 4", what, fixed));
+            if (rdata[4] === 1'b1 && !made_possible(a.x_lo, a.x_hi))
+              fail($sformatf("%s: swap flag set with no swap since the last clear", what));
+            if (rdata[4] === 1'b0 && made_certain(a.x_lo, a.x_hi))
+              fail($sformatf("%s: swap flag clear after a swap made since the last clear", what));
+            if (rdata[4] !== 1'b0 && rdata[4] !== 1'b1)
+              fail($sformatf("%s: unknown swap flag", what));
+            if (rdata[0] === 1'b0 && rdata[4] === 1'b0 && swap_owed(a.x_lo))
+              fail($sformatf("%s: neither pending nor made after a commit with no clear since", what));
+          end else if ((rdata & ~32'd1) !== fixed)
             fail($sformatf("%s, expected 0x%08h apart from bit 0", what, fixed));
           if (rdata[0] === 1'b1 && !pend_possible(a.x_lo, a.x_hi))
             fail($sformatf("%s: swap pending with no commit outstanding", what));
