@@ -492,10 +492,10 @@ check-spares-selftest: $(BUILD)/slice_group/3_place.odb
 CI_CORES := 15
 CI_LOG_DIR := $(BUILD)/ci/steps
 
-CI_STEPS := ci-tools v2.1-src ci-lock \
-  $(addprefix ci-coverage-,$(LEVELS)) v2.1-coverage \
-  ci-mutants-xbar_top v2.1-mutants ci-mutants-slice_group ci-mutants-corner_turn \
-  $(addprefix ci-bench-,$(LEVELS)) v2.1-bench \
+CI_STEPS := ci-tools ci-lock \
+  $(addprefix ci-coverage-,$(LEVELS)) \
+  ci-mutants-xbar_top ci-mutants-slice_group ci-mutants-corner_turn \
+  $(addprefix ci-bench-,$(LEVELS)) \
   $(foreach level,$(CI_PLACED),synth-$(level) place-$(level)) synth-xbar_top \
   $(addprefix ci-early-,$(LEVELS)) \
   place-selftest check-spares-selftest $(addprefix equiv-,$(LEVELS)) equiv-selftest \
@@ -504,23 +504,20 @@ CI_STEPS := ci-tools v2.1-src ci-lock \
 
 # THREAD PLAN
 # A coverage run spends most of its time compiling one file of the testbench,
-# so it gets one thread. The top's mutant runs, of release 2.0 and of the 2.1
-# copy, repeat the bench's runs for each of about 50 mutants and get three
-# each. On 15 threads the coverage and mutant runs start at once, and the
+# so it gets one thread. The top's mutant run repeats the bench's runs for
+# each of about 50 mutants and gets three. On 15 threads the coverage and mutant runs start at once, and the
 # bench runs, synthesis and layout steps take the threads of the first runs
 # to end.
 CI_THREADS_ci-mutants-xbar_top := 3
-CI_THREADS_v2.1-mutants := 3
 ci_threads = $(or $(CI_THREADS_$(1)),1)
 
 # STEP NEEDS
 # A level's checks read the last netlist or DEF that CI builds of it. The
 # corner turn's floorplan follows the group's outline, so its placement waits
-# for the group's. The release 2.1 runs read the patched copy of the sources.
+# for the group's.
 ci_last_stage = $(if $(filter $(1),$(CI_PLACED)),place-$(1),synth-$(1))
 
 $(foreach step,$(filter-out ci-tools,$(CI_STEPS)),$(eval CI_NEEDS_$(step) := ci-tools))
-$(foreach part,bench coverage mutants,$(eval CI_NEEDS_v2.1-$(part) += v2.1-src))
 $(foreach level,$(CI_PLACED),$(eval CI_NEEDS_place-$(level) += synth-$(level)))
 $(foreach level,$(LEVELS),$(foreach check,equiv ci-early, \
   $(eval CI_NEEDS_$(check)-$(level) += $(call ci_last_stage,$(level)))))
@@ -795,7 +792,7 @@ SIGNOFF_CHECKS = flat-timing check-own budget-table check-floorplan-slice_group 
   check-floorplan-xbar_top
 OWN_CHECK_STAGE := CHECK_STAGE=6_final CLOCK_STAGE=6_final BUDGET_STAGE=6_final
 
-.PHONY: signoff signoff-2.0 signoff-build signoff-checks $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff signoff-build signoff-checks $(addprefix signoff-,$(LEVELS))
 
 # $(call signoff_steps,GROUPS) runs the groups one after another and the
 # steps of a group, joined by +, side by side. A failed step is listed in
@@ -804,24 +801,17 @@ signoff_steps = mkdir -p $(BUILD)/signoff; \
   step() { \
     if $(MAKE) --no-print-directory $$1 > $(BUILD)/signoff/$$1.log 2>&1; then echo "signoff: $$1 passed"; \
     else echo "signoff: $$1 failed"; echo $$1 >> $(BUILD)/signoff/failed.txt; fi; \
-    grep -E '^(SIGNOFF|ci:|[0-9]+ passed|signoff-checks:|masks changed:|v2.1-equiv-selftest:|xbar_top: (NOT-)?EQUIVALENT)' $(BUILD)/signoff/$$1.log | tail -n 12 | sed 's/^/  /'; }; \
+    grep -E '^(SIGNOFF|ci:|[0-9]+ passed|signoff-checks:)' $(BUILD)/signoff/$$1.log | tail -n 12 | sed 's/^/  /'; }; \
   $(foreach group,$(1),$(foreach name,$(subst +, ,$(group)),step $(name) &) wait;) \
   if [ -s $(BUILD)/signoff/failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(BUILD)/signoff/failed.txt)"; exit 1; fi
 
-# Release 2.0 first, then the ECO of release 2.1 on its top
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-2.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-2.1 || status=1; \
-	test $$status -eq 0 && echo "signoff: releases 2.0 and 2.1 passed at every level with every own check"
-
-signoff-2.0:
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/failed.txt
 	@echo "signoff: signoff-build"
 	@$(MAKE) --no-print-directory signoff-build || echo signoff-build >> $(BUILD)/signoff/failed.txt
 	@$(call signoff_steps,signoff-slice_group+signoff-corner_turn signoff-xbar_top+signoff-checks+handoff)
-	@echo "signoff: release 2.0 passed at every level with every own check"
+	@echo "signoff: release 3.0 passed at every level with every own check"
 
 signoff-build:
 	$(MAKE) --no-print-directory -j 2 final-slice_group final-corner_turn
@@ -883,32 +873,49 @@ handoff: $(BUILD)/xbar_top/xbar_top.gds $(ABSTRACT_xbar_top) $(foreach partition
 	@cd $(HANDOFF) && find . -type f | sort | sed 's|^\./||'
 
 # README PICTURE
-# doc/layout.png is drawn from the merged GDS of release 2.1 and committed
+# doc/layout.png is drawn from the merged GDS and committed
 # with the README. The top's DEF gives the bus and clock nets, the corner
 # turn's DEF its macros.
-PICTURE_INPUTS := $(BUILD)/v2_1/xbar_top/xbar_top.gds $(BUILD)/v2_1/xbar_top/6_final.def $(BUILD)/corner_turn/6_final.def
+PICTURE_INPUTS := $(BUILD)/xbar_top/xbar_top.gds $(BUILD)/xbar_top/6_final.def $(BUILD)/corner_turn/6_final.def
 
 .PHONY: picture
 picture: $(PICTURE_INPUTS) scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_INPUTS) $(KIT_DIR)/lef/$(MACROS_corner_turn).lef doc/layout.png 720
+
+# MASKS AGAINST RELEASE 2.1
+# The drawn layers on which the merged GDS differs from release 2.1's, as
+# built by make release RELEASE=2.1, for the integration notes.
+V21_GDS ?= $(BUILD)/release/2.1/$(BUILD)/v2_1/xbar_top/xbar_top.gds
+
+.PHONY: mask-diff
+mask-diff: $(BUILD)/xbar_top/xbar_top.gds scripts/mask_diff.py
+	@test -f $(V21_GDS) || { echo "mask-diff: $(V21_GDS) is missing, make release RELEASE=2.1 builds it"; exit 1; }
+	@mkdir -p $(BUILD)/xbar_top/reports
+	$(PYTHON_EXE) scripts/mask_diff.py $(V21_GDS) $< $(KIT_DIR)/KLayout/asap7.lyp > $(BUILD)/xbar_top/reports/mask_diff.txt
+	@tail -n 1 $(BUILD)/xbar_top/reports/mask_diff.txt
 
 # EARLIER RELEASES
 # make release RELEASE=1.0 extracts the release's commit into build/release/1.0
 # and runs that commit's own sign-off target there, on its own Makefile, so
 # the build stays inside that folder. The commit is named by its hash, as a
 # clone need not carry the tags.
-RELEASES := 1.0 1.1
+RELEASES := 1.0 1.1 2.0 2.1
 RELEASE_COMMIT_1.0 := 7798c47c52c9b3158d78c99bed700835fff2e0cb
 RELEASE_TARGET_1.0 := signoff
 RELEASE_COMMIT_1.1 := 38423e07f8cb3cfba2633a17178c4f44b252cd83
 RELEASE_TARGET_1.1 := signoff-1.1
+RELEASE_COMMIT_2.0 := 1e6e63240f8138d22bfd41517fe0be00d2a76a0d
+RELEASE_TARGET_2.0 := signoff
+RELEASE_COMMIT_2.1 := 1d93e1e822792a20261f00132aab517ba635d81a
+RELEASE_TARGET_2.1 := signoff
 RELEASE_DIR = $(BUILD)/release/$(RELEASE)
 
 # The release's make gets SIGNOFF_FLAGS from this one's command line and no
-# other setting. Its lock check finds no ../shared/lock beside the folder and
-# compares nothing, so each release is judged on the limits of its own
-# commit. Beside the project the same check would hold them to the current
-# grade and fail.
+# other setting. Inside the build folder its lock check finds no lock to
+# compare against, so each release is judged on the limits of its own commit.
+# Beside the project the same check would hold it to the current limits and
+# fail. Release 2.1's own sign-off target builds release 2.0 first and makes
+# its ECO on that top.
 COMMAND_LINE_VARIABLES = $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),$(variable)))
 
 # Called by a name other than MAKE, so that make -n prints the release's build
@@ -926,152 +933,3 @@ release:
 	cd $(RELEASE_DIR) && env -u MAKEFLAGS -u MFLAGS $(addprefix -u ,$(COMMAND_LINE_VARIABLES)) \
 	  $(RELEASE_MAKE) --no-print-directory $(RELEASE_TARGET_$(RELEASE)) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
-# RELEASE 2.1
-# A metal-only ECO on release 2.0's routed top: the sticky swap flag STATUS[4]
-# and ID version 0x03, built from the top's spare cells and new wiring on M1
-# to M5. The patches in eco/2.1 are applied to a copy of the sources, never to
-# rtl/ or tb/, and the copy is synthesized as the reference of the ECO's
-# netlist. The partitions stay those of release 2.0.
-ifndef PREBUILT
-V21_BUILD := $(BUILD)/v2_1
-V21_SRC := $(V21_BUILD)/src
-V21_PATCHES := eco/2.1/rtl.patch $(wildcard eco/2.1/tb.patch)
-V21_SCRIPTS := eco/2.1/eco.tcl eco/2.1/route.tcl eco/2.1/splice.tcl eco/2.1/import.tcl
-
-$(V21_BUILD)/src.sha: FORCE
-	@$(STAMP) $@ $(sort $(wildcard rtl/* tb/*)) design.json $(V21_PATCHES) scripts/eco_design.tcl
-
-$(V21_SRC)/design.json: $(V21_BUILD)/src.sha
-	rm -rf $(V21_SRC)
-	mkdir -p $(V21_SRC)
-	cp -r rtl tb design.json $(V21_SRC)/
-	$(foreach patch,$(V21_PATCHES),patch -s -d $(V21_SRC) -p1 < $(patch) &&) true
-	tclsh scripts/eco_design.tcl $(V21_SRC)/design.json $(V21_SRC) $@.tmp
-	mv $@.tmp $@
-
-.PHONY: v2.1-src v2.1-synth v2.1-function v2.1-bench v2.1-coverage v2.1-mutants
-v2.1-src: $(V21_SRC)/design.json
-
-v2.1-synth $(V21_BUILD)/xbar_top/1_synth.v: $(V21_SRC)/design.json FORCE
-	$(MAKE) --no-print-directory BUILD=$(V21_BUILD) RTL_DIR=$(V21_SRC)/rtl synth-xbar_top
-
-v2.1-function: v2.1-bench v2.1-coverage v2.1-mutants
-
-v2.1-bench v2.1-coverage v2.1-mutants: v2.1-%: $(V21_SRC)/design.json
-	$(call function_run,signoff/xbar_top_v2_1.toml,$*,$(BUILD)/ci/xbar_top_v2_1)
-
-# THE ECO
-# On release 2.0's final top, whose partitions the 2.1 folder links to: the
-# edit on the spares, the route of the changed nets in a scratch session, the
-# splice of their wiring into the edited DEF, and the spliced layout read
-# back and timed. The final stage then writes its views.
-V21_STAGE_ENV = LEVEL=xbar_top BUILD_DIR=$(V21_BUILD)/xbar_top MACROS= PARTITIONS="$(PARTITIONS_xbar_top)"
-V21_START := $(addprefix $(BUILD)/xbar_top/,6_final.odb spares.txt scan_chains.txt)
-
-$(V21_BUILD)/xbar_top/5_eco.sha: $(BUILD)/xbar_top/6_final.odb FORCE
-	@mkdir -p $(dir $@)
-	@$(STAMP) $@ $(V21_START) $(V21_SCRIPTS) $(TOP_STAGE_FILES)
-
-$(V21_BUILD)/xbar_top/5_eco.odb: $(V21_BUILD)/xbar_top/5_eco.sha
-	@echo "ECO of xbar_top for release 2.1"
-	@mkdir -p $(V21_BUILD)/xbar_top/logs
-	$(foreach partition,$(PARTITIONS_xbar_top),ln -sfn ../$(partition) $(V21_BUILD)/$(partition) &&) true
-	$(V21_STAGE_ENV) START_DB=$(word 1,$(V21_START)) START_SPARES=$(word 2,$(V21_START)) START_CHAINS=$(word 3,$(V21_START)) \
-	  $(PNR_RUN) eco/2.1/eco.tcl > $(V21_BUILD)/xbar_top/logs/eco.log 2>&1
-	$(V21_STAGE_ENV) $(PNR_RUN) eco/2.1/route.tcl > $(V21_BUILD)/xbar_top/logs/eco_route.log 2>&1
-	tclsh eco/2.1/splice.tcl $(addprefix $(V21_BUILD)/xbar_top/,5_eco_edit.def 5_eco_scratch.def eco_nets.txt 5_eco_spliced.def)
-	$(V21_STAGE_ENV) $(PNR_RUN) eco/2.1/import.tcl > $(V21_BUILD)/xbar_top/logs/eco_import.log 2>&1
-	@cat $(V21_BUILD)/xbar_top/reports/eco_summary.txt
-
-$(V21_BUILD)/xbar_top/6_final.odb: $(V21_BUILD)/xbar_top/5_eco.odb flow/stages/final.tcl
-	@echo "final stage of xbar_top for release 2.1"
-	$(V21_STAGE_ENV) $(PNR_RUN) flow/stages/final.tcl > $(V21_BUILD)/xbar_top/logs/6_final.log 2>&1
-	@cat $(V21_BUILD)/xbar_top/reports/6_final_summary.txt
-
-$(addprefix $(V21_BUILD)/xbar_top/,6_final.def 6_final.v 6_final_SS.spef 6_final_FF.spef): $(V21_BUILD)/xbar_top/6_final.odb
-
-.PHONY: v2.1-eco v2.1-final v2.1-gds
-v2.1-eco: $(V21_BUILD)/xbar_top/5_eco.odb
-v2.1-final: $(V21_BUILD)/xbar_top/6_final.odb
-
-$(eval $(call top_gds_rules,$(V21_BUILD)))
-v2.1-gds: $(V21_BUILD)/xbar_top/xbar_top.gds
-
-# CHECKS AND HAND-OFF OF 2.1
-# The own checks, the equivalence proof and the hand-off views run in a make
-# of their own on the 2.1 folder, which takes the partitions' layouts and the
-# top's as built. Release 2.0's placed top stays the reference for counting
-# the top's hold cells.
-V21_MAKE = $(MAKE) --no-print-directory PREBUILT="$(HARDENED)" BUILD=$(V21_BUILD) RTL_DIR=$(V21_SRC)/rtl \
-  DESIGN_FILE_xbar_top=$(V21_SRC)/design.json FLOORPLAN_STAGE_xbar_top=6_final \
-  BUDGET_TABLE=$(V21_BUILD)/xbar_top/reports/budgets.rst
-
-V21_LINKS := $(addprefix $(V21_BUILD)/xbar_top/,3_place.odb 3_place.v)
-
-$(V21_LINKS): $(V21_BUILD)/xbar_top/%: $(BUILD)/xbar_top/%
-	ln -sfn ../../xbar_top/$* $@
-
-V21_CHECK_INPUTS := $(V21_BUILD)/xbar_top/xbar_top.gds $(V21_BUILD)/xbar_top/1_synth.v $(V21_LINKS)
-
-.PHONY: signoff-2.1 signoff-xbar_top_v2_1 v2.1-checks v2.1-equiv v2.1-equiv-selftest v2.1-handoff
-v2.1-checks: $(V21_CHECK_INPUTS)
-	$(V21_MAKE) $(OWN_CHECK_STAGE) signoff-checks
-
-v2.1-equiv: $(V21_CHECK_INPUTS)
-	$(V21_MAKE) CHECK_NETLIST=$(V21_BUILD)/xbar_top/6_final.v equiv-xbar_top
-
-# Release 2.0's final top against the 2.1 RTL must end in exit 1, a proven
-# difference.
-v2.1-equiv-selftest: $(V21_CHECK_INPUTS)
-	@status=0; \
-	LEVEL=xbar_top NETLIST=$(BUILD)/xbar_top/6_final.v RUN_DIR=$(V21_BUILD)/xbar_top/equiv_selftest \
-	  STAGES=$(V21_BUILD)/xbar_top/1_synth_stages BLACKBOXES="$(BLACKBOXES_xbar_top)" MACROS= RTL_DIR=$(V21_SRC)/rtl \
-	  RTL_FILES="$$(tclsh scripts/rtl_files.tcl xbar_top '$(BLACKBOXES_xbar_top)' $(V21_SRC)/rtl)" \
-	  $(EQUIV_RUN) || status=$$?; \
-	if [ $$status -ne 1 ]; then \
-	  echo "v2.1-equiv-selftest: release 2.0's top against the 2.1 RTL gave exit $$status, not 1"; \
-	  exit 1; \
-	fi; \
-	echo "v2.1-equiv-selftest: release 2.0's top differs from the 2.1 RTL, as it must"
-
-v2.1-handoff: $(V21_CHECK_INPUTS)
-	$(V21_MAKE) handoff
-
-# The 2.1 top with its scan mux's select pins on the tie net must fail the
-# floorplan check's chain trace.
-V21_SELFTEST_DIR := $(V21_BUILD)/xbar_top/selftest
-
-.PHONY: v2.1-floorplan-selftest
-v2.1-floorplan-selftest: $(V21_CHECK_INPUTS)
-	tclsh tests/cases/scan_mux_select.tcl $(V21_BUILD)/xbar_top $(V21_SELFTEST_DIR)
-	@if DEF_FILE=$(V21_SELFTEST_DIR)/6_final.def $(call CHECK_FLOORPLAN,xbar_top) \
-	    > $(V21_SELFTEST_DIR)/check_floorplan.txt 2>&1; then \
-	  echo "v2.1-floorplan-selftest: the scan mux without scan_en passed"; \
-	  exit 1; \
-	fi
-	@while read -r expected; do \
-	  grep -qF -- "$$expected" $(V21_SELFTEST_DIR)/check_floorplan.txt \
-	    || { echo "v2.1-floorplan-selftest: no line '$$expected'"; exit 1; }; \
-	done < tests/cases/scan_mux_select.expected
-	@echo "v2.1-floorplan-selftest: the scan mux without scan_en failed as expected"
-
-# The drawn layers on which the 2.1 GDS differs from 2.0's, for the
-# integration notes
-.PHONY: v2.1-masks
-v2.1-masks: $(V21_BUILD)/xbar_top/xbar_top.gds $(BUILD)/xbar_top/xbar_top.gds scripts/mask_diff.py
-	@mkdir -p $(V21_BUILD)/xbar_top/reports
-	$(PYTHON_EXE) scripts/mask_diff.py $(BUILD)/xbar_top/xbar_top.gds $(V21_BUILD)/xbar_top/xbar_top.gds \
-	  $(KIT_DIR)/KLayout/asap7.lyp > $(V21_BUILD)/xbar_top/reports/mask_diff.txt
-	@tail -n 1 $(V21_BUILD)/xbar_top/reports/mask_diff.txt
-
-signoff-xbar_top_v2_1: $(V21_CHECK_INPUTS)
-	signoff run signoff/xbar_top_v2_1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/xbar_top_v2_1
-
-signoff-2.1:
-	@mkdir -p $(BUILD)/signoff
-	@rm -f $(BUILD)/signoff/failed.txt
-	@echo "signoff: v2.1-gds"
-	@$(MAKE) --no-print-directory v2.1-gds $(V21_CHECK_INPUTS) || echo v2.1-gds >> $(BUILD)/signoff/failed.txt
-	@$(call signoff_steps,signoff-xbar_top_v2_1+v2.1-checks+v2.1-masks v2.1-equiv+v2.1-equiv-selftest+v2.1-floorplan-selftest+v2.1-handoff)
-	@echo "signoff: release 2.1 passed with every own check"
-endif
