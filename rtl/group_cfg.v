@@ -5,12 +5,14 @@
 module group_cfg (
   input                             adc_clk,
   input                             rst_n,
+  input                             scan_en,
   input                             map_swap,
   input                             cfg_write,
   input  [6:0]                      cfg_addr,
   input  [4:0]                      cfg_wdata,
   output [4:0]                      cfg_rdata,
   output [`XBAR_SLOTS*5-1:0]        active_map,
+  output                            map_load,     // the active map loads at the coming edge
   output [`XBAR_SLICES*4-1:0]       delay_next    // delay codes as loaded at this edge
 );
 
@@ -47,6 +49,36 @@ module group_cfg (
   wire [`XBAR_SLOTS*5-1:0]  read_active;
   wire [`XBAR_SLICES*4-1:0] read_delay;
 
+  // CLOCK GATES
+  // Each bank's clock runs only on the edges that may change it, and on every
+  // edge while rst_n is low, so that the reset values load as before.
+  wire shadow_clk;
+  wire active_clk;
+  wire delay_clk;
+
+  clock_gate u_shadow_gate (
+    .clk         (adc_clk),
+    .enable      (!rst_n || (write_q && in_shadow)),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  clock_gate u_active_gate (
+    .clk         (adc_clk),
+    .enable      (!rst_n || swap_q),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  clock_gate u_delay_gate (
+    .clk         (adc_clk),
+    .enable      (!rst_n || (write_q && in_delay)),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  assign map_load = swap_q;
+
   // MAPS
   // The active map is loaded one edge after map_swap is sampled, which is the
   // edge at which the tap registers load row 31 (see group_crossbar).
@@ -58,17 +90,17 @@ module group_cfg (
       reg  [4:0] active_q;
       wire       selected = index == SLOT;
 
-      always @(posedge adc_clk) begin
+      always @(posedge shadow_clk) begin
         if (!rst_n)
           shadow_q <= SLOT;
-        else if (write_q && in_shadow && selected)
+        else if (selected)
           shadow_q <= wdata_q;
       end
 
-      always @(posedge adc_clk) begin
+      always @(posedge active_clk) begin
         if (!rst_n)
           active_q <= SLOT;
-        else if (swap_q)
+        else
           active_q <= shadow_q;
       end
 
@@ -87,7 +119,7 @@ module group_cfg (
       wire       selected = in_delay && index == SLICE;
       wire [3:0] code = (write_q && selected) ? wdata_q[3:0] : delay_q;
 
-      always @(posedge adc_clk) begin
+      always @(posedge delay_clk) begin
         if (!rst_n)
           delay_q <= 4'd0;
         else

@@ -22,6 +22,7 @@ module slice_group #(
 );
 
   wire [`XBAR_SLOTS*5-1:0]    active_map;
+  wire                        map_load;
   wire [`XBAR_SLICES*4-1:0]   delay_next;
   wire [`XBAR_GROUP_BITS-1:0] tap_data;
 
@@ -29,12 +30,14 @@ module slice_group #(
   group_cfg u_cfg (
     .adc_clk    (adc_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .map_swap   (map_swap),
     .cfg_write  (cfg_write),
     .cfg_addr   (cfg_addr),
     .cfg_wdata  (cfg_wdata),
     .cfg_rdata  (cfg_rdata),
     .active_map (active_map),
+    .map_load   (map_load),
     .delay_next (delay_next)
   );
 
@@ -54,8 +57,10 @@ module slice_group #(
   group_crossbar u_crossbar (
     .adc_clk    (adc_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .tap_data   (tap_data),
     .active_map (active_map),
+    .map_load   (map_load),
     .slot_data  (slot_data)
   );
 
