@@ -52,6 +52,14 @@ set hold_margin 5
 set route_hold_margin 7
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
+# THRESHOLD SWAP
+# The reset and scan enable reach most registers, which are not port
+# registers for that.
+set threshold_ignored_ports {rst_n scan_en}
+set threshold_setup_floor 10
+set threshold_hold_floor 7
+set threshold_steps {150 100 70 50 35 25}
+
 # FINAL
 # Fill without decap cells, whose M1 shapes could break spacing to the routed
 # wires. Each threshold's implant needs fill of its own.

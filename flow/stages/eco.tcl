@@ -6,7 +6,7 @@ source flow/stages/layout.tcl
 # it, and repairs what is still violated there: setup at SS, hold at FF, and
 # slew, capacitance and fanout. Only cells that the repair adds or resizes move,
 # only the nets on their pins are routed again, and the result is saved as its
-# own database. With nothing violated the routed database is saved unchanged.
+# own database. Cells with slack then take the RVT threshold.
 set ::clock_tree_built 1
 open_stage 5_route
 limit_repairs
@@ -140,6 +140,19 @@ if {$count == 0} {
   eco_line "after" [format "setup WNS %.1f ps, hold WNS %.1f ps, violations %s" \
     [worst_slack -max -corner SS] [worst_slack -min -corner FF] [violations]]
 }
+
+# THRESHOLD SWAP
+# On the extracted routes, after every repair. The swap keeps setup and hold
+# at or above their floors, or at the level's worst slack where that is lower.
+source flow/lib/threshold.tcl
+set swapped [raise_thresholds $threshold_ignored_ports $threshold_setup_floor $threshold_hold_floor $threshold_steps]
+eco_line "threshold swap" [format "%d cells to RVT, setup WNS %.1f ps, hold WNS %.1f ps" \
+  [dict size $swapped] [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
+set file [open $report_dir/5_eco_thresholds.txt w]
+dict for {name old} $swapped {
+  puts $file "$name $old"
+}
+close $file
 
 check_constraints
 check_spares

@@ -12,7 +12,7 @@ proc pad_hold_at_loads {margin cells setup_reserve estimate} {
   set index 0
   foreach inst [$block getInsts] {
     if {[regexp {^hold_pad(\d+)$} [$inst getName] -> number]} {
-      set index [expr {max($index, $number + 1)}]
+      set index [expr {max($index, [scan $number %d] + 1)}]
     }
   }
 

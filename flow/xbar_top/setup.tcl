@@ -94,6 +94,15 @@ set hold_pad_margin 15           ;# hold slack at FF that the pads aim for, in p
 # ROUTING
 set route_adjustment 0.25
 
+# THRESHOLD SWAP
+# The reset and scan enable reach most registers, which are not port
+# registers for that. The floor keeps the margin that flat timing across
+# the partitions' edges has used.
+set threshold_ignored_ports {adc_rst_n reg_rst_n scan_en}
+set threshold_setup_floor 20
+set threshold_hold_floor 7
+set threshold_steps {150 100 70 50 35 25}
+
 # FINAL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
