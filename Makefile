@@ -500,7 +500,8 @@ CI_STEPS := ci-tools ci-lock \
   $(addprefix ci-early-,$(LEVELS)) \
   place-selftest check-spares-selftest $(addprefix equiv-,$(LEVELS)) equiv-selftest \
   check-floorplan-selftest $(addprefix check-floorplan-,$(CI_PLACED)) \
-  check-scan-selftest $(addprefix check-scan-,$(CI_PLACED)) check-four-state-selftest
+  check-scan-selftest $(addprefix check-scan-,$(CI_PLACED)) check-four-state-selftest \
+  check-gate-activity check-gate-activity-selftest check-part-reset check-part-reset-selftest check-leakage-selftest
 
 # THREAD PLAN
 # A coverage run spends most of its time compiling one file of the testbench,
@@ -529,6 +530,8 @@ CI_NEEDS_check-spares-selftest += place-slice_group
 CI_NEEDS_equiv-selftest += place-slice_group
 CI_NEEDS_check-scan-selftest += place-slice_group
 CI_NEEDS_check-floorplan-selftest += $(addprefix place-,$(CI_PLACED))
+CI_NEEDS_check-part-reset += place-slice_group
+CI_NEEDS_check-leakage-selftest += place-slice_group
 
 .PHONY: ci ci-tools ci-lock
 ci-tools:
@@ -643,6 +646,117 @@ check-four-state-selftest: $(CELL_MODELS)
 	    || { echo "check-four-state-selftest: no line matches '$$pattern'"; cat $(FOUR_STATE_SELFTEST_DIR)/check_four_state.txt; exit 1; }; \
 	done < tests/cases/four_state_valid_reset.expected
 	@echo "check-four-state-selftest: the RTL without the valid reset failed as expected"
+
+# CLOCK GATE CHECKS
+# The edges that each clock gate of the groups passes in the workload run on
+# the RTL, against the edges that its enable allows.
+GATE_ACTIVITY_DIR := $(BUILD)/xbar_top/gate_activity
+GATE_ACTIVITY_ENV = WORK_DIR=$(1) RTL_DIR=$(2) DESIGN_FILE=design.json CELL_MODELS=$(CELL_MODELS) \
+  MACRO_MODELS="$(MACRO_MODELS)"
+
+# $(call gate_activity,WORK FOLDER,RTL FOLDER)
+gate_activity = $(SIM_READY) && $(call GATE_ACTIVITY_ENV,$(1),$(2)) tclsh scripts/check_gate_activity.tcl files && \
+  { status=0; $(call sim_run,$$(cat $(1)/workload.top),$(1)/workload.f) $$(cat $(1)/workload.plusargs) \
+      > $(1)/workload.log 2>&1 || status=$$?; \
+    $(call GATE_ACTIVITY_ENV,$(1),$(2)) tclsh scripts/check_gate_activity.tcl judge $(1)/workload.log $$status; }
+
+.PHONY: check-gate-activity
+check-gate-activity: $(CELL_MODELS)
+	@mkdir -p $(GATE_ACTIVITY_DIR) $(BUILD)/xbar_top/reports
+	@{ $(call gate_activity,$(GATE_ACTIVITY_DIR),$(RTL_DIR)); } | tee $(BUILD)/xbar_top/reports/check_gate_activity.txt
+
+# Scratch copies of the RTL with one part gate and with the select gate held
+# open must each fail with the lines of their list.
+GATE_ACTIVITY_FAULTS := gate_activity_part_open gate_activity_select_open
+
+.PHONY: check-gate-activity-selftest
+check-gate-activity-selftest: $(CELL_MODELS)
+	@for fault in $(GATE_ACTIVITY_FAULTS); do \
+	  directory=$(GATE_ACTIVITY_DIR)/selftest/$$fault; \
+	  rm -rf $$directory; \
+	  mkdir -p $$directory; \
+	  cp -r $(RTL_DIR) $$directory/rtl; \
+	  patch -s -d $$directory/rtl -p1 < tests/cases/$$fault.patch; \
+	  if { $(call gate_activity,$$directory,$$directory/rtl); } > $$directory/check_gate_activity.txt 2>&1; then \
+	    echo "check-gate-activity-selftest: the RTL with the $$fault fault passed"; \
+	    exit 1; \
+	  fi; \
+	  while read -r pattern; do \
+	    grep -qE -- "$$pattern" $$directory/check_gate_activity.txt \
+	      || { echo "check-gate-activity-selftest: no line matches '$$pattern'"; cat $$directory/check_gate_activity.txt; exit 1; }; \
+	  done < tests/cases/$$fault.expected; \
+	  echo "check-gate-activity-selftest: the RTL with the $$fault fault failed as expected"; \
+	done
+
+# The group netlist of CHECK_STAGE from random and from all-ones flop states
+# through reset, a map swap and a reset in mid-traffic.
+PART_RESET_DIR := $(BUILD)/slice_group/part_reset
+PART_RESET_ENV = WORK_DIR=$(1) BUILD=$(2) STAGE=$(3) CELL_MODELS=$(CELL_MODELS)
+
+# $(call part_reset,WORK FOLDER,BUILD FOLDER,STAGE)
+part_reset = $(SIM_READY) && $(call PART_RESET_ENV,$(1),$(2),$(3)) tclsh scripts/check_part_reset.tcl files && \
+  { status=0; $(call sim_gate_run,part_reset_tb,$(1)/files.f) > $(1)/simulation.log 2>&1 || status=$$?; \
+    $(call PART_RESET_ENV,$(1),$(2),$(3)) tclsh scripts/check_part_reset.tcl judge $(1)/simulation.log $$status; }
+
+.PHONY: check-part-reset
+check-part-reset: $(CELL_MODELS) $(BUILD)/slice_group/$(CHECK_STAGE).v
+	@mkdir -p $(PART_RESET_DIR) $(BUILD)/slice_group/reports
+	@{ $(call part_reset,$(PART_RESET_DIR),$(BUILD),$(CHECK_STAGE)); } | tee $(BUILD)/slice_group/reports/check_part_reset.txt
+
+# A scratch copy of the RTL whose part gates stay shut in reset, synthesized
+# and placed in a scratch build, must fail with the lines of the list.
+PART_RESET_SELFTEST_DIR := $(PART_RESET_DIR)/selftest
+
+.PHONY: check-part-reset-selftest
+check-part-reset-selftest: $(CELL_MODELS)
+	@rm -rf $(PART_RESET_SELFTEST_DIR)
+	@mkdir -p $(PART_RESET_SELFTEST_DIR)/work
+	@cp -r $(RTL_DIR) $(PART_RESET_SELFTEST_DIR)/rtl
+	patch -s -d $(PART_RESET_SELFTEST_DIR)/rtl -p1 < tests/cases/part_reset_gate.patch
+	$(MAKE) --no-print-directory BUILD=$(PART_RESET_SELFTEST_DIR)/build RTL_DIR=$(PART_RESET_SELFTEST_DIR)/rtl \
+	  place-slice_group > $(PART_RESET_SELFTEST_DIR)/build.log 2>&1 \
+	  || { echo "check-part-reset-selftest: the scratch build failed, see $(PART_RESET_SELFTEST_DIR)/build.log"; exit 1; }
+	@if { $(call part_reset,$(PART_RESET_SELFTEST_DIR)/work,$(PART_RESET_SELFTEST_DIR)/build,3_place); } \
+	    > $(PART_RESET_SELFTEST_DIR)/check_part_reset.txt 2>&1; then \
+	  echo "check-part-reset-selftest: the netlist whose part gates stay shut in reset passed"; \
+	  exit 1; \
+	fi
+	@while read -r pattern; do \
+	  grep -qE -- "$$pattern" $(PART_RESET_SELFTEST_DIR)/check_part_reset.txt \
+	    || { echo "check-part-reset-selftest: no line matches '$$pattern'"; cat $(PART_RESET_SELFTEST_DIR)/check_part_reset.txt; exit 1; }; \
+	done < tests/cases/part_reset_gate.expected
+	@echo "check-part-reset-selftest: the netlist whose part gates stay shut in reset failed as expected"
+
+# LEAKAGE AT SS
+# Each level's final netlist in a session of its own, against release 2.0's
+# figure of the level.
+LEAKAGE_ENV = LEVEL=$(1) BUILD=$(2) STAGE=$(3) MACROS="$(MACROS_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))"
+leakage = mkdir -p $(2)/$(1)/reports && \
+  { status=0; $(call LEAKAGE_ENV,$(1),$(2),$(3)) $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/check_leakage.tcl \
+      > $(2)/$(1)/reports/check_leakage.log 2>&1 || status=$$?; \
+    grep -E '^(pass|FAIL) |^[0-9]+ passed' $(2)/$(1)/reports/check_leakage.log \
+      || { echo "FAIL leakage $(1): no result, see $(2)/$(1)/reports/check_leakage.log"; echo "0 passed, 1 failed"; }; \
+    test $$status -eq 0; }
+
+.PHONY: check-leakage check-leakage-selftest
+check-leakage: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(CHECK_STAGE).v)
+	@failed=0; $(foreach level,$(LEVELS),{ $(call leakage,$(level),$(BUILD),$(CHECK_STAGE)); } || failed=1;) \
+	  test $$failed -eq 0
+
+# The final group netlist with every RVT cell turned LVT must fail.
+LEAKAGE_SELFTEST_DIR := $(BUILD)/slice_group/leakage_selftest
+
+check-leakage-selftest: $(BUILD)/slice_group/$(CHECK_STAGE).v
+	@rm -rf $(LEAKAGE_SELFTEST_DIR)
+	@mkdir -p $(LEAKAGE_SELFTEST_DIR)/slice_group
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $(LEAKAGE_SELFTEST_DIR)/slice_group/$(CHECK_STAGE).v
+	@if { $(call leakage,slice_group,$(LEAKAGE_SELFTEST_DIR),$(CHECK_STAGE)); } > $(LEAKAGE_SELFTEST_DIR)/check_leakage.txt 2>&1; then \
+	  echo "check-leakage-selftest: the group netlist in LVT passed"; \
+	  exit 1; \
+	fi
+	@grep -qE '^FAIL leakage slice_group: .* below release 2.0' $(LEAKAGE_SELFTEST_DIR)/check_leakage.txt \
+	  || { echo "check-leakage-selftest: the group netlist in LVT failed for another reason"; cat $(LEAKAGE_SELFTEST_DIR)/check_leakage.txt; exit 1; }
+	@echo "check-leakage-selftest: the group netlist in LVT failed as expected"
 
 # TARGETS
 # The latency and throughput come from the design's own bench, run on the RTL
@@ -773,9 +887,10 @@ budget-table-selftest:
 	@echo "budget-table-selftest: the cut budgets failed as expected"
 
 .PHONY: check-own check-own-selftest
-check-own: $(addprefix check-scan-,$(LEVELS)) check-four-state check-targets check-clock-tree
+check-own: $(addprefix check-scan-,$(LEVELS)) check-four-state check-targets check-clock-tree check-leakage \
+  check-gate-activity check-part-reset
 check-own-selftest: check-scan-selftest check-four-state-selftest check-targets-selftest check-clock-tree-selftest \
-  budget-table-selftest check-spares-selftest
+  budget-table-selftest check-spares-selftest check-leakage-selftest check-gate-activity-selftest check-part-reset-selftest
 
 # SIGN-OFF
 # Every level from its RTL to GDS, then sign-off: both partitions side by

@@ -11,4 +11,13 @@ set targets {
   tap_arrival_spread      {max   20  ps}
   insertion_delay         {max   600 ps}
   clock_skew              {max   100 ps}
+  leakage_reduction       {min   25  %}
+}
+
+# Standard-cell leakage at SS of release 2.0's final netlists, in uW, as
+# scripts/check_leakage.tcl measures it on the build of make release RELEASE=2.0
+set leakage_baseline_uw {
+  slice_group 158.87
+  corner_turn 90.69
+  xbar_top    41.53
 }
