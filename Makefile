@@ -964,8 +964,8 @@ spare-list: $(SPARE_LISTS)
 # What chip integration takes from the whole block: the merged GDS, the top's
 # abstract and one timing view a corner, the netlists of every level, their
 # parasitics at both extraction corners, the constraints of both modes written
-# out on the final layout, the partitions' abstracts, and the clock insertion
-# of every level at each corner.
+# out on the final layout of every level, the partitions' GDS and abstracts,
+# and the clock insertion of every level at each corner.
 $(eval $(call abstract_rules,xbar_top))
 HANDOFF := $(BUILD)/handoff
 HANDOFF_ENV = $(STAGE_ENV_xbar_top) HANDOFF_DIR=$(HANDOFF)
@@ -973,11 +973,14 @@ HANDOFF_ENV = $(STAGE_ENV_xbar_top) HANDOFF_DIR=$(HANDOFF)
 .PHONY: handoff
 handoff: $(BUILD)/xbar_top/xbar_top.gds $(ABSTRACT_xbar_top) $(foreach partition,$(HARDENED),$(ABSTRACT_$(partition))) \
   $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/6_final_SS.spef $(BUILD)/$(level)/6_final_FF.spef) \
-  $(SPARE_LISTS)
+  $(SPARE_LISTS) $(foreach partition,$(HARDENED),$(BUILD)/$(partition)/6_final.gds)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/partitions $(HANDOFF)/spares $(BUILD)/xbar_top/logs
 	$(foreach view,func shift lef,$(HANDOFF_ENV) VIEW=$(view) $(PNR_RUN) flow/stages/handoff.tcl \
 	  > $(BUILD)/xbar_top/logs/handoff_$(view).log 2>&1 &&) true
+	$(foreach partition,$(HARDENED),$(foreach view,func shift,$(STAGE_ENV_$(partition)) HANDOFF_DIR=$(HANDOFF)/partitions \
+	  VIEW=$(view) $(PNR_RUN) flow/stages/handoff.tcl > $(BUILD)/$(partition)/logs/handoff_$(view).log 2>&1 &&)) true
+	$(foreach partition,$(HARDENED),cp $(BUILD)/$(partition)/6_final.gds $(HANDOFF)/partitions/$(partition).gds;)
 	$(foreach level,$(LEVELS),$(foreach corner,SS TT FF,$(STAGE_ENV_$(level)) HANDOFF_DIR=$(HANDOFF) VIEW=clock_$(corner) \
 	  $(PNR_RUN) flow/stages/handoff.tcl > $(BUILD)/$(level)/logs/handoff_clock_$(corner).log 2>&1 &&)) true
 	cp $(BUILD)/xbar_top/xbar_top.gds $(filter %.lib,$(ABSTRACT_xbar_top)) $(HANDOFF)/

@@ -101,7 +101,13 @@ def read_netlist(path):
         name = name.lstrip("\\").replace("\\", "")
         connections = {}
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins):
-            connections[pin] = net.replace("\\", "").strip()
+            net = net.replace("\\", "").strip()
+            if net.startswith("{"):
+                # A bus pin joined to a concatenation: one entry per bit net
+                for bit, part in enumerate(reversed(net.strip("{}").split(","))):
+                    connections[f"{pin}[{bit}]"] = part.strip()
+            else:
+                connections[pin] = net
         instances[name] = (cell, connections)
     return instances
 
@@ -133,6 +139,8 @@ def main():
             module = "port buffers"
         if module is None and netlist[name][0].startswith(("TIEHI", "TIELO")):
             module = "ties"
+        if module is None and netlist[name][0].startswith(MACRO_CELLS):
+            module = "paths into macros and partitions"
         if module is not None:
             own[name] = module
         elif groups.get(name) == "sequential" and not netlist[name][0].startswith(MACRO_CELLS):

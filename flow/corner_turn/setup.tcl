@@ -73,9 +73,9 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # THRESHOLD SWAP
 # The reset and scan enable reach most registers, which are not port
 # registers for that.
+set threshold_stage route
 set threshold_ignored_ports {rst_n scan_en}
-set threshold_setup_floor 10
-set threshold_hold_floor 7
+set threshold_setup_limit 10
 set threshold_steps {150 100 70 50 35 25}
 
 # FINAL

@@ -69,17 +69,22 @@ proc instance_setup_slack {inst} {
   return $worst
 }
 
-# Swapped cells on the paths that end below the limits go back, until none is
-# left below them.
+# Swapped cells on the paths that end below the limits go back, until no swap
+# is left on them. Without a hold limit, hold is left to the repair that
+# follows.
 proc restore_below_limits {swapped_name setup_limit hold_limit} {
   upvar $swapped_name swapped
   set restored 0
+
   # The search bounds sit 0.05 ps under the limits, since a limit can be the
   # worst slack itself.
   while {1} {
-    set paths [concat \
-      [find_timing_paths -path_delay max -corner SS -slack_max [expr {$setup_limit - 0.05}] -group_path_count 2000 -endpoint_path_count 1] \
-      [find_timing_paths -path_delay min -corner FF -slack_max [expr {$hold_limit - 0.05}] -group_path_count 2000 -endpoint_path_count 1]]
+    set paths [find_timing_paths -path_delay max -corner SS -slack_max [expr {$setup_limit - 0.05}] \
+                 -group_path_count 2000 -endpoint_path_count 1]
+    if {$hold_limit ne ""} {
+      lappend paths {*}[find_timing_paths -path_delay min -corner FF -slack_max [expr {$hold_limit - 0.05}] \
+                          -group_path_count 2000 -endpoint_path_count 1]
+    }
     if {![llength $paths]} break
     set back 0
     foreach path $paths {
@@ -100,10 +105,25 @@ proc restore_below_limits {swapped_name setup_limit hold_limit} {
         }
       }
     }
-    incr restored $back
+    # A swapped register's clock pin loads the leaf net of the path's own
+    # registers, which moves their clock.
     if {$back == 0} {
-      error "threshold swap: [llength $paths] paths below the limits hold no swapped cell"
+      foreach path $paths {
+        foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+          set inst [get_cells -quiet -of_objects $pin]
+          if {$inst eq ""} continue
+          foreach clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock==1"] {
+            foreach leaf_pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin]] {
+              incr back [restore_cell swapped [get_cells -quiet -of_objects $leaf_pin]]
+            }
+          }
+        }
+      }
     }
+
+    # Paths that no swap reaches were below the limits before.
+    incr restored $back
+    if {$back == 0} break
   }
   return $restored
 }
@@ -122,9 +142,7 @@ proc restore_cell {swapped_name inst} {
   return 1
 }
 
-proc raise_thresholds {ignored_ports setup_floor hold_floor steps} {
-  set setup_limit [expr {min($setup_floor, [worst_slack -max -corner SS])}]
-  set hold_limit [expr {min($hold_floor, [worst_slack -min -corner FF])}]
+proc raise_thresholds {ignored_ports setup_limit hold_limit steps} {
   set remaining [threshold_candidates $ignored_ports]
   set swapped [dict create]
   set restored 0
@@ -134,7 +152,8 @@ proc raise_thresholds {ignored_ports setup_floor hold_floor steps} {
     foreach inst $remaining slack $slacks {
       if {$slack > $step} {
         set old [[$inst getMaster] getName]
-        dict set swapped [string map {\\ {}} [$inst getName]] $old
+        set name [string map {\\ {}} [$inst getName]]
+        dict set swapped $name $old
         replace_cell [get_cells [$inst getName]] [get_lib_cells */[rvt_twin $old]]
       } else {
         lappend next $inst
@@ -148,7 +167,15 @@ proc raise_thresholds {ignored_ports setup_floor hold_floor steps} {
   dict for {name old} $swapped {
     if {[string match SDF* $old] || [string match DFF* $old]} { incr registers }
   }
-  puts [format "threshold swap: %d cells to RVT (%d registers), setup WNS %.1f ps (limit %.1f), hold WNS %.1f ps (limit %.1f)" \
-          [dict size $swapped] $registers [worst_slack -max -corner SS] $setup_limit [worst_slack -min -corner FF] $hold_limit]
+  puts [format "threshold swap: %d cells to RVT (%d registers), setup WNS %.1f ps (limit %.1f), hold WNS %.1f ps" \
+          [dict size $swapped] $registers [worst_slack -max -corner SS] $setup_limit [worst_slack -min -corner FF]]
   return $swapped
+}
+
+proc write_threshold_list {swapped path} {
+  set file [open $path w]
+  dict for {name old} $swapped {
+    puts $file "$name $old"
+  }
+  close $file
 }

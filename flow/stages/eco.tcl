@@ -6,7 +6,7 @@ source flow/stages/layout.tcl
 # it, and repairs what is still violated there: setup at SS, hold at FF, and
 # slew, capacitance and fanout. Only cells that the repair adds or resizes move,
 # only the nets on their pins are routed again, and the result is saved as its
-# own database. Cells with slack then take the RVT threshold.
+# own database. With nothing violated the routed database is saved unchanged.
 set ::clock_tree_built 1
 open_stage 5_route
 limit_repairs
@@ -22,10 +22,13 @@ proc read_eco_targets {} {
 }
 read_eco_targets
 
+# Hold counts as violated under the route stage's margin, which flat timing
+# across the partitions needs.
 proc violations {} {
+  global route_hold_margin
   return [dict create \
     setup [llength [find_timing_paths -path_delay max -corner SS -slack_max 0 -group_path_count 100000]] \
-    hold [llength [find_timing_paths -path_delay min -corner FF -slack_max 0 -group_path_count 100000]] \
+    hold [llength [find_timing_paths -path_delay min -corner FF -slack_max $route_hold_margin -group_path_count 100000]] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]
@@ -142,17 +145,16 @@ if {$count == 0} {
 }
 
 # THRESHOLD SWAP
-# On the extracted routes, after every repair. The swap keeps setup and hold
-# at or above their floors, or at the level's worst slack where that is lower.
-source flow/lib/threshold.tcl
-set swapped [raise_thresholds $threshold_ignored_ports $threshold_setup_floor $threshold_hold_floor $threshold_steps]
-eco_line "threshold swap" [format "%d cells to RVT, setup WNS %.1f ps, hold WNS %.1f ps" \
-  [dict size $swapped] [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
-set file [open $report_dir/5_eco_thresholds.txt w]
-dict for {name old} $swapped {
-  puts $file "$name $old"
+# After the repairs, on the extracted routes, for a level whose hold repair
+# would pad more behind the slower cells than the swap saves.
+if {$threshold_stage eq "eco"} {
+  source flow/lib/threshold.tcl
+  set hold_limit [expr {min($threshold_hold_limit, [worst_slack -min -corner FF])}]
+  set swapped [raise_thresholds $threshold_ignored_ports $threshold_setup_limit $hold_limit $threshold_steps]
+  write_threshold_list $swapped $report_dir/5_eco_thresholds.txt
+  eco_line "threshold swap" [format "%d cells to RVT, setup WNS %.1f ps, hold WNS %.1f ps" \
+    [dict size $swapped] [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
 }
-close $file
 
 check_constraints
 check_spares

@@ -21,6 +21,16 @@ read_tree_constraints
 use_extraction_rules
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# THRESHOLD SWAP
+# Ahead of the repairs, which then see the new delays and pad hold where the
+# slower cells leave too little.
+if {$threshold_stage eq "route"} {
+  source flow/lib/threshold.tcl
+  set swapped [raise_thresholds $threshold_ignored_ports $threshold_setup_limit "" $threshold_steps]
+  write_threshold_list $swapped $report_dir/5_route_thresholds.txt
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells

@@ -89,18 +89,23 @@ set route_hold_margin 5
 set hold_cells {}
 set hold_pad_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_pad_setup_reserve 150   ;# setup slack at SS that a padded path must have, in ps
-set hold_pad_margin 15           ;# hold slack at FF that the pads aim for, in ps
+# The pads aim for 11 ps. At 15 ps they went on 640 more chain links and slot
+# inputs that already had 11 ps, and took the top's hold cells to 8.5%.
+set hold_pad_margin 11           ;# hold slack at FF that the pads aim for, in ps
 
 # ROUTING
 set route_adjustment 0.25
 
 # THRESHOLD SWAP
 # The reset and scan enable reach most registers, which are not port
-# registers for that. The floor keeps the margin that flat timing across
-# the partitions' edges has used.
+# registers for that. The setup limit keeps the margin that flat timing
+# across the partitions' edges has used. The top swaps after its repairs,
+# since swapped ahead of hold repair the stations' chain links took 90 more
+# hold cells and the top's share went over 8%.
+set threshold_stage eco
+set threshold_hold_limit 5
 set threshold_ignored_ports {adc_rst_n reg_rst_n scan_en}
-set threshold_setup_floor 20
-set threshold_hold_floor 7
+set threshold_setup_limit 20
 set threshold_steps {150 100 70 50 35 25}
 
 # FINAL
