@@ -9,7 +9,7 @@ set_thread_count $::env(THREADS)
 
 # LIBRARIES
 # LVT comes first, so it sets the units and gives the flip-flops; macros come last.
-read_liberty -dont_use $kit_dont_use [kit_libs SS]
+read_liberty -dont_use $kit_synth_dont_use [kit_libs SS]
 foreach macro $::env(MACROS) {
   read_liberty [kit_macro_lib $macro]
 }
