@@ -732,7 +732,7 @@ check-part-reset-selftest: $(CELL_MODELS)
 # figure of the level.
 LEAKAGE_ENV = LEVEL=$(1) BUILD=$(2) STAGE=$(3) MACROS="$(MACROS_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))"
 leakage = mkdir -p $(2)/$(1)/reports && \
-  { status=0; $(call LEAKAGE_ENV,$(1),$(2),$(3)) $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/check_leakage.tcl \
+  { status=0; $(call LEAKAGE_ENV,$(1),$(2),$(3)) $(let THREADS,4,$(PNR_RUN)) scripts/check_leakage.tcl \
       > $(2)/$(1)/reports/check_leakage.log 2>&1 || status=$$?; \
     grep -E '^(pass|FAIL) |^[0-9]+ passed' $(2)/$(1)/reports/check_leakage.log \
       || { echo "FAIL leakage $(1): no result, see $(2)/$(1)/reports/check_leakage.log"; echo "0 passed, 1 failed"; }; \

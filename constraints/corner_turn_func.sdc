@@ -26,8 +26,7 @@ set outside [at_mean_arrival adc_clk]
 
 # SLOT DATA FROM THE BUS STATIONS AND FRAME START
 set_input_delay {*}$outside -max 560 [get_ports {slot_data* frame_start}]
-set_input_delay {*}$outside -min 20 [get_ports slot_data*]
-set_input_delay {*}$outside -min 0 [get_ports frame_start]
+set_input_delay {*}$outside -min 0 [get_ports {slot_data* frame_start}]
 
 # RESET
 set_input_delay {*}$outside -max 282 [get_ports rst_n]

@@ -27,7 +27,6 @@ set outside [at_mean_arrival adc_clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_input_delay {*}$outside -min 20 [get_ports slot_data*]
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 set_output_delay {*}$outside -min -12 [get_ports mlse*]

@@ -1,13 +1,3 @@
-# Standard-cell leakage of each level at SS (0.63 V, 100 C), from its final
-# netlist, against release 2.0's figure of the same level. The timer gives
-# each cell's leakage from its SS Liberty view, with its states weighted by
-# the default probabilities, as no activity is set; macros and partitions are
-# left out. One session a level, as each session links one netlist.
-#
-#   LEVEL  BUILD  STAGE  LEVELS  MACROS  [BLACKBOXES]  [BASELINE_ONLY=1]
-#
-# Prints one line per level and a count; with BASELINE_ONLY the figures are
-# printed without a bound, as when release 2.0's own netlists are measured.
 source flow/lib/kit.tcl
 source scripts/targets.tcl
 
@@ -51,6 +41,10 @@ foreach lib [kit_libs SS] {
 read_verilog $netlist
 link_design $level
 
+# LEAKAGE
+# The timer gives each cell's leakage at SS from its Liberty view, its states
+# weighted by the default probabilities since no activity is set. Macros and
+# partitions are left out.
 set vt_of {L LVT R RVT SL SLVT}
 set leakage 0.0
 set counts [dict create]
@@ -93,6 +87,7 @@ foreach kind {flip-flops logic} {
 set figure [expr {1e6 * $leakage}]
 set detail [format "%.2f uW at SS over %d cells; %s (%s)" $figure $cells [join $parts {; }] [file tail $netlist]]
 
+# Release 2.0's own netlists are measured without a bound.
 if {[info exists ::env(BASELINE_ONLY)]} {
   puts "leakage $level: $detail"
   exit 0

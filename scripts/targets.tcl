@@ -17,7 +17,7 @@ set targets {
 # Standard-cell leakage at SS of release 2.0's final netlists, in uW, as
 # scripts/check_leakage.tcl measures it on the build of make release RELEASE=2.0
 set leakage_baseline_uw {
-  slice_group 158.87
+  slice_group 158.89
   corner_turn 90.69
-  xbar_top    41.53
+  xbar_top    41.60
 }

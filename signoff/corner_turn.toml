@@ -26,12 +26,7 @@ model = ["tb/fakeregfile_64x64.v"]
 
 # PORT BUDGETS
 [[timing.port]]
-name = ["slot_data*"]
-modes = ["func"]
-input_ns = [0.02, 0.56]
-
-[[timing.port]]
-name = ["frame_start"]
+name = ["slot_data*", "frame_start"]
 modes = ["func"]
 input_ns = [0.0, 0.56]
 
@@ -60,11 +55,6 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["slot_data*"]
-modes = ["shift"]
-input_ns = [0.02, 2.0]
 
 [[timing.port]]
 name = ["mlse*"]

@@ -29,32 +29,3 @@ set_dont_touch $leaves
 set_dont_touch $leaf_nets
 puts "macro clock leaves: [llength $leaves]"
 detailed_placement
-
-# MACRO CLOCK LEAD
-# The register files need 50 ps of hold at every pin, a few ps more than the
-# bank registers give, and hold repair met each miss with a delay cell of
-# 30 ps on the write data. Each macro leaf moves one level up the tree
-# instead, which clocks the macros earlier and costs the write pins' ample
-# setup slack.
-proc level_tree_skew {} {
-  set block [ord::get_db_block]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![string match *_macro_clock_leaf* [$inst getName]]} continue
-    set input [$inst findITerm A]
-    set net [$input getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} continue
-    set upper [[$driver findITerm A] getNet]
-    if {$upper eq "NULL"} continue
-    $inst setDoNotTouch 0
-    $input disconnect
-    $input connect $upper
-    $inst setDoNotTouch 1
-    incr moved
-  }
-  puts "macro clock lead: $moved leaves one level up the tree"
-}

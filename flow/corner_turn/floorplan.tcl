@@ -11,6 +11,18 @@ set margin_y [expr {round($core_margin / $kit_row_height) * $kit_row_height}]
 set rows [expr {int(floor(($die_height - 2 * $margin_y) / $kit_row_height))}]
 set core_height [expr {$rows * $kit_row_height}]
 set sites [expr {int(ceil($needed / $core_height / $kit_site_width))}]
+
+# A held width stays as long as the cells fill it to no more than one point
+# over the utilization.
+if {[info exists core_sites]} {
+  set held [expr {($cells + [macro_area]) / ($core_sites * $kit_site_width * $core_height)}]
+  if {$held - $core_utilization > 0.01} {
+    error [format "the held width of %d sites is %.1f %% full, over %.1f %%" \
+             $core_sites [expr {100 * $held}] [expr {100 * $core_utilization}]]
+  }
+  puts [format "outline: held, %.1f %% full at floorplan" [expr {100 * $held}]]
+  set sites $core_sites
+}
 set core_width [expr {$sites * $kit_site_width}]
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \

@@ -1,5 +1,6 @@
 # FLOORPLAN
 set core_utilization 0.50
+set core_sites 682             ;# width of release 2.0, which the chip's floorplan holds
 # The corner turn spans the group column: four group outlines and three channels.
 set group_channel 1.536
 set die_height [expr {4 * [lindex [level_die_size slice_group] 1] + 3 * $group_channel}]
@@ -75,6 +76,7 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # registers for that.
 set threshold_stage route
 set threshold_ignored_ports {rst_n scan_en}
+set threshold_kept_registers {}
 set threshold_setup_limit 10
 set threshold_steps {150 100 70 50 35 25}
 

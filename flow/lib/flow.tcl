@@ -134,16 +134,18 @@ proc make_outline {} {
   set height [expr {$rows * $kit_row_height}]
   set sites [expr {int(ceil($needed / $height / $kit_site_width))}]
 
-  # A level whose outline is held keeps it, as long as the cells fill it to
-  # within one point of the utilization.
+  # A level whose outline is held keeps it, as long as the cells fill it to no
+  # more than one point over the utilization. A smaller netlist leaves it
+  # emptier, as release 3.0's does.
   if {[info exists ::core_size]} {
     lassign $::core_size sites rows
     set height [expr {$rows * $kit_row_height}]
     set held [expr {($cells + [macro_area]) / ($sites * $kit_site_width * $height)}]
-    if {abs($held - $core_utilization) > 0.01} {
-      error [format "the held outline of %d sites and %d rows is %.1f %% full, not %.1f %%" \
+    if {$held - $core_utilization > 0.01} {
+      error [format "the held outline of %d sites and %d rows is %.1f %% full, over %.1f %%" \
                $sites $rows [expr {100 * $held}] [expr {100 * $core_utilization}]]
     }
+    puts [format "outline: held, %.1f %% full at floorplan" [expr {100 * $held}]]
   }
   set width [expr {$sites * $kit_site_width}]
   set margin_x [expr {round($core_margin / $kit_site_width) * $kit_site_width}]

@@ -53,14 +53,19 @@ set kit_port_buffer BUFx3_ASAP7_75t_L
 set kit_enable_buffer BUFx4_ASAP7_75t_L
 set kit_inverter INVx2_ASAP7_75t_L
 
-# The x1p cells are barred to keep the lower layers routable. The small xp
-# gates are allowed: most of the kit's inverting gates come only in xp sizes,
-# and without them every register's inverted output took an inverter. The xp
-# delay cells are left to hold repair. Flip-flops are LVT until the threshold
-# swap. DFFHQx4 and DFFLQx4 have no scan twin, and the scan cells themselves
-# are placed only by the scan swap. Latches come from the RTL alone.
-set kit_dont_use {*x1p*_ASAP7* HB*_ASAP7* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_*
+# Small pin-dense cells are barred to keep the lower layers routable. Flip-flops
+# are LVT only until the threshold swap. DFFHQx4 and DFFLQx4 have no scan twin,
+# and the scan cells themselves are placed only by the scan swap. Latches come
+# from the RTL alone.
+set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_*
                   SDF* DHL* DLL*}
+
+# Synthesis may also map to the xp gates, since most of the kit's inverting
+# gates come only in xp sizes, and without them the inverted output of every
+# register took an inverter. Repairs keep to the list above: on the top's long
+# wires an xp inverter from repair slowed the scan paths by 56 ps.
+set kit_synth_dont_use {*x1p*_ASAP7* HB*_ASAP7* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_*
+                        SDF* DHL* DLL*}
 
 # Scan twin of each flip-flop that synthesis may use
 set kit_scan_twin {

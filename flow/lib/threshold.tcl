@@ -3,8 +3,9 @@
 # footprint and pins, so no cell moves and no wire changes. An RVT flip-flop
 # leaks about a seventh of an LVT one at SS. Registers on a port path keep
 # their threshold, because the budgets and the top's timing rest on their
-# clock-to-output and hold. The clock network, spare cells and ties keep
-# theirs too.
+# clock-to-output and hold. The clock network, spare cells, ties, registers
+# with an asynchronous reset and the synchronizers keep theirs too, the last
+# so that their settling time stays as analyzed.
 
 # Instances that a port's data reaches directly, or that launch a port's data
 proc port_registers {ignored_ports} {
@@ -32,7 +33,7 @@ proc rvt_twin {master_name} {
   return ${stem}R
 }
 
-proc threshold_candidates {ignored_ports} {
+proc threshold_candidates {ignored_ports kept} {
   set ports [port_registers $ignored_ports]
   set candidates {}
   set kept_port 0
@@ -54,6 +55,7 @@ proc threshold_candidates {ignored_ports} {
       incr kept_port
       continue
     }
+    if {[string match DFFASR* [$master getName]] || [lsearch -glob $kept $name] >= 0} continue
     lappend candidates $inst
   }
   puts "threshold swap: [llength $candidates] candidates, $kept_port port registers kept"
@@ -142,8 +144,8 @@ proc restore_cell {swapped_name inst} {
   return 1
 }
 
-proc raise_thresholds {ignored_ports setup_limit hold_limit steps} {
-  set remaining [threshold_candidates $ignored_ports]
+proc raise_thresholds {ignored_ports kept setup_limit hold_limit steps} {
+  set remaining [threshold_candidates $ignored_ports $kept]
   set swapped [dict create]
   set restored 0
   foreach step $steps {

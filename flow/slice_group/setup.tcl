@@ -1,9 +1,9 @@
 # FLOORPLAN
-# The outline of release 1.x, which the chip's floorplan holds. Release 3.0's
-# netlist, with the clock gates and the small inverting gates, fills it to
-# 49.6% where release 2.0's filled 52%.
-set core_utilization 0.496
+set core_utilization 0.52
 set core_aspect 1.64          ;# width over height, for a die about 1.6 times as tall as wide
+# The outline of release 1.x, which the chip's floorplan holds. Synthesis at
+# 888.8 ps maps a few reset paths anew, and the computed core would be one
+# site narrower.
 set core_size {1748 214}      ;# sites and rows
 set core_margin 1.0
 set tap_distance 25
@@ -57,6 +57,7 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # registers for that.
 set threshold_stage route
 set threshold_ignored_ports {rst_n scan_en}
+set threshold_kept_registers {}
 set threshold_setup_limit 10
 set threshold_steps {150 100 70 50 35 25}
 

@@ -57,12 +57,6 @@ while {$insertion < $clock_insertion_target} {
 }
 puts [format "insertion at SS %.1f ps after %d root buffers" [mean_clock_arrival adc_clk SS] $root_buffers]
 
-# LEVEL SKEW
-if {[info procs level_tree_skew] ne ""} {
-  level_tree_skew
-  estimate_parasitics -placement
-}
-
 # PORT BUDGETS ON THE TREE
 read_tree_constraints
 report_clock_figures 4_cts_tree
@@ -71,9 +65,9 @@ report_clock_figures 4_cts_tree
 repair_design -case_ports
 
 # SETUP, THEN HOLD AT FF
-# The kit's delay cells are barred from everything but hold repair, since
-# each gives about twice the delay of a BUFx2 for its area and has only two
-# pins.
+# The kit's bar on the xp cells also takes its delay cells. Hold repair gets
+# them back, because each gives about twice the delay of a BUFx2 for its area
+# and has only two pins.
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 if {[file exists flow/$level/hold.tcl]} {

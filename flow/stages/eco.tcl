@@ -76,8 +76,11 @@ if {$count == 0} {
     repair_timing -setup -setup_margin $setup_margin
   }
   if {[dict get $before hold] > 0} {
+    # Hold cells on a chain input with little setup to spare took it all
+    # once the routes were extracted, so they keep 10 ps of setup.
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $route_hold_margin
+    repair_timing -hold -hold_margin $route_hold_margin -setup_margin 10
+    set_dont_use $hold_cells
   }
 
   # Added or resized cells are placed legally with every other cell held.
@@ -150,7 +153,7 @@ if {$count == 0} {
 if {$threshold_stage eq "eco"} {
   source flow/lib/threshold.tcl
   set hold_limit [expr {min($threshold_hold_limit, [worst_slack -min -corner FF])}]
-  set swapped [raise_thresholds $threshold_ignored_ports $threshold_setup_limit $hold_limit $threshold_steps]
+  set swapped [raise_thresholds $threshold_ignored_ports $threshold_kept_registers $threshold_setup_limit $hold_limit $threshold_steps]
   write_threshold_list $swapped $report_dir/5_eco_thresholds.txt
   eco_line "threshold swap" [format "%d cells to RVT, setup WNS %.1f ps, hold WNS %.1f ps" \
     [dict size $swapped] [worst_slack -max -corner SS] [worst_slack -min -corner FF]]

@@ -27,7 +27,7 @@ global_route -start_incremental
 # slower cells leave too little.
 if {$threshold_stage eq "route"} {
   source flow/lib/threshold.tcl
-  set swapped [raise_thresholds $threshold_ignored_ports $threshold_setup_limit "" $threshold_steps]
+  set swapped [raise_thresholds $threshold_ignored_ports $threshold_kept_registers $threshold_setup_limit "" $threshold_steps]
   write_threshold_list $swapped $report_dir/5_route_thresholds.txt
 }
 

@@ -99,12 +99,14 @@ set route_adjustment 0.25
 # THRESHOLD SWAP
 # The reset and scan enable reach most registers, which are not port
 # registers for that. The setup limit keeps the margin that flat timing
-# across the partitions' edges has used. The top swaps after its repairs,
-# since swapped ahead of hold repair the stations' chain links took 90 more
-# hold cells and the top's share went over 8%.
+# across the partitions' edges has used. The top swaps after its ECO, on
+# extracted routes. At the route stage its setup stands at -211 ps until the
+# repairs run, so a swap there kept only 699 registers RVT and left the top's
+# leakage 31% under release 2.0's, against 48% after the ECO.
 set threshold_stage eco
 set threshold_hold_limit 5
 set threshold_ignored_ports {adc_rst_n reg_rst_n scan_en}
+set threshold_kept_registers {*_sync.*}
 set threshold_setup_limit 20
 set threshold_steps {150 100 70 50 35 25}
 
