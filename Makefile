@@ -666,8 +666,11 @@ check-gate-activity: $(CELL_MODELS)
 	@{ $(call gate_activity,$(GATE_ACTIVITY_DIR),$(RTL_DIR)); } | tee $(BUILD)/xbar_top/reports/check_gate_activity.txt
 
 # Scratch copies of the RTL with one part gate and with the select gate held
-# open must each fail with the lines of their list.
-GATE_ACTIVITY_FAULTS := gate_activity_part_open gate_activity_select_open
+# open, with the select gate's load flag reset to 1, and with the part gates'
+# reset term inverted must each fail with the lines of their list. The last
+# two are mutants that the bench cannot see.
+GATE_ACTIVITY_FAULTS := gate_activity_part_open gate_activity_select_open gate_activity_select_reset \
+  gate_activity_part_reset_inverted
 
 .PHONY: check-gate-activity-selftest
 check-gate-activity-selftest: $(CELL_MODELS)
