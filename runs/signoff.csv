@@ -1,47 +1,49 @@
 name,figure,value
 corner_turn,bench_latency_cycles,47
 corner_turn,bench_samples_per_cycle,100
-corner_turn,cell_area_um2,2023.14
+corner_turn,cell_area_um2,1905.08
+corner_turn,cell_power_mw,15.3501
 corner_turn,core_area_um2,8919.37
 corner_turn,die_area_um2,9526.72
 corner_turn,excepted_endpoints,0
 corner_turn,exceptions,2
-corner_turn,hold_slack_ns,0.008021
+corner_turn,hold_slack_ns,0.00779
 corner_turn,period_ns,0.8888
-corner_turn,power_mw,108.585
-corner_turn,setup_slack_ns,0.031954
-corner_turn,synth_cells,8833
+corner_turn,power_mw,107.704
+corner_turn,setup_slack_ns,0.028039
+corner_turn,synth_cells,8187
 corner_turn,timed_endpoints,15308
-corner_turn,wire_length_um,147692
+corner_turn,wire_length_um,148785
 slice_group,bench_latency_cycles,47
 slice_group,bench_samples_per_cycle,100
-slice_group,cell_area_um2,3130.36
+slice_group,cell_area_um2,3024.69
+slice_group,cell_power_mw,7.23148
 slice_group,core_area_um2,5453.97
 slice_group,die_area_um2,5780.85
 slice_group,excepted_endpoints,0
 slice_group,exceptions,2
-slice_group,hold_slack_ns,0.007222
+slice_group,hold_slack_ns,0.009053
 slice_group,period_ns,0.8888
-slice_group,power_mw,10.4106
-slice_group,setup_slack_ns,0.020183
-slice_group,synth_cells,14108
-slice_group,timed_endpoints,20276
-slice_group,wire_length_um,105198
+slice_group,power_mw,7.23148
+slice_group,setup_slack_ns,0.011929
+slice_group,synth_cells,15526
+slice_group,timed_endpoints,20492
+slice_group,wire_length_um,105124
 xbar_top,bench_latency_cycles,47
 xbar_top,bench_samples_per_cycle,100
-xbar_top,cell_area_um2,658.943
+xbar_top,cell_area_um2,629.36
 xbar_top,core_area_um2,35876.9
 xbar_top,die_area_um2,36726.8
 xbar_top,excepted_endpoints,228
 xbar_top,exceptions,18
-xbar_top,hold_slack_ns,0.014537
+xbar_top,hold_slack_ns,0.011917
 xbar_top,max_delays_ns,0.8888
 xbar_top,period_ns,0.8888
-xbar_top,power_mw,155.671
-xbar_top,setup_slack_ns,0.049403
-xbar_top,synth_cells,2035
-xbar_top,timed_endpoints,8202
-xbar_top,wire_length_um,102537
+xbar_top,power_mw,141.88
+xbar_top,setup_slack_ns,0.020956
+xbar_top,synth_cells,2021
+xbar_top,timed_endpoints,8206
+xbar_top,wire_length_um,103501
 xbar_top_v2_1,bench_latency_cycles,47
 xbar_top_v2_1,bench_samples_per_cycle,100
 xbar_top_v2_1,cell_area_um2,658.943
