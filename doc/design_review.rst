@@ -11,7 +11,8 @@ against the requirements, the limits of the 1.125 GHz grade and the locked
 testbench. Rows 18 to 21 come from a review of its section Release 2.1
 against the requirements, the 2.0 register block, frame timer, spare cells
 and sign-off configuration, and the sign-off command's description of
-frozen layouts. The plan was changed as the fix column says, and a later change to the
+frozen layouts. Rows 22 to 25 come from a review of its section Release 3.0
+against the 2.0 group's RTL, the Liberty views and the power limits. The plan was changed as the fix column says, and a later change to the
 architecture is reviewed the same way. The last column names the runs that
 check each row and what they gave. Where they check only part of a fix, the
 cell says which part, and the list at the end collects those rows.
@@ -345,6 +346,59 @@ are release 1.0's. Rows 13 to 17 are judged on release 2.0's release runs
        AOI21, two OAI21 and a buffer from three clusters, listed with their
        roles in ``reports/eco_spares.txt``. The hand-off's spare list of the
        2.1 top leaves those 11 out and lists 37.
+
+   * - 22
+     - The stage-1 part registers have no reset. With gates that open only at
+       a swap, a part that never held a slice keeps what scan or power-up
+       left in it, and stage 2 ORs it into every sample of the slot. After
+       an ``adc_clk`` reset in mid-traffic with slot 3 on slice 20 (part 3),
+       the selects go back to slice 3 and part 3 keeps slice 20's last
+       sample for good.
+     - serious
+     - Every part whose slice leaves it, at a swap or a reset, loads zero
+       once. The part and select gates are open while ``rst_n`` is low, which
+       lasts at least three edges.
+     - ``make check-part-reset`` runs the final group netlist from random
+       and from all-ones flip-flop states: three reset edges, then every slot
+       carries its own slice; a swap of slot 3 to slice 20; a reset of three
+       edges in mid-traffic, after which slot 3 carries slice 3 with no bit
+       of slice 20. All eight items passed at sign-off. A netlist built from
+       RTL whose part gates lack ``!rst_n`` fails six of them (971 of 975
+       samples wrong after the first reset, 37 of 1,075 after the second).
+   * - 23
+     - The plan's 1.5 to 2 mW a group leaves out the gates' own cost. 100
+       part gates and 25 select gates of 2.19 fF each cost about 0.2 mW, so
+       the crossbar gives about 1.1 mW of the 1.56 mW needed.
+     - moderate
+     - The estimate is stated net of the gates, the 354 configuration
+       registers are gated too, and the physical share is estimated per
+       level.
+     - The 2.0 baseline by module (run record *Power baseline of release
+       2.0*) and each change's figure before and after (run record *Release
+       3.0*). Gating alone took the group from 10.41 to 8.09 mW, 2.3 mW net of
+       its 104 gates: one gate serves all 650 selects, since their enable is
+       common, so the crossbar needed 101 gates, not 125.
+   * - 24
+     - 25% less leakage at SS cannot be reached with LVT flip-flops only.
+       They are about 45% of a group's leakage at SS, hold cells 5 to 7%, so
+       more than half of the logic would have to go RVT.
+     - moderate
+     - RVT flip-flops are allowed on internal registers with slack at SS,
+       never on a partition's port registers.
+     - ``make check-leakage`` measures each final netlist at SS with its
+       threshold counts of flip-flops and logic, against release 2.0's
+       158.9, 90.7 and 41.6 uW. Flip-flops were in fact 85% of the
+       partitions' leakage in 2.0. The threshold swap keeps every register
+       on a partition port path LVT (376 in a group, 1,409 in the corner
+       turn) and turns the rest with slack to RVT.
+   * - 25
+     - 16.29 x 0.95 is 15.48, so the corner turn's bound of 15.45 mW is 5.2%
+       below 2.0, not 5%.
+     - minor
+     - The plan and the limit's comment say 5.2%.
+     - Sign-off's own 2.0 figures give 108.59 less 92.34, or 16.24 mW, for
+       which 15.45 mW is 4.9% less. The corner turn's ``cell_power_mw`` at
+       sign-off of release 3.0 is 15.36 mW.
 
 Rows covered in part
 --------------------

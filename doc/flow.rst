@@ -28,10 +28,11 @@ placement       ``make place-<level>``        ``3_place.odb``                glo
 clock tree      ``make cts-<level>``          ``4_cts.odb``                  the level's ``clock.tcl``, tree, root
                                                                              buffers to the common insertion, setup
                                                                              and hold repair
-routing         ``make route-<level>``        ``5_route.odb``                global route, repair on global routes,
-                                                                             detailed route
+routing         ``make route-<level>``        ``5_route.odb``                global route, threshold swap (partitions),
+                                                                             repair on global routes, detailed route
 ECO             ``make eco-<level>``          ``5_eco.odb``                  extraction, repair of what is still
-                                                                             violated, incremental route
+                                                                             violated, incremental route, threshold
+                                                                             swap (top)
 final           ``make final-<level>``        ``6_final.odb``, SPEF at SS    fill, extraction, final timing in both
                                               and FF                         modes
 GDS             ``make final-<level>``        ``6_final.gds``                stream-out of the final DEF with the kit's
@@ -41,9 +42,6 @@ views           ``make final-<partition>``    ``abstract/<level>.lef``,      LEF
 merge           ``make gds-xbar_top``         ``xbar_top.gds``               the top's GDS with the partitions' GDS in
                                                                              their cells
 hand-off        ``make handoff``              ``build/handoff/``             the views for chip integration
-2.1 ECO         ``make v2.1-eco``             ``5_eco.odb`` in ``v2_1``      the metal-only ECO of release 2.1 on 2.0's
-                                                                             final top (section Metal-only ECO)
-2.1 final       ``make v2.1-gds``             ``xbar_top.gds`` in ``v2_1``   final stage, GDS and merge of release 2.1
 ==============  ============================  =============================  ============================================
 
 A stage is redone when the content of its inputs changes, not their dates.
@@ -78,6 +76,7 @@ generic lies in ``flow/lib``:
 * ``power.tcl`` builds a standard-cell grid from the level's strap list.
 * ``scan.tcl`` swaps and stitches the scan chains.
 * ``spares.tcl`` inserts, lists and checks the spare cells.
+* ``threshold.tcl`` swaps cells with slack to their RVT twin.
 
 ``flow/stages/layout.tcl`` holds what the later stages share: the clock
 figures, the hold-buffer count in each stage summary, the port constraints
@@ -102,17 +101,22 @@ The later stages do this:
   load pin, steps the cell up while the miss remains, and names it
   ``hold_pad<n>``. The same padding runs before hold repair on global routes.
 * Routing. Global routing keeps 25% of every layer free and stops on
-  overflow. Repairs on global routes use estimates that follow the kit's
-  extraction rules, and hold is repaired to ``route_hold_margin``. A second
+  overflow. In the partitions the threshold swap comes next (section
+  Thresholds), so that the repairs see the slower cells. Repairs on global
+  routes use estimates that follow the kit's extraction rules, and hold is
+  repaired to ``route_hold_margin``. A second
   electrical repair after hold repair buffers long nets that a hold cell now
   drives, and a second hold pass recovers the hold slack that these buffers
   cost.
 * ECO. The routed database is extracted and timed as sign-off times it. If
-  setup at SS, hold at FF, slew, capacitance or fanout is violated, only those
-  kinds are repaired on incremental global routes. The added and resized
+  setup at SS, hold at FF (under ``route_hold_margin``), slew, capacitance or
+  fanout is violated, only those kinds are repaired on incremental global
+  routes. Hold repair here keeps 10 ps of setup, since hold cells on the
+  group's chain inputs once left that path at -2.1 ps after extraction. The added and resized
   cells are legalized with every other cell locked, the nets on them are
   routed again, and the stage lists every changed cell. With nothing violated
-  the routed database is saved unchanged, as it is for both partitions. The
+  the routed database is saved unchanged. The top swaps thresholds at the end
+  of this stage. The
   top's own ECO file asks for more hold on three scan inputs than its
   constraints do (see Port budgets), and the stage pads them. Late misses are fixed here, not by running earlier stages with other
   settings.
@@ -156,6 +160,17 @@ Setting                                       Meaning
 ``hold_pad_cells``, ``hold_pad_margin``       delay cells that the top puts at load pins before hold
                                               repair, and the hold slack at FF they aim for (top only)
 ``hold_pad_setup_reserve``                    setup slack at SS that a padded path must keep (top only)
+``core_sites``                                width of the corner turn's core in sites, held from release
+                                              2.0
+``threshold_stage``                           ``route`` or ``eco``, where the threshold swap runs
+``threshold_ignored_ports``                   inputs (reset, scan enable) whose fan-out does not make a
+                                              register a port register
+``threshold_kept_registers``                  registers that keep their threshold by name (the top's
+                                              synchronizers)
+``threshold_setup_limit``                     setup slack at SS under which a swap is undone, 10 ps in the
+                                              partitions and 20 ps at the top
+``threshold_hold_limit``                      hold slack at FF under which a swap after the ECO is undone
+``threshold_steps``                           slack steps, in ps, from which cells are swapped in turn
 ``route_adjustment``                          share of each layer that global routing keeps free
 ``fill_cells``                                fill cells of the final stage
 ============================================  ==============================================================
@@ -168,10 +183,28 @@ Libraries
 ---------
 
 Setup is timed at SS (0.63 V, 100 C) and hold at FF. Synthesis reads the LVT,
-RVT and SLVT libraries, LVT first. Flip-flops and clock buffers are LVT only.
-The small ``xp`` and ``x1p`` cells are barred to keep M1 to M3 routable, apart
-from the delay cells in hold repair. SLVT is counted at every stage and must
-stay under 35% of the cells.
+RVT and SLVT libraries, LVT first. Flip-flops and clock buffers come out LVT.
+The ``x1p`` cells are barred to keep M1 to M3 routable. Synthesis may use the
+small ``xp`` gates, which hold most of the kit's inverting gates, but the
+repairs may not, and the delay cells among them are left to hold repair.
+SLVT is counted at every stage and must stay under 35% of the cells.
+
+Thresholds
+~~~~~~~~~~
+
+An RVT flip-flop leaks about a seventh of an LVT one at SS, and flip-flops
+held 85% of release 2.0's leakage in the partitions. ``raise_thresholds``
+turns every LVT or SLVT cell with setup slack into its RVT twin, which has
+the same footprint and pins. It works down ``threshold_steps``, swapping the
+cells whose worst pin slack lies above each step, and then undoes the swaps
+on every path under the limit, on their side loads, and on the registers
+that share a leaf net with such a path's ends, whose clock pin loads moved
+the clock. Registers on a partition port path keep their threshold, as do
+the clock network, spare cells, ties, registers with an asynchronous reset
+and the top's synchronizers. The partitions swap ahead of the route stage's
+repairs and the top after its ECO (run record *Release 3.0*). Each stage
+lists the swapped cells in ``reports/5_route_thresholds.txt`` or
+``reports/5_eco_thresholds.txt``.
 
 The constraints carry 28 ps of setup and 8 ps of hold uncertainty, derates of
 5% early and late on cells and nets, and 10% on the register file, whose
@@ -192,10 +225,10 @@ Level            Cells       Registers  Area (um2)    Note
 ``xbar_top``     2,040       914        331.2         partitions as black boxes
 ===============  ==========  =========  ============  ==============================
 
-These are release 2.0's counts. Synthesis keeps release 1.x's settings, and
-only the clock differs. The corner turn's netlist comes out as in 1.x. In the
-group, the synthesizer maps the reset fan-out anew against 888.8 ps, which
-gives 10 cells and 1.1 um2 less. The top holds release 1.1's register change.
+These are release 2.0's counts. Release 3.0's synthesis, with the group's
+clock gates and the ``xp`` gates, gives 15,526 cells, 4,973 registers and
+2,343.1 um2 in the group, 8,199 cells and 4,008.4 um2 in the corner turn and
+2,026 cells and 325.6 um2 at the top.
 
 The synthesized cells are larger than the plan's 0.135 um2 estimate (0.175 um2
 on average in the group), because synthesis uses complex AND-OR cells, so the
@@ -211,6 +244,11 @@ repair buffers, the clock tree and the hold buffers come on top of that, so
 the final layouts of release 2.0 stand at 57.8% and 55.6% with the spare
 cells (run record *Release 2.0*).
 The utilization target is a sizing rule, not a bound on the final layout.
+Release 3.0 holds the partitions' outlines of release 2.0, and its smaller
+netlists fill them to 49.6% (group) and 48.1% (corner turn) at floorplan.
+The flow's check on a held outline stops a netlist that fills it more than a
+point over the target and lets a smaller one through. The floorplan check
+measures the placed design, 52.7% and 52.6%.
 
 Group outline
 ~~~~~~~~~~~~~

@@ -10,8 +10,9 @@ corner-turn buffer. The four engines read that buffer as 800-sample segments,
 gaps. It is built in ASAP7 as a hierarchy: four copies of a group
 partition, one corner-turn partition with 12 SRAM macros, and a top that
 holds the registers, the frame counter, the bus stations and the clock tree.
-Releases 1.0 and 1.1 run at 1.0625 GHz (941 ps) and release 2.0 at
-1.125 GHz (888.8 ps, section Release 2.0).
+Releases 1.0 and 1.1 run at 1.0625 GHz (941 ps), releases 2.0 and 2.1 at
+1.125 GHz (888.8 ps, section Release 2.0), and release 3.0 is 2.1 at lower
+power (section Release 3.0).
 
 The ports and registers are specified in the interface specification and are
 not repeated here. Sample, row and frame numbering follow it.
@@ -585,6 +586,85 @@ apart from the utilization at floorplan, as taps and the clock tree are. The
 gates are dont_touch. The flip-flops are left free, because a dont_touch
 flip-flop stops the tree builder, and a check after each stage finds every
 spare still there. No spare is in a scan chain.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout of every level with release 2.1's function
+at lower power, a drop-in replacement for 2.1: the same ports, register map
+(``ID`` 0x5842_030C, ``STATUS[4]``), top outline, pin positions and order,
+partition outlines, latency (47 cycles) and 888.8 ps grade. Power is measured
+as in 2.0, at TT on the whole ``workload`` run in mode ``func``, with the
+macros at their Liberty view plus 1.5 mW each.
+
+==============  ================  ====================  ==================================
+Level           Release 2.0 (mW)  Target (mW)           Figure
+==============  ================  ====================  ==================================
+group           10.41             at most 8.85 (-15%)   standard cells
+corner turn     16.24             at most 15.45         standard cells (108.59 less 92.34)
+top             155.67            at most 149.3         the whole block
+==============  ================  ====================  ==================================
+
+Each level's standard-cell leakage at SS (0.63 V, 100 C), from its final
+netlist, must also be at least 25% under release 2.0's: 158.9 uW a group,
+90.7 uW in the corner turn and 41.6 uW at the top (``make check-leakage``).
+
+Where the power is
+~~~~~~~~~~~~~~~~~~
+
+We split sign-off's power of the 2.0 build by module (run record *Power
+baseline of release 2.0*). In a group, 2,787 flip-flops run on every edge,
+and 1,175 of them hold their value in every frame: the 650 crossbar selects,
+which change only at a swap, and the 525 stage-1 part registers that hold
+zero because the slot's slice lies in another part. The selects alone drew
+0.93 mW, which is 1.4 uW a flip-flop, or 1.3 fJ a cycle in clock pin and
+internal power. The part registers and their AND-OR cones drew 2.30 mW, the
+configuration registers 0.53 mW and the group's clock tree 1.83 mW.
+
+The plan's first estimate of 1.1 mW net from gating the crossbar and 0.4 mW
+from the configuration registers was low. Measured on the same flow, gating
+took the selects from 0.93 to 0.03 mW, the parts from 2.30 to 1.77 mW and the
+configuration from 0.53 to 0.05 mW, and the tree lost 0.45 mW because 1,700
+fewer sinks hang on its ungated leaves. The group fell from 10.41 to 8.09 mW,
+2.3 mW net of the 104 new gates. One gate serves all 650 selects and one each
+of the three configuration banks, since their enables are common, so only
+the 100 part registers need a gate each.
+
+In the corner turn every data register changes every cycle and the macros are
+fixed, so its share is physical. Of its 16.24 mW, hold cells drew 0.88 mW
+(881 on the slot inputs, most of the rest at the macros' write pins), and
+3,280 inverters 1.6 mW. Most of those inverters follow a register, because
+the scan flip-flops have only QN and the kit's inverting gates that could
+absorb them come only in the barred xp sizes.
+
+Leakage at SS is mostly in the flip-flops: 85% of the group's, 85% of the
+corner turn's and 65% of the top's, against the 45% first assumed. An RVT
+flip-flop leaks about a seventh of an LVT one, so the target needs RVT
+flip-flops on every internal register with slack.
+
+Changes
+~~~~~~~
+
+* Clock gating in the group, behind the ``clock_gate`` wrapper with
+  ``scan_en`` as test enable. The selects' gate opens at T + 2 of a swap, each
+  part's gate while its select holds a slice of the part and on every edge at
+  T + 3, when the part that the slice left loads zero. Both are open while
+  ``rst_n`` is low, which lasts at least three edges, so every part that holds
+  no slice is cleared during reset whatever scan or power-up left in it. The
+  shadow, active and delay banks open on their writes, the swap and reset.
+* The xp gates are allowed in synthesis, the xp delay cells still only in
+  hold repair. The group's netlist then fills its held outline to 49.6%.
+* A threshold swap by slack: LVT cells and internal registers with setup
+  slack take their RVT twin, which has the same footprint. Registers on a
+  partition port keep LVT. The partitions swap ahead of the route stage's
+  repairs, so that hold repair sees the slower registers, and the top after
+  its ECO, since its stations' chain links padded more behind them.
+* In the corner turn, the macro clock leaves move one level up the tree, so
+  that the macros' 50 ps hold at the write pins is met by an earlier clock
+  instead of delay cells, and the slot inputs get a hold budget of 20 ps,
+  which the top delivers with 9 ps to spare (the top's 2.0 figure was 29 ps).
+* The top's hold pads aim for 11 ps instead of 15 ps, which had padded 640
+  chain links and slot inputs that already had 11 ps.
 
 Estimates
 ---------

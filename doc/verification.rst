@@ -447,6 +447,61 @@ only in ``collisions``, whose clock is 3.7 ns. The bench takes the time of a
 ``CONTROL`` write to equal that of a ``COMMIT`` write, from which it learns
 the write lag, and the clears one edge before and after the swap bracket it.
 
+Release 3.0
+-----------
+
+Release 3.0 keeps release 2.1's function, and ``tb/`` now holds release
+2.1's testbench and model, with ``eco/2.1/tb.patch`` of that release applied.
+The RTL carries the 2.1 register change in its own source. The twelve runs
+judge every level as before, and two checks of the project's own cover the
+group's new clock gates, whose faults the bench cannot see.
+
+* ``make check-gate-activity`` runs the ``workload`` run on the RTL with a
+  counting module bound into every group (``tb/gate_activity.sv``). It counts
+  the ``adc_clk`` edges, the edges with ``rst_n`` low (93 at power-up), the
+  map swaps (one), the shadow and delay writes, and the edges that each new
+  gate passes, and bounds each gate by what its enable allows: the select
+  and active gates by reset edges plus swaps, the shadow and delay gates by
+  reset edges plus their writes, and the four part gates of a slot together
+  by the run's edges plus four times reset edges and swaps, since exactly one
+  part holds the slot's slice on each edge. The 416 new gates passed 25.5% of
+  the edges that would reach their registers ungated. The self-test runs four
+  copies of the RTL, with slot 7's part 2 gate held open, with the select
+  gate held open, with the select gate's load flag reset to 1 (one edge too
+  many) and with the part gates' reset term inverted, and each fails in all
+  four groups.
+* ``make check-part-reset`` runs the group netlist (``6_final.v`` at sign-off)
+  on the kit's cell models, once from random and once from all-ones
+  flip-flop states. After three reset edges every slot must carry exactly its
+  own slice's sample. Slot 3 then moves to slice 20 by a shadow write and a
+  swap, and a three-edge reset in mid-traffic must bring it back to slice 3
+  with no bit of slice 20. The self-test builds a netlist from a copy of the
+  RTL whose part gates lack ``!rst_n`` and fails six of its eight items.
+
+The gate count runs on the RTL, over the five new gate kinds only, and sees
+only gates held open. A gate held shut changes data and is left to the bench.
+Its part-gate bound leaves 94 edges of slack a slot in this run, so a gate
+that opens on a few extra edges would pass. The gate-level runs have no
+timing.
+
+The mutants that survive the bench in the gating logic each only open a
+gate:
+
+=============  =======  ===================================================  ============================
+Level          Draw     Survivor                                             Gate count
+=============  =======  ===================================================  ============================
+slice_group    all      ``u_part_gate.enable`` of slot 16, part 0, at 1       same kind as slot 7, part 2
+slice_group    all      ``u_part_gate.enable`` of slot 21, part 0, at 1       same kind as slot 7, part 2
+slice_group    control  OR of slot 21, part 1's selects at 1                 same kind as slot 7, part 2
+xbar_top       control  ``select_load_q`` reset to 1 in group 3               fails, a self-test case
+xbar_top       control  ``!rst_n`` inverted in a part gate's enable (two)    fails, a self-test case
+=============  =======  ===================================================  ============================
+
+The group's draws caught 28 of 30 and 19 of 20, the top's 29 of 30 (the
+inverted macro write clock survives, as in 2.x) and 17 of 20. The corner
+turn's control draw keeps the three ``bank_enable`` survivors of 2.x. Lines
+and branches of the group and the corner turn are covered in full.
+
 Running the bench
 -----------------
 
