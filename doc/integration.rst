@@ -3,13 +3,15 @@ Integration notes
 
 Tallapoosa-XBAR is delivered as one hard block of 148.824 x 246.780 um in
 ASAP7, placed between the lane's ADC on its west side and the four MLSE
-engines on its east side. Release 2.0 runs on the ADC's divided clock at
-1.125 GHz (888.8 ps) and has a separate 125 MHz register port. It takes the
-place of releases 1.0 and 1.1 (1.0625 GHz) with the same outline, pins and
-latency, and serves both lanes. Port behaviour, the register map and the
-latency are in the interface specification. Figures are from the sign-off
-build of release 2.0 (commit 1e6e632, tag ``v2.0``, run record *Release 2.0*),
-which gave the same figures as that of commit ac9e1e4.
+engines on its east side. It runs on the ADC's divided clock at 1.125 GHz
+(888.8 ps) and has a separate 125 MHz register port. Release 3.0 replaces
+release 2.1 with the same outline, pins, pin order, register map (``ID``
+0x5842_030C) and latency, at lower power. Its layout is a new base of every
+level, so every view is new and the chip takes all of them. Releases 2.x
+took the place of 1.0 and 1.1 (1.0625 GHz) and serve both lanes. Port
+behaviour, the register map and the latency are in the interface
+specification. Figures are from the sign-off build of release 3.0 (run
+record *Release 3.0*).
 
 Ports by edge
 -------------
@@ -46,18 +48,21 @@ final layouts with extracted parasitics (``make handoff``,
 =========================================  ========  ========  ========
 Path                                       SS        TT        FF
 =========================================  ========  ========  ========
-``adc_clk`` pin to the partitions' pins    117.7     85.1      66.7
-group pin to its registers (mean)          172.3     128.6     103.9
-corner-turn pin to its registers (mean)    171.3     128.0     103.4
-``adc_clk`` pin to the top's registers     304.6     220.9     173.2
-``reg_clk`` pin to its registers           76.6      55.0      43.0
+``adc_clk`` pin to the partitions' pins    126 to 132   --        --
+group pin to its registers (mean)          179.5     134.1     108.4
+corner-turn pin to its registers (mean)    173.6     130.3     106.1
+``adc_clk`` pin to the top's registers     316.8     228.6     178.1
+``reg_clk`` pin to its registers           79.5      57.8      45.8
 =========================================  ========  ========  ========
 
 All figures are in ps. SS is 0.63 V and 100 C, FF the fast corner. The TT
 figures read the SS parasitics, since the kit has one set of extraction rules.
-The latest ``adc_clk`` sink lies 337 ps after the pin at SS, and the skew
-over all 23,789 sinks of the block is 50 ps. The spare flip-flops have their
-clock pins tied low and are not among the sinks.
+The partitions' pins are measured at SS only, at the first tree cell inside
+each. The latest ``adc_clk`` sink lies 346 ps after the pin at SS, and the
+skew over all 23,798 sinks of the block is 55 ps. The group's registers,
+those behind its clock gates among them, spread over 20 ps at SS. The spare
+flip-flops have their clock pins tied low and are not
+among the sinks.
 
 Clocking the neighbours
 -----------------------
@@ -126,16 +131,16 @@ Scan
 =====  ========  ======================  ==========================
 Chain  Clock     Partition               Length (flops)
 =====  ========  ======================  ==========================
-0-15   adc_clk   ``u_group0`` to         1,243, 1,243, 1,243, 1,242
+0-15   adc_clk   ``u_group0`` to         1,244, 1,244, 1,244, 1,241
                  ``u_group3``, 4 each
 16-19  adc_clk   ``u_turn``              760, 760, 760, 757
-20-22  adc_clk   top                     281, 281, 280 (2.1: 281, 282, 280)
+20-22  adc_clk   top                     281, 281, 281
 23     reg_clk   top                     56
 =====  ========  ======================  ==========================
 
-In release 2.1 chain 21 takes the flop of ``STATUS[4]``, a plain spare flop
-behind a scan mux of spare gates, between ``u_station1.slot_out[109]`` and
-``u_station2.slot_out[151]``. It shifts without inversion as before.
+The group's chains hold the two registers that its gating adds, and the
+top's chains the flop of ``STATUS[4]`` as an ordinary scan flop. The chain
+count is 2.0's.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` on the north edge. No
 chain crosses a clock domain inside the block. If the chip joins chains of
@@ -143,7 +148,8 @@ the two clocks, it must add a lock-up latch between them. The flow writes each
 chain's flops and their order to ``build/<level>/scan_chains.txt``.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 250 MHz. The block's
-clock gates are open while ``scan_en`` is high. The reset synchronizers are
+clock gates, the group's new ones among them, are open while ``scan_en`` is
+high. The reset synchronizers are
 not scanned, so both resets must be held released during shift and capture.
 ``scan_en`` must be 0 in functional mode.
 
@@ -153,18 +159,18 @@ Power
 ===============  ===================================================  ========================
 Level            Straps (layer, width at pitch, in um)                Static IR drop
 ===============  ===================================================  ========================
-top              M8 and M9 1.6 at 10.8 (VDD and VSS pairs), M7 over   1.30% (VDD), 1.32% (VSS)
+top              M8 and M9 1.6 at 10.8 (VDD and VSS pairs), M7 over   1.25%
                  the corner turn 0.544 at 5.4, M5 in the strip 0.12
                  at 4.32
-``slice_group``  M5 0.12 at 4.32                                      0.20% (VDD), 0.21% (VSS)
+``slice_group``  M5 0.12 at 4.32                                      0.23%
 ``corner_turn``  M5 0.12 at 2.16, M6 0.288 at 4.32                    0.59%
 ===============  ===================================================  ========================
 
 Every level has M1 and M2 rails on each row. The block's supply pins are its
 M9 straps. Because the drops of the levels add, the specification's 2.5% per
 rail is split into 1.5% for the top grid and 1.0% for each partition. The
-worst sum over the top and a partition is 1.90% on VDD and 1.91% on VSS, both
-with the corner turn (release 2.0 at 1.125 GHz).
+worst sum over the top and a partition is 1.84%, with the corner turn. The
+figures are the worse rail of each level.
 
 The analysis feeds each rail over all of its M9 straps with an ideal supply,
 which assumes bumps on every strap along the block's height. Bumps that reach
@@ -172,30 +178,29 @@ only some straps, and any drop in the package and the chip's bump network,
 add to these figures and must be budgeted by the chip.
 
 The specification assumes that each of the 12 macros draws 1.5 mW (18 mW in
-all). Sign-off's power analysis reads 92.3 mW for the twelve from their
-typical-only view, and 155.7 mW for the whole block at TT. Both are estimates, so the block's power
-and IR-drop figures are estimates as well.
+all). Sign-off's power analysis reads 92.4 mW for the twelve, their
+typical-only view plus that 1.5 mW each, and 141.9 mW for the whole block at
+TT (155.7 mW in 2.1), of which 49.5 mW in standard cells (63.3 mW in 2.1).
+Both rest on the macros' view and are estimates, so the block's power and
+IR-drop figures are estimates as well. The standard cells' leakage at SS is
+61.8 uW a group, 53.3 uW in the corner turn and 21.4 uW at the top.
 
 Hand-off views
 --------------
 
-``make signoff`` writes the views of release 2.0 into ``build/handoff`` and
-those of release 2.1 into ``build/v2_1/handoff``. ``make release
-RELEASE=1.0`` builds every view of release 1.0 from a checkout of the block's
-repository into ``build/release/1.0/build/handoff``, and ``make release
-RELEASE=1.1`` builds those of release 1.1 into
-``build/release/1.1/build/v1_1/handoff``. Releases 1.1 and 2.1 are ECOs on
-the top alone, so their partition files are those of 1.0 and 2.0 byte for
-byte, and only the top's GDS, Liberty, netlist, SPEF, constraints and spare
-list are new. Their ports, pins and outline are unchanged. Release 2.1's top
-LEF holds the same pins, shapes and blockages as 2.0's, with the two supply
-pins written first.
+``make signoff`` writes the views of release 3.0 into ``build/handoff``.
+``make release RELEASE=<name>`` builds those of an earlier release from its
+own commit into ``build/release/<name>/build``, with the views of releases
+1.1 and 2.1, which are ECOs on the top alone, in ``v1_1/handoff`` and
+``v2_1/handoff`` there.
 
-Release 2.1 is a metal-only change of release 2.0. Against 2.0's GDS it
-changes the masks V1, M2, V2, M3, V3, M4, V4 and M5 of the top, and no other
-layer (``make v2.1-masks`` compares the two merged GDS layer by layer). The
-base layers, V0, M1, M6 to M9 and the vias above M5 stay as released, so
-only those eight masks are made again.
+Release 3.0 is a new layout of every level. Against 2.1's merged GDS every
+layer from the base up to M7 changes, with the threshold implants, and only
+V7, M8, V8, M9 and V9, which hold the same supply straps, stay as they were
+(``make mask-diff`` compares the two layer by layer). The top's LEF is
+release 2.0's byte for byte, with the same pins, shapes and blockages as
+2.1's. The partitions keep their outlines and pins, and their views are new
+too.
 
 ====================================================  ==========================================================
 File                                                  Contents
@@ -212,7 +217,8 @@ File                                                  Contents
 ``xbar_top_func.sdc``, ``xbar_top_shift.sdc``         the top's constraints of each mode as the timer writes
                                                       them on the final layout, with reference pins and values
                                                       resolved
-``partitions/``                                       LEF and Liberty (SS, TT, FF) of both partitions
+``partitions/``                                       GDS, LEF, Liberty (SS, TT, FF) and the constraints of each
+                                                      mode, written out on the final layout, of both partitions
 ``spares/<level>.txt``                                spare cells of each level with cell, place and orientation,
                                                       from the final database
 ``reports/``                                          clock insertion of every level at each corner
@@ -246,15 +252,16 @@ A metal-only ECO uses them so:
   that the base layers stay as they were. An incremental route rips up
   neighbours and clock trunks, so the changed nets are routed in a scratch
   session in which every other net is held as special wiring, and their
-  wiring is spliced into the edited DEF (``eco/2.1``). Sign-off's frozen check
+  wiring is spliced into the edited DEF (``eco/2.1`` of release 2.1's
+  commit). Sign-off's frozen check
   is run with the base layers kept and the upper metal held.
 * The used spares are taken off ``spares.txt`` in the level's build folder and
   listed in ``spares_used.txt``, which the spare check and the spare list of
   the hand-off take as exceptions.
 
-Release 2.1 used 10 gates and one flop of the top's six clusters, and left
-37 spares at the top (``spares/xbar_top.txt`` of its hand-off lists them).
-The partitions' spares are all free.
+Release 2.1 used 10 gates and one flop of the top's clusters. Release 3.0
+is a new base, so every spare of every level is free again (48 a group, 56
+in the corner turn, 48 at the top), with the same grid, names and kinds.
 
 Checks for the chip
 -------------------

@@ -77,6 +77,17 @@ release_2_1, whole groups    xbar_top     5_eco     +51.1  0       +14.6  --    
 release_2_1, repeater        xbar_top     sign-off  +48.5  0       +14.5  --        0    659         7.1%
 release_2_1, release         xbar_top     sign-off  +48.5  0       +14.5  --        0    659         7.1%
 release_2_1, release         all          flat      +53.1  0       +7.6   --        --   --          --
+release_3_0, gating          slice_group  6_final   +8.1   0       +8.0   --        --   3,202       4.8%
+release_3_0, swap at ECO     slice_group  6_final   +7.8   0       +9.2   --        --   3,202       4.8%
+release_3_0, swap at ECO     corner_turn  6_final   +13.1  0       +9.6   --        --   2,023       6.5%
+release_3_0, swap at ECO     xbar_top     6_final   +27.8  0       +14.1  --        --   662         5.1%
+release_3_0, xp everywhere   xbar_top     6_final   +21.3  0       +12.7  --        --   635         2.9%
+release_3_0, xp everywhere   all          flat      -7.8   -7.8    +8.0   --        --   --          --
+release_3_0, complement      corner_turn  6_final   +22.4  0       +7.7   --        --   1,890       7.3%
+release_3_0, release         slice_group  sign-off  +11.9  0       +9.1   --        0    3,025       4.3%
+release_3_0, release         corner_turn  sign-off  +28.0  0       +7.8   --        0    1,905       7.0%
+release_3_0, release         xbar_top     sign-off  +21.0  0       +11.9  --        0    629         2.0%
+release_3_0, release         all          flat      +27.2  0       +8.4   --        --   --          --
 ===========================  ===========  ========  =====  ======  =====  ========  ===  ==========  ==========
 
 The areas of the two runs with a 10 ps margin were not kept. The second
@@ -93,4 +104,8 @@ release runs of commits ac9e1e4 and 1e6e632 (run record *Release 2.0*),
 which gave the same figures. The release_2_1 rows are the metal-only ECO on
 release 2.0's final top (run record *Release 2.1*). Its DRC column is the
 router's count in the scratch route, and its area and hold-cell share are
-release 2.0's, as no cell changed.
+release 2.0's, as no cell changed. The release_3_0 rows, with the power of
+each run and the runs whose areas were not kept, are in the run record
+*Release 3.0*. Its "xp everywhere" flat row is the reset synchronizer's
+recovery path after the threshold swap, which led to keeping synchronizers
+out of it.
