@@ -60,10 +60,11 @@ set kit_inverter INVx2_ASAP7_75t_L
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_*
                   SDF* DHL* DLL*}
 
-# Synthesis may also map to the xp gates, since most of the kit's inverting
-# gates come only in xp sizes, and without them the inverted output of every
-# register took an inverter. Repairs keep to the list above: on the top's long
-# wires an xp inverter from repair slowed the scan paths by 56 ps.
+# Synthesis may also map to the xp gates, the kit's smallest sizes and the
+# only ones of most inverting gates, which took 0.67 mW off the corner turn's
+# cells. The repairs keep to the list above: with the xp cells in them too, the
+# top's scan path into group 3 missed its budget by 0.6 ps, and in one run the
+# port buffer on reg_rst_n went.
 set kit_synth_dont_use {*x1p*_ASAP7* HB*_ASAP7* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_*
                         SDF* DHL* DLL*}
 
