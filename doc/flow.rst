@@ -717,8 +717,10 @@ Metal-only ECO
 --------------
 
 Release 2.1 is built on release 2.0's final top with no cell added, removed,
-moved or resized. ``make signoff`` builds and signs off release 2.0 first,
-then runs ``make signoff-2.1``, which works in ``build/v2_1``. The patches in
+moved or resized. It is built from its own commit (``1d93e1e``) by ``make
+release RELEASE=2.1``, whose ``make signoff`` builds and signs off release 2.0
+first, then runs ``make signoff-2.1``, which works in ``build/v2_1``. The
+files and build folders named here are those of that tree. The patches in
 ``eco/2.1`` are applied to a copy of the sources in ``build/v2_1/src`` as for
 release 1.1, and the copy is synthesized as the reference for the proofs.
 The stage ``build/v2_1/xbar_top/5_eco.odb`` runs four scripts:
@@ -757,37 +759,35 @@ record *Release 2.1* gives the mapping and the runs that led to it.
 Results
 -------
 
-The figures come from the whole sign-off runs of release 2.0 (``make
-signoff`` in clean clones of commits ac9e1e4 and 1e6e632, and the latter's
-run with the release bars, run record *Release 2.0*).
-Setup is at SS and hold at FF, with extracted parasitics. Release 1.0's
-figures at 941 ps are in the run record *Release 1.0*.
+The figures come from the sign-off runs of release 3.0 (``make signoff`` in
+two clean clones of commit cea6844, which gave the same layouts, and the
+release run at commit 22e44c9, run record *Release 3.0*). Setup is at SS and
+hold at FF, with extracted parasitics. Release 2.0's figures are in the run
+record *Release 2.0*.
 
 ================================  ===============  ===============  ===============
 Figure                            ``slice_group``  ``corner_turn``  ``xbar_top``
 ================================  ===============  ===============  ===============
-placed cells                      18,041           14,098           5,444
-cell area (um2)                   3,130.4          2,023.1          658.9
+placed cells                      19,489           14,667           4,924
+cell area (um2)                   3,024.7          1,905.1          629.4
 core (um)                         94.4 x 57.8      36.8 x 242.2     146.7 x 244.6
-utilization                       57.8%            55.6%            93.1%
-setup WNS, SS                     +20.2 ps         +32.0 ps         +49.4 ps
-hold WNS, FF                      +7.2 ps          +8.0 ps          +14.5 ps
-shift setup WNS, SS               +1,470.4 ps      +1,624.8 ps      +495.1 ps
-SLVT cells                        24 (0.1%)        13 (0.1%)        27 (0.5%)
-hold cells                        4.4%             6.5%             7.1%
+utilization                       55.9%            54.3%            93.0%
+setup WNS, SS                     +11.9 ps         +28.0 ps         +21.0 ps
+hold WNS, FF                      +9.1 ps          +7.8 ps          +11.9 ps
+shift setup WNS, SS               +1,454.3 ps      +1,527.5 ps      +515.8 ps
+SLVT cells                        84 (0.4%)        11 (0.1%)        6 (0.1%)
+RVT flip-flops                    4,543            1,627            841
+hold cells                        4.3%             7.0%             2.0%
 spare cells                       48               56               48
-clock arrival at SS               172.0 ps         170.6 ps         304.5 ps
-clock skew                        10.7 ps          8.1 ps           19.1 ps
-port register skew                5.0 ps           3.7 ps           8.3 ps
+power at TT                       7.23 mW          107.70 mW        141.88 mW
+leakage at SS                     61.8 uW          53.3 uW          21.4 uW
 router violations                 0                0                0
 ================================  ===============  ===============  ===============
 
-Clock arrivals are register means from each level's own clock pin, the top's
-for its own registers only. The corner turn's 12 macros are not counted among
-its cells, and the top's utilization counts the partitions as blocked area.
-The SLVT cells are the repairs' data cells and the integrated clock gates,
-which the placement's electrical repair sizes up to SLVT (12 in each group, 6
-at the top, as in release 1.x). Every flip-flop and clock buffer is LVT.
+The corner turn's 12 macros are not counted among its cells, and the top's
+utilization counts the partitions as blocked area. The top's power is the
+whole block's. Flip-flops that are not RVT sit on partition port paths or
+have an asynchronous reset, and the clock buffers stay LVT.
 
 Open
 ----

@@ -633,9 +633,9 @@ the 100 part registers need a gate each.
 In the corner turn every data register changes every cycle and the macros are
 fixed, so its share is physical. Of its 16.24 mW, hold cells drew 0.88 mW
 (881 on the slot inputs, most of the rest at the macros' write pins), and
-3,280 inverters 1.6 mW. Most of those inverters follow a register, because
-the scan flip-flops have only QN and the kit's inverting gates that could
-absorb them come only in the barred xp sizes.
+3,280 inverters 1.6 mW, most of them at a register's QN output or D input,
+since the scan flip-flops have only QN. The kit's inverting gates mostly come
+only in the barred xp sizes.
 
 Leakage at SS is mostly in the flip-flops: 85% of the group's, 85% of the
 corner turn's and 65% of the top's, against the 45% first assumed. An RVT
@@ -652,17 +652,15 @@ Changes
   ``rst_n`` is low, which lasts at least three edges, so every part that holds
   no slice is cleared during reset whatever scan or power-up left in it. The
   shadow, active and delay banks open on their writes, the swap and reset.
-* The xp gates are allowed in synthesis, the xp delay cells still only in
-  hold repair. The group's netlist then fills its held outline to 49.6%.
+* The xp gates are allowed in synthesis, but not in the repairs, and the xp
+  delay cells still only in hold repair. The netlists then fill the held
+  outlines to 49.6% (group) and 48.1% (corner turn).
 * A threshold swap by slack: LVT cells and internal registers with setup
   slack take their RVT twin, which has the same footprint. Registers on a
   partition port keep LVT. The partitions swap ahead of the route stage's
   repairs, so that hold repair sees the slower registers, and the top after
-  its ECO, since its stations' chain links padded more behind them.
-* In the corner turn, the macro clock leaves move one level up the tree, so
-  that the macros' 50 ps hold at the write pins is met by an earlier clock
-  instead of delay cells, and the slot inputs get a hold budget of 20 ps,
-  which the top delivers with 9 ps to spare (the top's 2.0 figure was 29 ps).
+  its ECO, since at its route stage setup stands far below zero until the
+  repairs run and a swap there keeps few registers RVT.
 * The top's hold pads aim for 11 ps instead of 15 ps, which had padded 640
   chain links and slot inputs that already had 11 ps.
 

@@ -241,6 +241,39 @@ faster, the coverage runs by about 40%, and the reason was not looked into::
     ci: 21:09:07 to 21:16:57, 470 s in all
     ci: 36 passed, 0 failed
 
+Release 3.0
+-----------
+
+Release 3.0 drops the four steps of the 2.1 copy and adds five of its own
+checks: the gated-clock edge count and its self-test, the part registers
+through reset and its self-test, and the leakage check's self-test, on one
+thread each. A clean clone of commit 22e44c9 ran ``.ci/run`` with an empty
+home folder, beside the locked limits, while the release run of release 3.0
+(``make signoff SIGNOFF_FLAGS=--release``, up to 22 threads) ran on the same
+machine::
+
+    ci: 00:32:19 to 00:47:44, 925 s in all
+    ci: 37 passed, 0 failed
+
+=============================  =====  ========  =======
+Step                           Start  Seconds   Threads
+=============================  =====  ========  =======
+ci-mutants-slice_group         0      925       1
+ci-coverage-xbar_top           0      904       1
+ci-mutants-xbar_top            0      899       3
+ci-coverage-slice_group        0      890       1
+ci-coverage-corner_turn        0      828       1
+ci-mutants-corner_turn         0      590       1
+ci-bench-slice_group           0      544       1
+ci-bench-xbar_top              0      516       1
+ci-early-slice_group           30     207       1
+check-part-reset-selftest      10     34        1
+other steps                    0      0 to 33   1
+=============================  =====  ========  =======
+
+The new checks take under a minute together. The run took 15.4 minutes on a
+shared machine, within the 20-minute aim. It was not repeated on an idle one.
+
 A run with failures
 -------------------
 

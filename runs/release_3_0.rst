@@ -99,13 +99,18 @@ the above with complement registers                    15.28 mW               no
 * The macro leaves one level up clocked the macros 22 ps early and saved only
   46 of about 1,600 hold cells, but took skew across the hierarchy to 101 ps
   (target 100), so they went back to 2.0's balanced leaves.
-* The xp gates are the kit's inverting gates in small sizes. With them,
-  synthesis maps fewer cells and fewer inverters behind the QN-only flip-flops
-  (the corner turn's synthesized area fell from 1,650 to 1,478 um2). Allowed
-  in the repairs too, they buffered the top's long scan wires with xp
-  inverters (56 ps on ``u_group3/scan_in``, over its budget) and took the
-  buffer off ``reg_rst_n``, which sign-off's port-buffer rule failed. So
-  synthesis may use them and the repairs may not.
+* The xp gates are the kit's smallest sizes and the only ones of most of its
+  inverting gates. With them, synthesis maps the same logic into smaller
+  gates: the corner turn's synthesized area fell from 1,650 to 1,478 um2 and
+  its cells' power from 16.03 to 15.36 mW, though it keeps as many inverters
+  (3,412 INVx1 against 2.0's 3,284). Allowed in the repairs too, in the run
+  with the lead and the input budget, the top's scan path into
+  ``u_group3/scan_in`` came out at 692.5 ps of its 680 ps budget and the
+  buffer on ``reg_rst_n`` was gone, which sign-off's port-buffer rule failed.
+  Rebuilt later with the xp cells in the repairs as the only difference from
+  the release, that path came out at 680.6 ps (0.6 ps over) with the buffer
+  in place, against 678.4 ps with them kept out. So synthesis may use them
+  and the repairs may not.
 * With the outlines held, the smaller netlists fill them to 49.6% (group)
   and 48.1% (corner turn) at floorplan. The flow's check on a held outline
   now stops only a netlist that overfills it, and the corner turn holds its
@@ -125,6 +130,52 @@ repairs run: a swap there kept only 699 registers RVT (leakage 31% under
 2.0's) against 841 after the ECO (48%). The synchronizers and the
 asynchronously reset registers keep LVT, after a swapped reset synchronizer
 missed recovery by 7.8 ps in flat timing.
+
+Sign-off
+--------
+
+Two clean clones of commit cea6844 ran ``make signoff`` side by side from
+empty build folders, each with the locked limits beside it. Both took 34
+minutes and printed::
+
+    SIGNOFF PASS corner_turn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS slice_group: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    signoff: handoff passed
+    signoff: signoff-checks passed
+    SIGNOFF PASS xbar_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: release 3.0 passed at every level with every own check
+
+The final DEF files of all three levels are equal between the two builds
+byte for byte, and equal to those of the trial build that wrote the
+committed figures, and both builds wrote the same ``runs/signoff.csv``. On
+the first build, at commit 22e44c9, ``make signoff SIGNOFF_FLAGS=--release``
+gave::
+
+    SIGNOFF PASS corner_turn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS slice_group: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff: handoff passed
+    signoff: signoff-checks passed
+    SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: release 3.0 passed at every level with every own check
+
+Sign-off's own figures of the release:
+
+==============================  ===============  ===============  ===============
+Figure                          ``slice_group``  ``corner_turn``  ``xbar_top``
+==============================  ===============  ===============  ===============
+power at TT                     7.23 mW          107.70 mW        141.88 mW
+standard cells at TT            7.23 mW          15.35 mW         5.25 mW own
+setup, hold (func)              +11.9, +9.1 ps   +28.0, +7.8 ps   +21.0, +11.9 ps
+static IR drop                  0.23%            0.59%            1.25%
+placed cells                    19,489           14,667           4,924
+cell area                       3,024.7 um2      1,905.1 um2      629.4 um2
+mutants, all / control          28/30, 19/20     30/30, 17/20     29/30, 17/20
+==============================  ===============  ===============  ===============
+
+The own checks gave flat timing +27.2 ps setup and +8.4 ps hold at FF in
+both modes, 120 of 120 budgets met, tap arrivals within 6 ps, insertion
+346 ps and skew 55 ps, and the leakage, gate-count and part-reset lines
+quoted in the README.
 
 Run table
 ---------
