@@ -28,7 +28,7 @@ repeated byte for byte.
 
 Release 3.0 is signed off with the release bars: tag `v3.0`, commit
 22e44c9. Two clean clones of commit cea6844, whose build inputs equal the
-tagged commit's (later commits add documents and records), each ran `make
+tagged commit's, each ran `make
 signoff` from an empty build folder side by side, 34 minutes each. Both gave
 SIGNOFF PASS for `slice_group` (27 checks passed), `corner_turn` (28) and
 `xbar_top` (29), passed every own check and wrote the hand-off views, and
@@ -36,8 +36,10 @@ their final DEF files of all three levels are equal byte for byte, as are the
 figures they recorded. On one of the two builds at the tagged commit, `make
 signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `slice_group` (28), `corner_turn`
 (29) and `xbar_top` (30), with every own check passed, in 38 minutes (run
-record *Release 3.0*).
-`signoff/pending` is empty.
+record *Release 3.0*). The later commits add documents and records, and
+change one comment in `flow/lib/kit.tcl`, after which a build from synthesis
+gave the release's final DEF files byte for byte. `signoff/pending` is
+empty.
 
 Release 3.0 against release 2.1 (2.1's partitions are 2.0's, and its top
 differs from 2.0's only in metal):
