@@ -398,7 +398,7 @@ are release 1.0's. Rows 13 to 17 are judged on release 2.0's release runs
      - The plan and the limit's comment say 5.2%.
      - Sign-off's own 2.0 figures give 108.59 less 92.34, or 16.24 mW, for
        which 15.45 mW is 4.9% less. The corner turn's ``cell_power_mw`` at
-       sign-off of release 3.0 is 15.36 mW.
+       sign-off of release 3.0 is 15.35 mW.
 
 Rows covered in part
 --------------------

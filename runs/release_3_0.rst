@@ -74,7 +74,10 @@ Corner turn
 -----------
 
 After gating and the swap the corner turn was 0.61 mW over its bound. The
-attempts, each on the flow of its time:
+attempts, each on the flow of its time, with the cells' power taken as
+sign-off's ``power_mw`` less release 2.0's 92.34 mW in the macros (sign-off's
+own ``cell_power_mw`` of the release is 15.35 mW, against 92.35 mW in the
+macros):
 
 =====================================================  =====================  ================================
 Run                                                    Corner-turn cells      Kept
