@@ -272,7 +272,12 @@ other steps                    0      0 to 33   1
 =============================  =====  ========  =======
 
 The new checks take under a minute together. The run took 15.4 minutes on a
-shared machine, within the 20-minute aim. It was not repeated on an idle one.
+shared machine, within the 20-minute aim. A clean clone of commit b46919d,
+which changes one comment of ``flow/lib/kit.tcl`` and documents since,
+ran the same way on an otherwise idle machine::
+
+    ci: 01:14:50 to 01:25:45, 655 s in all
+    ci: 37 passed, 0 failed
 
 A run with failures
 -------------------

@@ -166,10 +166,10 @@ It runs these steps on a clean checkout:
   self-tests, the gated-clock edge count and the part registers through
   reset with theirs, and the leakage check's self-test
 
-The steps run side by side on 15 threads. From a clean clone of commit 22e44c9, with an empty
-home folder and the release run of release 3.0 beside it on the same
-machine, its 37 steps took 925 s (15.4 minutes); on an otherwise idle machine
-release 2.1's 36 took 786 s ([CI run time](runs/ci_time.rst)). A failed step does not
+The steps run side by side on 15 threads. From a clean clone of commit
+b46919d with an empty home folder, on an otherwise idle machine, its 37
+steps took 655 s (10.9 minutes), and 925 s at commit 22e44c9 beside the
+release run ([CI run time](runs/ci_time.rst)). A failed step does not
 stop the others, and the steps that need its output are skipped. The log
 gives each step's start, end and seconds, and ends with a line `ci: N
 passed, N failed`, with the number skipped after a failure. CI calls it
