@@ -5,12 +5,12 @@ EQUIV_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(EQUIV_THREADS) tclsh
 define equiv_rules
 .PHONY: equiv-$(1)
 equiv-$(1): $$(call CHECK_NETLIST,$(1))
-	LEVEL=$(1) NETLIST=$$< RUN_DIR=$(BUILD)/$(1)/equiv STAGES=$(BUILD)/$(1)/1_synth_stages \
+	LEVEL=$(call module,$(1)) NETLIST=$$< RUN_DIR=$(BUILD)/$(1)/equiv STAGES=$(BUILD)/$(1)/1_synth_stages \
 	  RTL_FILES="$$(RTL_FILES_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" MACROS="$(MACROS_$(1))" RTL_DIR=$(RTL_DIR) \
 	  $$(EQUIV_RUN)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+$(foreach level,$(LEVELS) $(NS_LEVELS),$(eval $(call equiv_rules,$(level))))
 
 # The group netlist with one slot output inverted must end in exit 1, which
 # eqcheck gives only for a proven difference.
