@@ -27,8 +27,8 @@ if {$step eq "budgets"} {
   file mkdir $work_dir
   read_kit
   read_db $build_dir/$stage.odb
-  read_sdc $constraints_dir/${level}_$mode.sdc
-  write_sdc $work_dir/${level}_$mode.sdc
+  read_sdc $constraints_dir/[file tail [constraint_file $mode]]
+  write_sdc $work_dir/${module}_$mode.sdc
   exit 0
 }
 
@@ -205,7 +205,7 @@ if {$step eq "measure"} {
   if {$tree} {
     set ::clock_tree_built 1
   }
-  read_sdc $constraints_dir/${level}_$mode.sdc
+  read_sdc $constraints_dir/[file tail [constraint_file $mode]]
   if {$tree} {
     set_propagated_clock [all_clocks]
   }

@@ -5,6 +5,8 @@ set stage $::env(CLOCK_STAGE)
 set work_dir $::env(WORK_DIR)
 set levels $::env(LEVELS)
 set top [lindex $levels end]
+# A variant's levels lie in build folders with its suffix.
+set suffix [expr {[info exists ::env(SUFFIX)] ? $::env(SUFFIX) : ""}]
 
 set passed 0
 set failed 0
@@ -35,8 +37,8 @@ proc meets {name figure} {
 # A tree is there when every level has the stage's database.
 set missing {}
 foreach level $levels {
-  if {![file exists $build/$level/$stage.odb]} {
-    lappend missing $build/$level/$stage.odb
+  if {![file exists $build/$level$suffix/$stage.odb]} {
+    lappend missing $build/$level$suffix/$stage.odb
   }
 }
 if {[llength $missing]} {
@@ -88,7 +90,7 @@ foreach macro $::env(MACROS) {
   read_liberty [kit_macro_lib $macro]
 }
 foreach level $levels {
-  read_verilog $build/$level/$stage.v
+  read_verilog $build/$level$suffix/$stage.v
 }
 link_design -hier $top
 read_sdc constraints/${top}_func.sdc
@@ -96,13 +98,13 @@ set_propagated_clock [all_clocks]
 
 # The link makes a module of its own for every copy of a partition, so the
 # copies are found by the top's netlist.
-set channel [open $build/$top/$stage.v]
+set channel [open $build/$top$suffix/$stage.v]
 set text [read $channel]
 close $channel
 set taps {}
 if {[llength $levels] > 1} {
   foreach {match module instance} [regexp -all -inline -line "^\\s*([join [lrange $levels 0 end-1] |])\\s+(\\S+)\\s*\\(" $text] {
-    read_spef -path $instance $work_dir/$module.spef
+    read_spef -path $instance $work_dir/$module$suffix.spef
     lappend taps $instance
   }
   if {[llength $taps] == 0} {
@@ -110,7 +112,7 @@ if {[llength $levels] > 1} {
     finish
   }
 }
-read_spef $work_dir/$top.spef
+read_spef $work_dir/$top$suffix.spef
 
 # TAP ARRIVALS
 # A tap is a partition's adc_clk pin. Its arrival is taken at the first cells

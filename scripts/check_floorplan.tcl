@@ -13,11 +13,29 @@ set chain_spread 4
 set slice_bits 7
 set group_slices 26
 
+# PIN SIDES
+# One table per variant. The first pattern that matches a port gives its edge.
+# Ports of an edge are ordered from its north end in the east-west layout and
+# from its west end in the north-south one.
+set pin_sides {
+  ew {
+    slice_group {adc_data* west * east}
+    corner_turn {slot_data* west frame_start west rst_n west adc_clk west scan_* west mlse* east}
+    xbar_top    {adc_group* west adc_clk west adc_rst_n west mlse* east reg_* north scan_* north}
+  }
+  ns {
+    slice_group {adc_data* south * north}
+    corner_turn {slot_data* south frame_start south rst_n south adc_clk south scan_* south mlse* north}
+    xbar_top    {adc_group* south adc_clk south adc_rst_n south mlse* north reg_* west scan_* west}
+  }
+}
+set order_from {ew north ns west}
+
 # Pins are fixed in the floorplan and no later stage moves them, so a row end
 # may differ from the table only by its rounding. The slack is about a tenth of
 # the M4 pitch (0.048 um), so a row end moved by one track fails.
 source scripts/pin_table.tcl
-set pin_table doc/pin_order.rst
+set pin_table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : "doc/pin_order.rst"}]
 set pin_table_slack 0.005
 
 set passed 0
@@ -49,10 +67,15 @@ proc first {items {count 4}} {
   return $text
 }
 
-# A value of a table in the locked limits
+# A value of a table in the locked limits. A variant without limits of its
+# own is held to its module's.
 proc limit {section key} {
-  global level
-  set channel [open signoff/$level.limits.toml]
+  global level module
+  set path signoff/$level.limits.toml
+  if {![file exists $path]} {
+    set path signoff/$module.limits.toml
+  }
+  set channel [open $path]
   set text [read $channel]
   close $channel
   set current ""
@@ -62,7 +85,7 @@ proc limit {section key} {
       return $value
     }
   }
-  error "signoff/$level.limits.toml has no $key in \[$section\]"
+  error "$path has no $key in \[$section\]"
 }
 
 # CELL QUERIES
@@ -181,6 +204,10 @@ proc scan_successors {net} {
   return $found
 }
 
+proc box_center_x {box} {
+  return [expr {([$box xMin] + [$box xMax]) / 2.0}]
+}
+
 proc box_center_y {box} {
   return [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
@@ -203,33 +230,36 @@ proc bus_index {name} {
   return 0
 }
 
-# Ports grouped by an order key must run from the north end in key order,
-# every port of one key north of every port of the next.
+# Ports grouped by an order key must run from the start of their edge in key
+# order, every port of one key ahead of every port of the next.
 proc check_order {name ports key_command label_command} {
+  global variant order_from
+  set from [dict get $order_from $variant]
   set span {}
   foreach bterm $ports {
     set key [{*}$key_command [$bterm getName]]
-    set y [box_center_y [$bterm getBBox]]
+    set box [$bterm getBBox]
+    set along [expr {$from eq "north" ? -[box_center_y $box] : [box_center_x $box]}]
     if {[dict exists $span $key]} {
-      lassign [dict get $span $key] low high
-      dict set span $key [list [expr {min($low, $y)}] [expr {max($high, $y)}]]
+      lassign [dict get $span $key] first last
+      dict set span $key [list [expr {min($first, $along)}] [expr {max($last, $along)}]]
     } else {
-      dict set span $key [list $y $y]
+      dict set span $key [list $along $along]
     }
   }
   set keys [lsort -integer [dict keys $span]]
   set misplaced {}
-  foreach upper [lrange $keys 0 end-1] lower [lrange $keys 1 end] {
-    if {[lindex [dict get $span $upper] 0] <= [lindex [dict get $span $lower] 1]} {
-      lappend misplaced "[{*}$label_command $lower] reaches north of [{*}$label_command $upper]"
+  foreach earlier [lrange $keys 0 end-1] later [lrange $keys 1 end] {
+    if {[lindex [dict get $span $earlier] 1] >= [lindex [dict get $span $later] 0]} {
+      lappend misplaced "[{*}$label_command $later] reaches $from of [{*}$label_command $earlier]"
     }
   }
   if {[llength $keys] < 2} {
     report 0 $name "fewer than two groups of ports to order"
   } elseif {[llength $misplaced]} {
-    report 0 $name "out of order from the north: [first $misplaced]"
+    report 0 $name "out of order from the $from: [first $misplaced]"
   } else {
-    report 1 $name "[llength $ports] ports in [llength $keys] groups, in order from the north"
+    report 1 $name "[llength $ports] ports in [llength $keys] groups, in order from the $from"
   }
 }
 
@@ -280,6 +310,15 @@ if {[catch {
     read_settings
   }
 
+  # VARIANT
+  # A north-south level carries the suffix _ns and builds the module of the
+  # same name without it.
+  set variant [expr {[string match *_ns $level] ? "ns" : "ew"}]
+  set module [expr {[info exists ::env(MODULE)] ? $::env(MODULE) : [regsub {_ns$} $level ""]}]
+  if {![dict exists $pin_sides $variant $module]} {
+    error "no pin sides for module $module in the $variant variant"
+  }
+
   # DESIGN
   read_lef $kit_tech_lef
   foreach lef $kit_cell_lefs {
@@ -304,8 +343,8 @@ if {[catch {
   }]
 
   # UTILIZATION
-  if {[info exists utilization_target($level)]} {
-    set target $utilization_target($level)
+  if {[info exists utilization_target($module)]} {
+    set target $utilization_target($module)
     set area 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
@@ -356,9 +395,9 @@ if {[catch {
   }
 
   # MACRO ORIENTATION
-  # The channel runs between the two macro columns, and every macro must have
-  # its signal pins on the side that faces it.
-  if {[info exists macro_master]} {
+  # East-west: the channel runs between the two macro columns, and every macro
+  # must have its signal pins on the side that faces it.
+  if {[info exists macro_master] && $variant eq "ew"} {
     set centers [lmap macro $macros {
       set box [$macro getBBox]
       expr {([$box xMin] + [$box xMax]) / 2.0}
@@ -387,19 +426,54 @@ if {[catch {
     }
   }
 
-  # PIN SIDES
-  # The first pattern that matches a port gives its edge.
-  switch $level {
-    slice_group {
-      set sides {adc_data* west * east}
+  # North-south: one row of pairs, each around a channel of its own. The west
+  # macro of a pair is turned R180 and the east one MX, so that both face the
+  # channel with their read data pins at the north end.
+  if {[info exists macro_master] && $variant eq "ns"} {
+    set read_pins rdata_out*
+    set row [lsort -real -index 1 [lmap macro $macros {
+      list $macro [box_center_x [$macro getBBox]]
+    }]]
+    set wrong {}
+    foreach {west east} $row {
+      if {$east eq ""} {
+        lappend wrong "[[lindex $west 0] getName] has no partner"
+        continue
+      }
+      set channel [expr {([lindex $west 1] + [lindex $east 1]) / 2}]
+      foreach entry [list $west $east] orientation {R180 MX} {
+        lassign $entry macro center
+        set xs {}
+        set read_ys {}
+        foreach iterm [$macro getITerms] {
+          if {[$iterm getSigType] ne "SIGNAL"} continue
+          set box [$iterm getBBox]
+          lappend xs [box_center_x $box]
+          if {[string match $read_pins [[$iterm getMTerm] getName]]} {
+            lappend read_ys [box_center_y $box]
+          }
+        }
+        set pins [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set read [expr {[llength $read_ys] ? [tcl::mathop::+ {*}$read_ys] / [llength $read_ys] : 0}]
+        if {[$macro getOrient] ne $orientation} {
+          lappend wrong "[$macro getName] ([$macro getOrient], not $orientation)"
+        } elseif {($center < $channel) != ($pins > $center) || $read <= [box_center_y [$macro getBBox]]} {
+          lappend wrong "[$macro getName] ([$macro getOrient]) with its pins away from the channel or read data south"
+        }
+      }
     }
-    corner_turn {
-      set sides {slot_data* west frame_start west rst_n west adc_clk west scan_* west mlse* east}
-    }
-    xbar_top {
-      set sides {adc_group* west adc_clk west adc_rst_n west mlse* east reg_* north scan_* north}
+    if {[llength $macros] == 0} {
+      report 0 "macro orientation" "no $macro_master is placed"
+    } elseif {[llength $wrong]} {
+      report 0 "macro orientation" "[first $wrong]"
+    } else {
+      report 1 "macro orientation" "[llength $macros] macros in [expr {[llength $macros] / 2}] pairs, R180 west and MX\
+        east of each channel, with read data at the north end"
     }
   }
+
+  # PIN SIDES
+  set sides [dict get $pin_sides $variant $module]
   set misplaced {}
   set count 0
   foreach bterm [$block getBTerms] {
@@ -427,7 +501,7 @@ if {[catch {
   }
 
   # PIN ORDER
-  switch $level {
+  switch $module {
     slice_group {
       check_order "slice order" [ports_matching adc_data*] slice_key slice_label
     }
@@ -511,10 +585,12 @@ if {[catch {
   }
 
   # PIN BANDS
-  # Band 0 is the northern third of the core. A slot bit belongs to the band
-  # of the cells that read it, found through the port buffer.
-  if {$level eq "corner_turn"} {
+  # Band 0 is the northern third of the core in the east-west layout and the
+  # western third in the north-south one. A slot bit belongs to the band of
+  # the cells that read it, found through the port buffer.
+  if {$module eq "corner_turn"} {
     set band_height [expr {[$core dy] / double($band_count)}]
+    set band_width [expr {[$core dx] / double($band_count)}]
     set wrong {}
     set ports [ports_matching slot_data*]
     foreach bterm $ports {
@@ -536,8 +612,12 @@ if {[catch {
         set frontier $next
       }
       set bands [lsort -unique $bands]
-      set y [box_center_y [$bterm getBBox]]
-      set placed [expr {int(([$core yMax] - $y) / $band_height)}]
+      set box [$bterm getBBox]
+      if {$variant eq "ns"} {
+        set placed [expr {int(([box_center_x $box] - [$core xMin]) / $band_width)}]
+      } else {
+        set placed [expr {int(([$core yMax] - [box_center_y $box]) / $band_height)}]
+      }
       if {[llength $bands] != 1} {
         lappend wrong "[$bterm getName] is read by bands {$bands}"
       } elseif {$placed != $bands} {

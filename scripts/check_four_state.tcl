@@ -57,7 +57,8 @@ if {$step eq "files"} {
   if {[info exists ::env(STAGE)] && $::env(STAGE) ne ""} {
     set files [list tb/four_state_tb.sv]
     foreach level $::env(LEVELS) {
-      set netlist $::env(BUILD)/$level/$::env(STAGE).v
+      set suffix [expr {[info exists ::env(SUFFIX)] ? $::env(SUFFIX) : ""}]
+      set netlist $::env(BUILD)/$level$suffix/$::env(STAGE).v
       if {![file exists $netlist]} {
         report 0 "netlists" "$netlist is missing"
         finish

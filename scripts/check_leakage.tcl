@@ -3,6 +3,8 @@ source scripts/targets.tcl
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
+# A variant's levels lie in build folders with its suffix.
+set suffix [expr {[info exists ::env(SUFFIX)] ? $::env(SUFFIX) : ""}]
 set stage $::env(STAGE)
 
 proc fail {text} {
@@ -12,7 +14,7 @@ proc fail {text} {
   exit 1
 }
 
-set netlist $build/$level/$stage.v
+set netlist $build/$level$suffix/$stage.v
 if {![file exists $netlist]} {
   fail "cannot run, $netlist is missing"
 }
@@ -29,7 +31,7 @@ if {[info exists ::env(BLACKBOXES)]} {
   set blackboxes $::env(BLACKBOXES)
 }
 foreach box $blackboxes {
-  set lef $build/$box/abstract/$box.lef
+  set lef $build/$box$suffix/abstract/$box$suffix.lef
   if {![file exists $lef]} {
     fail "cannot run, the abstract $lef is missing"
   }

@@ -90,7 +90,8 @@ proc state_cells {model_dir} {
 if {$step eq "files"} {
   source flow/lib/kit.tcl
   file mkdir $work_dir
-  set netlist $::env(BUILD)/slice_group/$::env(STAGE).v
+  set suffix [expr {[info exists ::env(SUFFIX)] ? $::env(SUFFIX) : ""}]
+  set netlist $::env(BUILD)/slice_group$suffix/$::env(STAGE).v
   set model_dir $kit_dir/verilog/stdcell
   set cells [state_cells $model_dir]
   if {![dict size $cells]} {

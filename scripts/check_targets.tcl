@@ -6,6 +6,8 @@ source scripts/targets.tcl
 set step [lindex $argv 0]
 set build $::env(BUILD)
 set levels $::env(LEVELS)
+# A variant's levels lie in build folders with its suffix.
+set suffix [expr {[info exists ::env(SUFFIX)] ? $::env(SUFFIX) : ""}]
 
 set passed 0
 set failed 0
@@ -104,9 +106,9 @@ proc physical_only {master} {
 # Latest netlist of a level among the given stages, or an empty string. A
 # later stage older than the placement is left over from an earlier build.
 proc latest_netlist {level stages} {
-  global build
+  global build suffix
   foreach stage $stages {
-    set path $build/$level/$stage.v
+    set path $build/$level$suffix/$stage.v
     if {[file exists $path]} {
       return $path
     }
@@ -127,7 +129,7 @@ set vt_counts [dict create]
 foreach level $levels {
   set netlist [latest_netlist $level $layout_stages]
   if {$netlist eq ""} {
-    report 0 "slvt $level" "cannot run, no placed netlist in $build/$level"
+    report 0 "slvt $level" "cannot run, no placed netlist in $build/$level$suffix"
     continue
   }
   if {[stale $netlist]} {
@@ -200,7 +202,7 @@ foreach level $levels {
     report 0 "hold buffers $level" "cannot run, no netlist after hold repair yet ([join [lmap stage $repair_stages { string cat $stage.v }] {, }])"
     continue
   }
-  set placed_netlist $build/$level/3_place.v
+  set placed_netlist $build/$level$suffix/3_place.v
   if {![file exists $placed_netlist]} {
     report 0 "hold buffers $level" "cannot run, $placed_netlist is missing"
     continue

@@ -7,6 +7,8 @@ set levels $::env(LEVELS)
 set modes $::env(MODES)
 set top [lindex $levels end]
 file mkdir $work_dir
+# A variant's levels lie in build folders with its suffix.
+set suffix [expr {[info exists ::env(SUFFIX)] ? $::env(SUFFIX) : ""}]
 
 set passed 0
 set failed 0
@@ -36,7 +38,7 @@ proc signed {value} {
 # Every level's netlist and one SPEF for each corner, all from one stage.
 set missing {}
 foreach level $levels {
-  foreach file [concat $build/$level/$stage.v [lmap corner $kit_corners { string cat $build/$level/${stage}_$corner.spef }]] {
+  foreach file [concat $build/$level$suffix/$stage.v [lmap corner $kit_corners { string cat $build/$level$suffix/${stage}_$corner.spef }]] {
     if {![file readable $file]} {
       lappend missing $file
     }
@@ -59,11 +61,11 @@ foreach corner $kit_corners {
   }
 }
 foreach level $levels {
-  read_verilog $build/$level/$stage.v
+  read_verilog $build/$level$suffix/$stage.v
 }
 
 # Partition instances of the top, with their modules, from the top's netlist
-set channel [open $build/$top/$stage.v]
+set channel [open $build/$top$suffix/$stage.v]
 set text [read $channel]
 close $channel
 set partitions {}
@@ -171,11 +173,11 @@ foreach mode $modes {
   # The top's own nets, then each partition copy's nets under its instance.
   set unread {}
   foreach corner $kit_corners {
-    if {[catch { read_spef -corner $corner $build/$top/${stage}_$corner.spef } message]} {
+    if {[catch { read_spef -corner $corner $build/$top$suffix/${stage}_$corner.spef } message]} {
       lappend unread $message
     }
     dict for {instance module} $partitions {
-      if {[catch { read_spef -corner $corner -path $instance $build/$module/${stage}_$corner.spef } message]} {
+      if {[catch { read_spef -corner $corner -path $instance $build/$module$suffix/${stage}_$corner.spef } message]} {
         lappend unread $message
       }
     }

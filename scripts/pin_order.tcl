@@ -21,8 +21,9 @@ foreach level $::env(LEVELS) {
   foreach macro $::env(MACROS_$level) {
     odb::read_lef $db [kit_macro_lef $macro]
   }
+  set suffix [expr {[string match *_ns $level] ? "_ns" : ""}]
   foreach box $::env(BLACKBOXES_$level) {
-    odb::read_lef $db $build/$box/abstract/$box.lef
+    odb::read_lef $db $build/$box$suffix/abstract/$box$suffix.lef
   }
   set chip [odb::read_def [$db getTech] $def_file]
   if {$chip eq "NULL"} {

@@ -3,6 +3,8 @@ package require json
 lassign $argv step log status
 set level $::env(LEVEL)
 set build $::env(BUILD)
+# A variant's levels lie in build folders with its suffix.
+set suffix [expr {[info exists ::env(SUFFIX)] ? $::env(SUFFIX) : ""}]
 set stage $::env(STAGE)
 set work_dir $::env(WORK_DIR)
 
@@ -76,7 +78,7 @@ if {$step eq "prepare"} {
   # Each port chain is listed with its clock, the instance that holds it (empty
   # for the level's own) and that instance's chain number.
   set expected [dict create]
-  dict for {number chain} [read_chains $build/$level/scan_chains.txt] {
+  dict for {number chain} [read_chains $build/$level$suffix/scan_chains.txt] {
     dict set expected $number [list [lindex $chain 0] "" $number {*}[lrange $chain 1 2]]
   }
 
@@ -91,7 +93,7 @@ if {$step eq "prepare"} {
       if {![regexp {\.scan_in\s*\(\s*scan_in\s*\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*\)} $ports -> high low]} {
         stop "input" "$instance in $::env(RTL_DIR)/$level.v takes no slice of scan_in"
       }
-      set chains [read_chains $build/$module/scan_chains.txt]
+      set chains [read_chains $build/$module$suffix/scan_chains.txt]
       if {[dict size $chains] != $high - $low + 1} {
         stop "input" "$instance takes scan_in\[$high:$low\], but $module has [dict size $chains] chains"
       }
@@ -106,11 +108,11 @@ if {$step eq "prepare"} {
     if {!$found} {
       stop "input" "$::env(RTL_DIR)/$level.v has no instance of $module"
     }
-    lappend partition_netlists $build/$module/$stage.v
+    lappend partition_netlists $build/$module$suffix/$stage.v
   }
 
   # PORTS
-  set netlist $build/$level/$stage.v
+  set netlist $build/$level$suffix/$stage.v
   set text [read_file $netlist]
   if {![regexp -indices "\\mmodule\\s+$level\\s*\\(" $text start]} {
     stop "input" "$netlist has no module $level"

@@ -1,5 +1,13 @@
-# The top's modes, views, scan, crossings and port budgets, which release 2.0
-# and the metal-only ECO of release 2.1 share.
+# The top's modes, views, scan, crossings and port budgets, which release 2.0,
+# the metal-only ECO of release 2.1 and both variants share.
+
+# The testbench expects D + 35 cycles with D read from the RTL's header, so a
+# deeper delay line would still pass it and the limit of 50. The goal holds
+# the latency at 47 cycles.
+[[goal]]
+figure = "bench_latency_cycles"
+min = 47
+max = 47
 
 [[mode]]
 name = "func"
@@ -12,18 +20,6 @@ sdc = ["constraints/xbar_top_shift.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "slice_group"
-lef = "build/slice_group/abstract/slice_group.lef"
-gds = "build/slice_group/6_final.gds"
-lib = { slow = "build/slice_group/abstract/slice_group_SS.lib", typical = "build/slice_group/abstract/slice_group_TT.lib", fast = "build/slice_group/abstract/slice_group_FF.lib" }
-
-[[macro]]
-name = "corner_turn"
-lef = "build/corner_turn/abstract/corner_turn.lef"
-gds = "build/corner_turn/6_final.gds"
-lib = { slow = "build/corner_turn/abstract/corner_turn_SS.lib", typical = "build/corner_turn/abstract/corner_turn_TT.lib", fast = "build/corner_turn/abstract/corner_turn_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -4,6 +4,10 @@ source flow/lib/scan.tcl
 source flow/lib/spares.tcl
 
 set level $::env(LEVEL)
+# A variant's level (slice_group_ns) builds the module of the level without
+# its suffix, and reads the partitions of its own variant.
+set module [expr {[info exists ::env(MODULE)] ? $::env(MODULE) : $level}]
+set variant_suffix [string range $level [string length $module] end]
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -44,20 +48,41 @@ proc level_partitions {} {
 }
 
 proc partition_view {partition view} {
-  global build_dir
-  set directory [file dirname $build_dir]/$partition/abstract
+  global build_dir variant_suffix
+  set name $partition$variant_suffix
+  set directory [file dirname $build_dir]/$name/abstract
   if {$view eq "lef"} {
-    return $directory/$partition.lef
+    return $directory/$name.lef
   }
-  return $directory/${partition}_$view.lib
+  return $directory/${name}_$view.lib
 }
 
 # Constraints, wire values and cell bars of one mode
 proc read_constraints {mode} {
-  global level kit_rc_script kit_dont_use
-  read_sdc constraints/${level}_${mode}.sdc
+  global kit_rc_script kit_dont_use
+  read_sdc [constraint_file $mode]
   source $kit_rc_script
   set_dont_use $kit_dont_use
+}
+
+# A variant without constraints of its own reads its module's.
+proc constraint_file {mode} {
+  global level module
+  if {[file exists constraints/${level}_${mode}.sdc]} {
+    return constraints/${level}_${mode}.sdc
+  }
+  return constraints/${module}_${mode}.sdc
+}
+
+# A level's own script of a step, or its module's, or an empty string
+proc level_script {name} {
+  global level module
+  foreach folder [list $level $module] {
+    if {[file exists flow/$folder/$name]} {
+      return flow/$folder/$name
+    }
+  }
+  return ""
 }
 
 proc read_settings {} {

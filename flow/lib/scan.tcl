@@ -70,6 +70,15 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Chains run in stripes across the edge that holds the scan ports, the east
+# edge unless scan_port_edge names the north one. There the axes swap.
+proc scan_position {inst} {
+  if {[info exists ::scan_port_edge] && $::scan_port_edge eq "north"} {
+    return [lreverse [inst_center $inst]]
+  }
+  return [inst_center $inst]
+}
+
 proc signal_iterms {inst} {
   return [lmap iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -126,7 +135,7 @@ proc output_net {inst pin} {
 # Orders the flops of one chain area in a serpentine of an even number of
 # stripes, from the north-east corner back to the east edge.
 proc serpentine {flops stripes} {
-  set sorted [lsort -integer -decreasing -index 2 [lmap inst $flops { list $inst {*}[inst_center $inst] }]]
+  set sorted [lsort -integer -decreasing -index 2 [lmap inst $flops { list $inst {*}[scan_position $inst] }]]
   set per_stripe [expr {int(ceil([llength $sorted] / double($stripes)))}]
   set order {}
   for {set stripe 0} {$stripe < $stripes} {incr stripe} {
@@ -159,7 +168,7 @@ proc scan_stitch {} {
       }
     }
     set count [llength $chains]
-    set sorted [lsort -integer -decreasing -index 2 [lmap inst $flops { list $inst {*}[inst_center $inst] }]]
+    set sorted [lsort -integer -decreasing -index 2 [lmap inst $flops { list $inst {*}[scan_position $inst] }]]
     set per_chain [expr {int(ceil([llength $sorted] / double($count)))}]
 
     set index 0
@@ -168,7 +177,7 @@ proc scan_stitch {} {
         lindex $entry 0
       }]
       incr index
-      set ys [lmap inst $part { lindex [inst_center $inst] 1 }]
+      set ys [lmap inst $part { lindex [scan_position $inst] 1 }]
       set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
       set stripes [expr {2 * max(1, int(round($height / $scan_stripe_height / 2.0)))}]
       set order [serpentine $part $stripes]

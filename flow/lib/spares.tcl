@@ -44,6 +44,9 @@ proc spare_free_rows {width} {
   foreach region [$block getRegions] {
     lappend obstacles {*}[$region getBoundaries]
   }
+  foreach blockage [$block getBlockages] {
+    lappend obstacles [$blockage getBBox]
+  }
 
   set pieces {}
   foreach row [$block getRows] {

@@ -144,6 +144,30 @@ proc restore_cell {swapped_name inst} {
   return 1
 }
 
+# Swapped drivers of the nets that break the slew limit go back, since an RVT
+# driver is weaker. A level that swaps after its last repair asks for it with
+# threshold_slew_restore. Names in the report may hold brackets, which a
+# pattern would read as a class.
+proc restore_slew {swapped_name} {
+  upvar $swapped_name swapped
+  set restored 0
+  for {set round 0} {$round < 5 && [sta::max_slew_violation_count] > 0} {incr round} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set changed 0
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+      set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {![llength $pins]} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction==output"] {
+        incr changed [restore_cell swapped [get_cells -of_objects $driver]]
+      }
+    }
+    if {!$changed} break
+    incr restored $changed
+  }
+  return $restored
+}
+
 proc raise_thresholds {ignored_ports kept setup_limit hold_limit steps} {
   set remaining [threshold_candidates $ignored_ports $kept]
   set swapped [dict create]
@@ -164,6 +188,9 @@ proc raise_thresholds {ignored_ports kept setup_limit hold_limit steps} {
     set remaining $next
     incr restored [restore_below_limits swapped $setup_limit $hold_limit]
     puts [format "threshold swap above %s ps: %d cells RVT, %d restored so far" $step [dict size $swapped] $restored]
+  }
+  if {[info exists ::threshold_slew_restore] && $::threshold_slew_restore} {
+    incr restored [restore_slew swapped]
   }
   set registers 0
   dict for {name old} $swapped {

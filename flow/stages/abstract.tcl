@@ -26,7 +26,7 @@ if {$view eq "lef"} {
 # The level's functional constraints without set_driving_cell. A driving cell
 # on the clock port would be counted into every arc of the view (about 25 ps),
 # and the top drives the partition's ports with its own cells anyway.
-set constraints [open constraints/${level}_func.sdc]
+set constraints [open [constraint_file func]]
 set text [read $constraints]
 close $constraints
 set view_sdc $abstract_dir/${level}_view.sdc

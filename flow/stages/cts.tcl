@@ -12,8 +12,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # LEVEL CLOCK CELLS
-if {[file exists flow/$level/clock.tcl]} {
-  source flow/$level/clock.tcl
+if {[level_script clock.tcl] ne ""} {
+  source [level_script clock.tcl]
 }
 
 # CLOCK TREE
@@ -70,8 +70,8 @@ repair_design -case_ports
 # and has only two pins.
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-if {[file exists flow/$level/hold.tcl]} {
-  source flow/$level/hold.tcl
+if {[level_script hold.tcl] ne ""} {
+  source [level_script hold.tcl]
   unset_dont_use $hold_pad_cells
   pad_hold_at_loads $hold_pad_margin $hold_pad_cells $hold_pad_setup_reserve {estimate_parasitics -placement}
   set_dont_use $hold_pad_cells

@@ -15,9 +15,8 @@ read_tree_constraints
 
 # A level's own ECO file adds the targets that only the assembled block shows.
 proc read_eco_targets {} {
-  global level
-  if {[file exists flow/$level/eco.tcl]} {
-    uplevel #0 source flow/$level/eco.tcl
+  if {[level_script eco.tcl] ne ""} {
+    uplevel #0 source [level_script eco.tcl]
   }
 }
 read_eco_targets

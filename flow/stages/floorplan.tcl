@@ -3,7 +3,7 @@ source flow/lib/flow.tcl
 # NETLIST
 read_kit
 read_verilog $build_dir/1_synth.v
-link_design $level
+link_design $module
 read_constraints func
 read_settings
 

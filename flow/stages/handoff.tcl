@@ -19,7 +19,7 @@ if {$view in {func shift}} {
   }
   read_constraints $view
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $handoff_dir/${level}_$view.sdc
+  write_sdc -no_timestamp $handoff_dir/${module}_$view.sdc
   puts "hand-off: constraints of $view"
   exit
 }
@@ -40,7 +40,7 @@ if {[regexp {^clock_(SS|TT|FF)$} $view -> corner]} {
   read_spef $spef
   read_constraints func
   set_propagated_clock [all_clocks]
-  set file [open $handoff_dir/reports/${level}_clock_$corner.txt w]
+  set file [open $handoff_dir/reports/${module}_clock_$corner.txt w]
   foreach clock [get_clocks *] {
     set name [get_name $clock]
     puts $file "$name at $corner"
@@ -58,7 +58,7 @@ if {[regexp {^clock_(SS|TT|FF)$} $view -> corner]} {
 # M7 only.
 set blocked {M1 M2 M3 M4 M5 M6 M7}
 set source [open $build_dir/abstract/$level.lef]
-set target [open $handoff_dir/$level.lef w]
+set target [open $handoff_dir/$module.lef w]
 set in_obs 0
 set keep 1
 foreach line [split [read $source] "\n"] {

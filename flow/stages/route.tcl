@@ -34,8 +34,8 @@ if {$threshold_stage eq "route"} {
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-if {[file exists flow/$level/hold.tcl]} {
-  source flow/$level/hold.tcl
+if {[level_script hold.tcl] ne ""} {
+  source [level_script hold.tcl]
   unset_dont_use $hold_pad_cells
   pad_hold_at_loads $hold_pad_margin $hold_pad_cells $hold_pad_setup_reserve {estimate_parasitics -global_routing}
   set_dont_use $hold_pad_cells

@@ -75,16 +75,30 @@ proc chains {} {
 }
 
 switch $level {
-  slice_group {
-    # ADC PIN ON THE NORTH EDGE
-    move_pin {adc_data[5]} M4 [expr {($die_left + $die_right) / 2}] [expr {$die_top - 12}]
+  slice_group - slice_group_ns {
+    if {$level eq "slice_group"} {
+      # ADC PIN ON THE NORTH EDGE
+      move_pin {adc_data[5]} M4 [expr {($die_left + $die_right) / 2}] [expr {$die_top - 12}]
+    } else {
+      # ADC PIN AND SLOT PIN ON THE EAST-WEST SIDES
+      # The pin shapes are 24 nm wide, so a centre 12 nm in from the die edge
+      # puts the pin on it.
+      lassign [pin {adc_data[5]}] layer
+      move_pin {adc_data[5]} $layer [expr {$die_left + 12}] [expr {($die_bottom + $die_top) / 2}]
+      lassign [pin {slot_data[100]}] layer
+      move_pin {slot_data[100]} $layer [expr {$die_right - 12}] [expr {($die_bottom + $die_top) / 2}]
+    }
 
     # TWO SLICES SWAPPED
     swap_pins {adc_data[0]} {adc_data[181]}
 
     # PIN ABOVE THE ROUTING LAYERS
+    # The north-south group's pins lie on M5, so its setting is raised to M6
+    # below, where the east-west one is lowered to M4. A lower setting would
+    # put every pin out of range.
+    set above [expr {$level eq "slice_group" ? "M6" : "M7"}]
     lassign [pin cfg_write] layer x y
-    move_pin cfg_write M6 $x $y
+    move_pin cfg_write $above $x $y
 
     # SCAN LINK CUT IN CHAIN 2
     set order [chains]
@@ -114,10 +128,16 @@ switch $level {
       set text [string map [list $row ""] $text]
     }
 
-    # SETTING BELOW THE LIMIT
-    regsub -line {^set max_routing_layer .*$} $settings {set max_routing_layer M4} settings
+    # SETTING OFF THE LIMIT
+    # The north-south settings take the layer from the east-west ones, so the
+    # setting is added after them.
+    if {$level eq "slice_group"} {
+      regsub -line {^set max_routing_layer .*$} $settings {set max_routing_layer M4} settings
+    } else {
+      append settings "\nset max_routing_layer M6\n"
+    }
   }
-  corner_turn {
+  corner_turn - corner_turn_ns {
     # MACRO TURNED AWAY FROM THE CHANNEL
     if {![regsub {(\n    - u_band0\.u_bank0\.u_macro \S+ \+ \S+ \( -?\d+ -?\d+ \) )\S+ ;} $text {\1N ;} text]} {
       error "no macro u_band0.u_bank0.u_macro"
@@ -133,10 +153,19 @@ switch $level {
     # SLOT BITS IN EACH OTHER'S BAND
     swap_pins {slot_data0[0]} {slot_data0[174]}
 
-    # SLOT BITS OF TWO BUSES SWAPPED
-    # Both lie in band 0 with nine pins between them, so only the pin table
-    # sees the swap.
-    swap_pins {slot_data0[3]} {slot_data2[89]}
+    if {$level eq "corner_turn"} {
+      # SLOT BITS OF TWO BUSES SWAPPED
+      # Both lie in band 0 with nine pins between them, so only the pin table
+      # sees the swap.
+      swap_pins {slot_data0[3]} {slot_data2[89]}
+    } else {
+      # SLOT PIN ON THE WEST EDGE
+      lassign [pin {slot_data1[10]}] layer
+      move_pin {slot_data1[10]} $layer [expr {$die_left + 12}] [expr {($die_bottom + $die_top) / 2}]
+
+      # FIRST DATA BITS OF ENGINES 0 AND 3 SWAPPED
+      swap_pins {mlse0_data[0]} {mlse3_data[0]}
+    }
   }
 }
 
