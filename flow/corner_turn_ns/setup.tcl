@@ -30,13 +30,12 @@ set control_pin_pitch 0.576
 set power_pin_layer M6
 # The floorplan sets the M6 offset so that no strap pair crosses the macro
 # row's north or south edge, where it would lose its vias to the macros' M5
-# straps. The M6 pairs are twice as far apart as in the east-west partition,
-# because each pair takes a whole gcell row from the wires that cross the
-# macros. That raises the estimated static drop from 0.59% to 0.87%, at the
-# macros, within the partition's 1.0%.
+# straps. The pairs are the partition's supply pins, and the top feeds the
+# macros' current through them, so they keep the east-west pitch: at twice
+# that pitch the top's drop at the corner turn was 7.5%.
 set power_straps {
   {M5 0.12 0.072 2.16 1.08}
-  {M6 0.288 0.096 8.64 3.24}
+  {M6 0.288 0.096 4.32 3.24}
 }
 
 # ROUTING

@@ -10,6 +10,15 @@ set core_size {852 436}       ;# sites and rows
 # PINS
 set pin_layer M5
 
+# POWER
+# Half as wide as the east-west group, the north-south group has half as
+# many M5 straps to carry the same current down from the top's M8 straps, and
+# the drop at the groups reached 1.79% of the top's 1.5%. The straps stand
+# twice as dense.
+set power_straps {
+  {M5 0.12 0.072 2.16 1.08}
+}
+
 # SCAN
 # The scan ports lie on the north edge, so the chains run north and south.
 set scan_port_edge north
