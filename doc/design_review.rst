@@ -12,7 +12,11 @@ testbench. Rows 18 to 21 come from a review of its section Release 2.1
 against the requirements, the 2.0 register block, frame timer, spare cells
 and sign-off configuration, and the sign-off command's description of
 frozen layouts. Rows 22 to 25 come from a review of its section Release 3.0
-against the 2.0 group's RTL, the Liberty views and the power limits. The plan was changed as the fix column says, and a later change to the
+against the 2.0 group's RTL, the Liberty views and the power limits. Rows
+26 to 30 come from a review of its section Release 4.0 against the released
+floorplan, corner-turn bands, clock tree and power grid, the locked limits,
+the sign-off command's description of hardened levels and the kit's LEF
+files. The plan was changed as the fix column says, and a later change to the
 architecture is reviewed the same way. The last column names the runs that
 check each row and what they gave. Where they check only part of a fix, the
 cell says which part, and the list at the end collects those rows.
@@ -399,6 +403,75 @@ are release 1.0's. Rows 13 to 17 are judged on release 2.0's release runs
      - Sign-off's own 2.0 figures give 108.59 less 92.34, or 16.24 mW, for
        which 15.45 mW is 4.9% less. The corner turn's ``cell_power_mw`` at
        sign-off of release 3.0 is 15.35 mW.
+   * - 26
+     - The east-west outline turned gives a 39 um corner turn whose cut
+       through an inner macro of the middle band carries about 493 wires
+       against about 485 tracks with the router's 25% reserve kept.
+     - serious
+     - Narrower, taller groups and a taller corner turn at the same areas.
+       The corner turn is floorplanned and globally routed first and
+       accepted only with no overflow and the reserve kept. Its M6 straps may
+       be thinned within the 1.0% IR share, and the engine pins stay in
+       engine order.
+     - ``make check-route-reserve`` on the corner turn's clock-tree database
+       (run record *North-south corner turn*). Seven floorplans, among them a
+       second outline split (groups of 48.06 x 119.88 um, a corner turn of
+       196.83 x 48.33 um) and thinned M6 pairs, took the edges over the
+       reserve from 672 to 13 to 31, each one track over, with no edge over
+       the real capacity. Sign-off's IR checks ruled the thinned pairs out
+       (1.9% in the partition with pairs over the macro row alone, 7.5% to
+       11.4% at the top with pairs at 8.64 um), so the release keeps the
+       east-west pitch and 26 edges. The row is open in ``signoff/pending``.
+       The final route has no violation.
+   * - 27
+     - The north-south top instantiates ``slice_group`` and
+       ``corner_turn``, and sign-off binds a hardened partition to the RTL
+       module that its ``[[macro]]`` names, so views named ``slice_group_ns``
+       can't be signed off, and the north-south GDS holds structures named as
+       east-west ones with other contents.
+     - serious
+     - The north-south levels are signed off under the RTL's names, with the
+       top's ``[[macro]]`` entries naming the north-south partitions' own
+       reports. A hand-off step renames the views and prefixes every non-kit
+       structure, checked against the signed-off views, and a merge of both
+       variants' GDS fails on any name with two contents.
+     - The north-south sign-off runs, whose levels check reads the reports in
+       ``build/signoff/slice_group_ns`` and ``corner_turn_ns``. ``make
+       handoff-ns`` renames the views and runs ``check-rename`` (text and GDS
+       under the name map, one equivalence proof a level) and
+       ``check-gds-merge``, and ``check-rename-selftest`` shows each check
+       failing on its bad input.
+   * - 28
+     - The north-south edge bands lie where no M8 strap of the die passes, so
+       the port buffers' rails reach no strap and the grid check fails at
+       floorplan.
+     - moderate
+     - Each edge band gets a horizontal strap pair of its own, stacked to the
+       M9 straps that cross it.
+     - The top's floorplan grid check and sign-off's grid and IR checks. The
+       build also needed the die's M8 pattern shifted off the bands, the top's
+       M5 straps kept off the partitions' edges where their pins lie on M5,
+       two free rows between the corner turn and the north band, denser M7
+       straps over the corner turn and denser M5 straps in the group (run
+       record *North-south top*).
+   * - 29
+     - The floorplan check holds the top to the east-west pin sides, which
+       the north-south top fails.
+     - moderate
+     - The specification gains a north-south floorplan section, and the
+       floorplan check takes one pin-side table per variant.
+     - ``make check-floorplan-<level>`` of both variants, the north-south
+       group in CI, and ``check-floorplan-selftest-slice_group_ns``, which
+       moves pins to the wrong edges and swaps slices.
+   * - 30
+     - A group core of 94.392 um is 349.6 rows, and 350 rows give 5,783 um2,
+       over the limit. With the pairs at MY and R0 the read data pins would
+       face south, away from the read rotator.
+     - minor
+     - Outlines are whole sites and rows inside the locked areas, and the
+       pairs are flipped about the x axis (MX and R180).
+     - The floorplan logs and sign-off's die-area goals (5,761, 9,513 and
+       36,477 um2), and the floorplan check's macro orientation item.
 
 Rows covered in part
 --------------------

@@ -756,6 +756,71 @@ folder in a make of their own, as for release 1.1, and ``make v2.1-masks``
 lists the drawn layers on which the merged GDS differs from 2.0's. The run
 record *Release 2.1* gives the mapping and the runs that led to it.
 
+North-south variant
+-------------------
+
+The north-south layout (specification, section North-south floorplan) is
+built by the same stages in levels of its own, ``slice_group_ns``,
+``corner_turn_ns`` and ``xbar_top_ns``, each with a build folder of that
+name. The stages link the module of the level's name without its suffix, so
+every north-south database holds ``slice_group``, ``corner_turn`` and
+``xbar_top`` as the RTL names them, and the top reads its partitions' views
+from the build folders of its own variant. A level without constraints of its
+own reads its module's, and a level without a step's own script (the clock
+leaves of ``clock.tcl``, the top's ``hold.tcl`` and ``eco.tcl``) runs its
+module's. The north-south group's and top's settings source the east-west
+ones and set only what differs. The corner turn's settings are a file of
+their own, because the east-west file takes its height from the east-west
+group's floorplan. What differs:
+
+==================  ==========================================================
+Level               North-south settings and scripts
+==================  ==========================================================
+``slice_group_ns``  outline of 852 sites and 436 rows, pins on M5 along the
+                    south and north edges, M5 straps at 2.16 um, scan chains
+                    in north-south stripes that end at the north edge
+                    (``scan_port_edge``)
+``corner_turn_ns``  outline of the group row's width and 171 rows, one macro
+                    row of two facing pairs a band, 5.4 um above the core's
+                    south edge, pins on M5 along the south and north edges
+``xbar_top_ns``     groups in a row along the south side and the corner turn
+                    across the north, strip rows between them, edge bands of
+                    three rows with their own taps, M8 pairs and soft
+                    placement blockages, the H-tree turned, the top's M5
+                    straps kept off the partitions' edges, M7 straps over the
+                    corner turn at 2.7 um, scan paths into the partitions
+                    held within their budgets in the ECO, and the threshold
+                    swap undone where it broke the slew limit
+==================  ==========================================================
+
+The east-west flow gives release 3.0's final DEF files byte for byte, since
+every shared change leaves its behaviour as it was.
+
+Each own check takes one variant a run, the east-west one unless
+``VARIANT=ns`` is given, and reads and writes the build folders of that
+variant (``make check-own VARIANT=ns``). The gate-activity count reads the
+RTL, which both variants share. ``make check-route-reserve`` routes the
+north-south corner turn's clock-tree database globally with its 25% reserve
+and fails on any gcell edge over the adjusted capacity (run record
+*North-south corner turn*), and its self-test asks for a 50% reserve.
+
+Sign-off judges the north-south levels under the RTL's names from
+``signoff/<level>_ns.toml``. Each includes the locked limits of its east-west
+level and the same modes, scan and port budgets as the east-west
+configuration (``signoff/<level>.common.toml``), and the north-south top's
+``[[macro]]`` entries name the north-south partitions' views and reports. The
+port budgets were derived again from the north-south top's wires, where they
+hold with the east-west constraints (``doc/budgets_ns.rst``).
+
+``make handoff-ns`` writes the north-south views under the modules' names to
+``build/handoff_ns/signed``, renames them into ``build/handoff_ns/views``
+(``xbar_top_ns``, ``slice_group_ns``, ``corner_turn_ns``, and the prefix
+``ns_`` on every other structure of the GDS that is not a kit cell), and
+checks them: the GDS by XOR under the name map, every text view line by line
+under it, each netlist by an equivalence proof, and both variants' GDS merged
+into one library, which fails on any name with two contents. Its self-test
+shows each of the four checks failing on its own bad input.
+
 Results
 -------
 

@@ -13,6 +13,49 @@ behaviour, the register map and the latency are in the interface
 specification. Figures are from the sign-off build of release 3.0 (run
 record *Release 3.0*).
 
+Variants and die edges
+----------------------
+
+Release 4.0 comes in two layouts of the same RTL, function, register map,
+ports and latency. A chip with lanes on all four edges of its die uses both.
+
+===========  =======================  ===================  =========================================
+Variant      Die edge of the lane     Orientation          Block
+===========  =======================  ===================  =========================================
+east-west    west                     R0                   ``xbar_top``, 148.824 x 246.780 um
+east-west    east                     MY                   ``xbar_top``
+north-south  south                    R0                   ``xbar_top_ns``, 199.260 x 183.060 um
+north-south  north                    MX                   ``xbar_top_ns``
+===========  =======================  ===================  =========================================
+
+In every case the ADC ports face the die edge and the engine ports face
+inward. Only R0 of each variant was signed off. MY and MX mirror the layout,
+and the chip must repeat its own checks on the mirrored placement, where pin
+order along the edge runs the other way.
+
+The east-west variant is release 3.0 unchanged: its views are 3.0's, byte for
+byte in its final DEF files, and everything below that names an edge or a
+size describes it. The north-south variant turns every edge a quarter
+counter-clockwise:
+
+=====  ===================================================  ======================================
+Edge   North-south ports                                    Order
+=====  ===================================================  ======================================
+south  ``adc_group0`` to ``adc_group3``, ``adc_clk``,       group 0 at the west end, slices in
+       ``adc_rst_n``                                        order, ``adc_clk`` at mid-width
+north  ``mlse0_*`` to ``mlse3_*`` (data, valid, first)      engine 0 at the west end
+west   register port, ``reg_clk``, ``reg_rst_n``, scan      centred on the strip
+=====  ===================================================  ======================================
+
+Its views carry names of their own, so that both variants can sit in one
+chip: the block is ``xbar_top_ns`` in the LEF, Liberty, netlist and GDS, its
+partitions ``slice_group_ns`` and ``corner_turn_ns``, and every other
+structure of its GDS that is not a kit cell has the prefix ``ns_``. The
+register files keep their kit name ``fakeregfile_64x64`` in both. The
+north-south views are signed off under the RTL's module names and renamed
+after sign-off, and the renamed views are checked against the signed-off
+ones (section Hand-off views).
+
 Ports by edge
 -------------
 
@@ -188,7 +231,16 @@ IR-drop figures are estimates as well. The standard cells' leakage at SS is
 Hand-off views
 --------------
 
-``make signoff`` writes the views of release 3.0 into ``build/handoff``.
+``make signoff`` writes the east-west views of release 4.0, which are release
+3.0's, into ``build/handoff``, and the north-south views under their own names
+into ``build/handoff_ns/views``, with the same files as the table below under
+the names ``xbar_top_ns``, ``slice_group_ns`` and ``corner_turn_ns``, a name
+map and the pin order tables. Before renaming, ``make handoff-ns`` keeps the
+views as signed off in ``build/handoff_ns/signed`` and checks the renamed
+ones against them: the GDS by XOR of every structure under the name map, the
+LEF, Liberty, SPEF, SDC and spare lists line by line under it, and each
+netlist by an equivalence proof. It then reads both variants' merged GDS into
+one library and fails on any structure name with two different contents.
 ``make release RELEASE=<name>`` builds those of an earlier release from its
 own commit into ``build/release/<name>/build``, with the views of releases
 1.1 and 2.1, which are ECOs on the top alone, in ``v1_1/handoff`` and

@@ -494,6 +494,195 @@ inside its 1.5%. The corner turn's run counts 92.3 mW at TT in its twelve
 macros, taken from their typical-only view, which is far above the 18 mW
 assumed here. All these figures are estimates.
 
+North-south floorplan
+---------------------
+
+The north-south layout is a second floorplan of every level, built beside the
+east-west one from the same RTL and modules. Lanes on the north and south
+edges of the host die need the ADC on a horizontal edge, and neither the
+standard-cell rows nor the register files' pin edges can turn, so the
+east-west layout can't simply be rotated. Its levels carry the suffix ``_ns``
+(``slice_group_ns``, ``corner_turn_ns`` and ``xbar_top_ns``). Every edge of
+the east-west layout turns a quarter counter-clockwise, so the ADC enters on
+the south edge and the engines leave on the north edge. The sections
+Floorplan, Clock tree and Power grid above stay as they are and describe the
+east-west layout.
+
+=====================  ================================  ==================================
+Item                   East-west                         North-south
+=====================  ================================  ==================================
+ADC ports              west edge, group 0 north          south edge, group 0 west
+engine ports           east edge, engine 0 north         north edge, engine 0 west
+register port, scan    north edge                        west edge
+groups                 stacked down the west side        side by side along the south side
+corner turn            full height of the east side      full width of the north side
+strip                  10 um wide                        10 um tall, at most 12
+=====================  ================================  ==================================
+
+Outlines
+~~~~~~~~
+
+The outlines are not the east-west ones turned, because the macros do not
+turn. Their pins lie on one vertical M4 edge, so the 12 macros stand upright
+in one row across the corner turn, and the wires that cross the partition
+from band to band run beside and over that row. We keep each partition's
+area and change its proportions, with narrower groups and a taller corner
+turn. The first outline, with groups of 50.004 x 115.56 um and a corner turn
+of 204.606 x 46.44 um, used the router's reserve on 40 gcell edges north of
+the middle band (run record *North-south corner turn*). The groups were
+therefore made narrower still, 48.06 um, which gives the corner turn another
+1.9 um of height.
+
+Outlines are whole sites (0.054 um) and rows (0.27 um) within the locked die
+areas. The corner turn takes the width of the group row and the tallest
+height within its area at that width.
+
+=================  ===================================================  ==================  ==========
+Outline            Arithmetic                                           Size (um)           Area (um2)
+=================  ===================================================  ==================  ==========
+group core         852 sites, 436 rows                                  46.008 x 117.720
+group die          core and 1.026 (19 sites) by 1.08 (4 rows) a side    48.060 x 119.880    5,761
+corner-turn width  4 x 48.060 + 3 x 1.536 = 196.848 at most
+corner-turn core   3,605 sites, 171 rows (a die of 9,527 / 196.83 =     194.670 x 46.170
+                   48.40 at most)
+corner-turn die    core and 1.08 a side                                 196.830 x 48.330    9,513
+top core           3,650 sites (the group row, 3 x 49.632 + 48.060 =    197.100 x 180.900
+                   196.956, and an M5 pitch a side), 670 rows
+top die            core and 1.08 a side                                 199.260 x 183.060   36,477
+=================  ===================================================  ==================  ==========
+
+The top's 670 rows hold the group row (444), the corner turn (179), the strip
+(38), the edge bands (3 at each end), one free row between the south band and
+the groups and two between the corner turn and the north band. The die areas
+are limited to 5,781 um2 (group), 9,527 um2 (corner turn) and 36,727 um2
+(top), as in the east-west layout. At floorplan the cells fill the group to
+50.0% and the corner turn to 47.7%, and placed to 53.3% and 51.8%, against
+the same targets of 52% and 50%. The block takes about 199 um of the host
+die's edge instead of 247 um.
+
+Placement
+~~~~~~~~~
+
+The four groups stand side by side along the south side, group 0 at the west
+end, at a step of 49.632 um (a group and a 1.572 um channel, on the M5 pitch).
+The corner turn spans the north side, and the strip between them has 9.72 um
+of rows.
+
+Inside a group, the input registers and delay lines lie along the south edge
+in slice order and the crossbar fills the north part. The slot registers lie
+along the north edge. Data flow north on M3 and M5 and spread east and west on
+M2 and M4. The group's scan ports lie on its north edge, so its chains run in
+north-south stripes and end there.
+
+The strip holds the bus stations, each at the x of the corner-turn pin that
+it feeds and as far north as the strip allows, and the register block at the
+west end beside the register port. The frame counter, the reset pipeline and
+the clock's root buffer lie near mid-width. The top's taps and port buffers
+lie in edge bands of three rows along the south and north edges, one buffer
+in line with each ADC and engine pin. Soft placement blockages keep the
+spares and the top's other cells out of the bands.
+
+Pins
+~~~~
+
+===================  =====  =====================================================
+Level                Edge   Pins
+===================  =====  =====================================================
+top                  south  ``adc_group0`` to ``adc_group3`` (group 0 west,
+                            slices in order from west to east), ``adc_clk`` at
+                            mid-width, ``adc_rst_n`` beside it
+top                  north  ``mlse0_*`` to ``mlse3_*``, engine 0 west
+top                  west   register port, ``reg_clk``, ``reg_rst_n``, scan,
+                            centred on the strip, on M6
+``slice_group``      south  ``adc_data``, slices in order from the west
+``slice_group``      north  ``slot_data`` in slot order, ``cfg_*``, ``map_swap``,
+                            ``rst_n``, scan, ``adc_clk`` near mid-width
+``corner_turn``      south  ``slot_data0`` to ``slot_data3``, each bit in its
+                            band, ``frame_start``, ``rst_n``, scan, ``adc_clk``
+                            at mid-width
+``corner_turn``      north  engine streams in engine order over the whole edge,
+                            engine 0 west
+===================  =====  =====================================================
+
+The partitions' pins on their north and south edges lie on M5, and the top's
+pins on those edges lie in line with them. About 205 pins share the north
+edge of a 48 um group, one every 0.23 um (about five M5 tracks). The
+floorplan check holds each north-south level to this table as it holds the
+east-west levels to theirs.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Each level keeps its east-west layers. The 700-bit bus leaves each group's
+north edge and runs east and west over the group row on M6, which has about
+1,870 tracks across the height of a group, and north on M7. Over the corner
+turn only M7 is left to the top.
+
+Corner-turn row
+~~~~~~~~~~~~~~~
+
+The macros (8.36 x 28.0 um) have their read data pins at the lower end of
+the pin edge (0.1 to 6.1 um), and above them the write data, addresses,
+masks, enables and clocks. The partition is cut into three vertical bands of
+64.9 um, and band k holds macro k of all four banks (bits 64k to 64k + 63).
+In each band the macros form two pairs, banks 0 and 1 in the west pair and
+banks 2 and 3 in the east one. The two macros of a pair face a channel of
+7.56 um, which holds the pair's bank write registers, read data registers
+and macro clock leaves.
+
+The west macro of each pair is placed R180 and the east one MX. Both then
+face their channel with the read data pins at the north end, next to the
+read rotator along the north edge, and the write pins below them toward the
+write rotator along the south edge. The row stands 5.4 um above the core's
+south edge, which leaves 12.8 um north of it, because the read side's wires
+cross from band to band while the write side's stay in their bands. Each slot
+input pin lies on the south edge within the band that reads it. The engine
+pins take the whole north edge in engine order, so about 240 bits cross any
+vertical cut inside the partition, and most of them cross the die's middle.
+
+The corner turn is accepted only if its global route has no overflow and
+keeps the router's 25% reserve. Its M6 strap pairs keep the east-west pitch
+of 4.32 um. They are the partition's supply pins, through which the top
+feeds the macros' current, and at twice the pitch the top's drop at the
+corner turn was 7.5%. The static drop must stay within the partition's 1.0%
+share.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is the east-west H-tree turned. ``adc_clk`` enters at mid-width of
+the south edge and crosses the group row in the middle channel on M7 to the
+root buffer in the middle of the strip, at the mean x of the four group pins.
+An M6 spine runs one group step (49.632 um) west and east to two branch
+points. Each drives two branches of 24.8 um into the clock pins of two
+groups, near the middle of each group's north edge. A fifth buffer drives the
+corner turn's pin at the middle of its south edge through a branch of the
+same length, and the top's own registers hang on a sixth leaf beside the
+root.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the east-west one: M8 and M9 straps over the die, M7 straps over
+the corner turn and feeds at four points per net. The differences follow
+from the pins on M5 along horizontal edges:
+
+* No M8 strap of the die's pattern passes over the edge bands, so each band
+  has a horizontal M8 strap pair of its own over its rows, stacked to the M9
+  straps that cross it. The die's M8 pattern takes the offset that keeps
+  both bands farthest from its pairs.
+* The top's M5 straps stop at the last rail before each partition edge, so
+  that the router can reach the partitions' M5 pins under them.
+* The corner turn obstructs M6 as well, so the north band keeps two free rows
+  to it, where the wires from the engine pins can jog.
+* The corner turn's supply pins are eleven M6 pairs a net across its height,
+  against 56 in the east-west layout, so the top's M7 straps over it stand at
+  2.7 um and are 0.8 um wide, where the east-west ones stand at 5.4 um and are
+  0.544 um wide.
+* A group is half as wide as an east-west one, so its M5 straps stand at
+  2.16 um, twice as dense, to carry the same current down from the top's M8
+  straps.
+
 Test
 ----
 

@@ -502,6 +502,36 @@ inverted macro write clock survives, as in 2.x) and 17 of 20. The corner
 turn's control draw keeps the three ``bank_enable`` survivors of 2.x. Lines
 and branches of the group and the corner turn are covered in full.
 
+Release 4.0
+-----------
+
+Release 4.0 adds the north-south layout of the same RTL, so the bench, its
+model and every function run stay as in 3.0. Each north-south level is
+signed off under the RTL's module names with the twelve runs on the RTL and
+the gate-level runs on its own synthesized and final netlists, and its
+coverage and mutant checks draw the same mutants as the east-west level's
+and keep the same survivors (three in the group, three ``bank_enable`` ones
+in the corner turn, those of the top listed above). The project's own checks
+run on the north-south build with ``VARIANT=ns``:
+
+* the scan flush through every chain of the north-south netlists, whose
+  chains follow their own placement (the group's run north and south and end
+  at its north edge);
+* the four-state run on the north-south netlists of all three levels;
+* the part registers through reset on the north-south group netlist;
+* leakage at SS, the SLVT share, hold cells, latency and throughput of the
+  north-south netlists;
+* the gated-clock edge count, which reads the RTL and so gives the same
+  counts for both variants.
+
+The north-south views are renamed after sign-off, and ``make handoff-ns``
+checks the renamed views against the signed-off ones, with an equivalence
+proof of each renamed netlist against its signed-off netlist. Its self-test
+(``make check-rename-selftest``) shows the GDS XOR, the LEF comparison, the
+proof and the merge of both variants' GDS each failing on a bad input: a
+moved shape, a moved pin, an inverted output and an unrenamed GDS with a
+moved shape.
+
 Running the bench
 -----------------
 
