@@ -14,6 +14,21 @@ corner_turn,setup_slack_ns,0.028039
 corner_turn,synth_cells,8187
 corner_turn,timed_endpoints,15308
 corner_turn,wire_length_um,148785
+corner_turn_ns,bench_latency_cycles,47
+corner_turn_ns,bench_samples_per_cycle,100
+corner_turn_ns,cell_area_um2,1893.24
+corner_turn_ns,cell_power_mw,14.6053
+corner_turn_ns,core_area_um2,8987.91
+corner_turn_ns,die_area_um2,9512.79
+corner_turn_ns,excepted_endpoints,0
+corner_turn_ns,exceptions,2
+corner_turn_ns,hold_slack_ns,0.011005
+corner_turn_ns,period_ns,0.8888
+corner_turn_ns,power_mw,106.926
+corner_turn_ns,setup_slack_ns,0.026656
+corner_turn_ns,synth_cells,8187
+corner_turn_ns,timed_endpoints,15308
+corner_turn_ns,wire_length_um,123359
 slice_group,bench_latency_cycles,47
 slice_group,bench_samples_per_cycle,100
 slice_group,cell_area_um2,3024.69
@@ -29,6 +44,21 @@ slice_group,setup_slack_ns,0.011929
 slice_group,synth_cells,15526
 slice_group,timed_endpoints,20492
 slice_group,wire_length_um,105124
+slice_group_ns,bench_latency_cycles,47
+slice_group_ns,bench_samples_per_cycle,100
+slice_group_ns,cell_area_um2,3039.94
+slice_group_ns,cell_power_mw,7.4449
+slice_group_ns,core_area_um2,5416.06
+slice_group_ns,die_area_um2,5761.43
+slice_group_ns,excepted_endpoints,0
+slice_group_ns,exceptions,2
+slice_group_ns,hold_slack_ns,0.008143
+slice_group_ns,period_ns,0.8888
+slice_group_ns,power_mw,7.4449
+slice_group_ns,setup_slack_ns,0.017138
+slice_group_ns,synth_cells,15526
+slice_group_ns,timed_endpoints,20492
+slice_group_ns,wire_length_um,110458
 xbar_top,bench_latency_cycles,47
 xbar_top,bench_samples_per_cycle,100
 xbar_top,cell_area_um2,629.36
@@ -44,6 +74,21 @@ xbar_top,setup_slack_ns,0.020956
 xbar_top,synth_cells,2021
 xbar_top,timed_endpoints,8206
 xbar_top,wire_length_um,103501
+xbar_top_ns,bench_latency_cycles,47
+xbar_top_ns,bench_samples_per_cycle,100
+xbar_top_ns,cell_area_um2,618.075
+xbar_top_ns,core_area_um2,35655.4
+xbar_top_ns,die_area_um2,36476.5
+xbar_top_ns,excepted_endpoints,228
+xbar_top_ns,exceptions,18
+xbar_top_ns,hold_slack_ns,0.010247
+xbar_top_ns,max_delays_ns,0.8888
+xbar_top_ns,period_ns,0.8888
+xbar_top_ns,power_mw,141.67
+xbar_top_ns,setup_slack_ns,0.035805
+xbar_top_ns,synth_cells,2021
+xbar_top_ns,timed_endpoints,8206
+xbar_top_ns,wire_length_um,113752
 xbar_top_v2_1,bench_latency_cycles,47
 xbar_top_v2_1,bench_samples_per_cycle,100
 xbar_top_v2_1,cell_area_um2,658.943
