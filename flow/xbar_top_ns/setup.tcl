@@ -27,7 +27,8 @@ set threshold_slew_restore 1
 # CORNER-TURN STRAPS
 # The corner turn's supply pins are its M6 pairs, which run east and west
 # across its 48 um height, eleven a net against 56 in the east-west one. The
-# top's M7 straps over it are twice as dense and half as wide again, so that
-# the M6 to M7 vias carry its 107 mW (with the east-west M7 straps, and the
-# corner turn's pairs at twice the pitch, the drop at its pins was 11.4%).
-set turn_straps {M7 0.8 0.55 2.7 0.675}
+# top's M7 straps over it stand twice as dense, so that more M6 to M7 vias
+# carry its 107 mW (with the east-west M7 straps, and the corner turn's pairs
+# at twice the pitch, the drop at its pins was 11.4%). They keep the
+# east-west width, since the deck allows M7 no wider than 0.64 um.
+set turn_straps {M7 0.544 0.806 2.7 0.675}
