@@ -88,6 +88,13 @@ release_3_0, release         slice_group  sign-off  +11.9  0       +9.1   --    
 release_3_0, release         corner_turn  sign-off  +28.0  0       +7.8   --        0    1,905       7.0%
 release_3_0, release         xbar_top     sign-off  +21.0  0       +11.9  --        0    629         2.0%
 release_3_0, release         all          flat      +27.2  0       +8.4   --        --   --          --
+corner_turn_ns_route, first  corner_ns    5_route   +26.4  0       +8.3   0 (672)   0    --          6.3%
+xbar_top_ns, first route     top_ns       5_route   +1.2   0       +9.4   --        142  --          0.8%
+xbar_top_ns, edge straps     top_ns       5_route   +20.8  0       +7.7   --        64   --          0.8%
+release_4_0, release         slice_ns     sign-off  +17.1  0       +8.1   --        0    3,040       4.2%
+release_4_0, release         corner_ns    sign-off  +26.7  0       +11.0  0 (26)    0    1,893       7.2%
+release_4_0, release         top_ns       sign-off  +63.0  0       +12.4  --        0    608         1.2%
+release_4_0, release         all_ns       flat      +28.4  0       +8.1   --        --   --          --
 ===========================  ===========  ========  =====  ======  =====  ========  ===  ==========  ==========
 
 The areas of the two runs with a 10 ps margin were not kept. The second
@@ -109,3 +116,10 @@ each run and the runs whose areas were not kept, are in the run record
 *Release 3.0*. Its "xp everywhere" flat row is the reset synchronizer's
 recovery path after the threshold swap, which led to keeping synchronizers
 out of it.
+
+The rows of the north-south variant name its levels ``slice_ns``,
+``corner_ns``, ``top_ns`` and ``all_ns``. The first two rows are told in the
+run records *North-south corner turn* and *North-south top*, where the
+corner turn's attempts and the top's supply runs are in tables of their own,
+and the release rows in the run record *Release 4.0*.
+

@@ -99,7 +99,22 @@ release 1.0, third run         25          8 and 4      2,818 s, sum of steps
 release 1.0, fourth run        25          8 and 4      3,241 s, sum of steps
 commit 35d9c8f, loaded         35          15 in all    1,453 s, 3 failed
 commit ee81b50, idle           35          15 in all    1,120 s, all passed
+commit 7e91467, loaded         47          15 in all    1,091 s, all passed
+commit 2a79a84, loaded         47          15 in all    1,026 s, all passed
 =============================  ==========  ===========  ======================
+
+Release 4.0 adds ten steps for the north-south variant: synthesis of its
+three levels, placement of its group with that group's proof, floorplan and
+scan checks and the floorplan check's self-test on it, and the early runs of
+all three levels. They are short, so the coverage runs still set the time.
+The run at commit 7e91467 shared the machine with the sign-off runs of the
+trial build and of a clean build, and ended with::
+
+    ci: 47 passed, 0 failed
+
+in 18 minutes 11 seconds of wall time, from an empty home folder. At commit
+2a79a84, the last whose changes reach the build, it passed all 47 steps again
+in 17 minutes 6 seconds beside the two release builds.
 
 The step times of the run at ee81b50, in seconds from its start:
 

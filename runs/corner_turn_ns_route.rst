@@ -151,7 +151,13 @@ Reports
 The kept floorplan's check as the release builds it, ``make
 check-route-reserve`` on ``4_cts.odb``::
 
-@RESERVE@
+    layer  direction      tracks  adjusted    demand   usage  overflow edges over  over macros
+    M2     horizontal     223315    159248     35125   22.1%        10         10            0
+    M3     vertical       285445    211621     50314   23.8%         0          0            0
+    M4     horizontal     222860    165796     54777   33.0%        11         11            0
+    M5     vertical       267547    195401     23921   12.2%         0          0            0
+    M6     horizontal     215260    145686     52360   35.9%         5          5            0
+    route reserve: FAIL, 26 tracks of overflow on 26 gcell edges over the adjusted capacity
 
 .. image:: ../doc/corner_turn_ns.png
 

@@ -1,5 +1,5 @@
 North-south top: floorplan, edge bands and routing
-=================================================
+==================================================
 
 The north-south top ``xbar_top_ns`` places the four groups side by side along
 the south side and the corner turn across the north side, with the strip
