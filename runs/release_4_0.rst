@@ -111,3 +111,6 @@ Open
 * The scan paths of the north-south top into the partitions meet their
   budgets through the ECO's path-delay target, not through the partitions'
   views.
+* The message of commit 6d6a5e4 quotes a top drop of 0.66% and 1.07% from a
+  run of the IR check alone, which read the partitions' power as zero while
+  their own runs were being redone. The whole runs read 4.84% and 4.11%.
