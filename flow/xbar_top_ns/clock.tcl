@@ -229,6 +229,26 @@ while {[llength $pending]} {
 set_dont_touch [get_cells $clock_cells]
 set_dont_touch [get_nets $clock_nets]
 
+# HOLD THE REGISTER PORT'S RESET BUFFER
+# Placement buffers every input port. The repairs after the tree builder took
+# the buffer on reg_rst_n out of one layout, which left the port driving its
+# two synchronizers straight, so that buffer and its net are held too.
+set reset_net [[$block findBTerm reg_rst_n] getNet]
+set reset_buffers {}
+foreach iterm [$reset_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [[$inst getMaster] getType] eq "CORE" && ![[$inst getMaster] isSequential]} {
+    lappend reset_buffers $inst
+  }
+}
+if {[llength $reset_buffers] != 1} {
+  error "clock: reg_rst_n drives [llength $reset_buffers] buffers, not its one port buffer"
+}
+set reset_buffer [lindex $reset_buffers 0]
+set_dont_touch [get_cells [$reset_buffer getName]]
+set_dont_touch [get_nets [list [$reset_net getName] [[[$reset_buffer findITerm Y] getNet] getName]]]
+puts "reg_rst_n port buffer [$reset_buffer getName] ([[$reset_buffer getMaster] getName]) held"
+
 # FIGURES
 set taps [clock_arrivals adc_clk SS $tap_pins]
 puts [format "clock spine at y %.3f um: root %.3f, branch points %.3f and %.3f, corner-turn buffer %.3f, branches %.3f um" \
