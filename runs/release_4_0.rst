@@ -98,13 +98,18 @@ typical-only view and are estimates.
 Open
 ----
 
-* ``xbar_top_ns:ir``: the static drop at the corner turn's supply pins is 4.84% of VDD and 4.11% of VSS against the top's 1.5%. The corner turn's pins are eleven M6 pairs a net across its 48 um height, where the east-west one has 56, and sign-off feeds its 107 mW through them.
-* ``xbar_top_ns:electrical``: in the release layout ``reg_rst_n`` reaches its
-  two synchronizer flops with no buffer between. Placement's port buffer
-  (``input2137``) is in ``3_place.v`` and gone from ``4_cts.v``, so the
-  clock-tree stage's repairs removed it. The trial layouts before the last
-  change of the M7 straps kept it and passed the check. Holding the buffer
-  in the north-south top's clock script is the fix, and it is not built yet.
+* ``xbar_top_ns:ir``: the static drop at the corner turn's supply pins is 4.84% of VDD and 4.11% of VSS against the top's 1.5%. The corner turn's pins are eleven M6 pairs a net across its 48 um height, where the east-west one has 56. Sign-off's current file of the run on commit 984a54e shows the corner turn's current entering each M6 pin at x 99.615 um, the middle of the corner turn, and the largest currents, 10 to 17 mA, in the top's M6 and M8 pieces beside that column. An analysis of the same layout with the place-and-route tool's own grid solver gave 0.73%, but its current file shows no current in the corner turn's pins at all, so it does not model the partition's current and does not stand in.
+* ``xbar_top_ns:electrical`` (closed after the tag): in the release layout
+  ``reg_rst_n`` reached its two synchronizer flops with no buffer between;
+  the clock-tree stage's repairs had removed placement's port buffer
+  (``input2137``). Commit 984a54e holds that buffer and its nets in the
+  north-south top's clock script. Its build from an empty build folder kept
+  ``input2137`` (BUFx3), and sign-off's electrical check of the north-south
+  top passed (0 ports without a buffer); the top gave SIGNOFF OPEN, on the
+  static drop alone, with setup +55.4 ps, hold +12.7 ps and 141.70 mW. Flat
+  timing of that build: setup +19.2 ps at SS, hold +8.1 ps at FF. The
+  other own checks, the second build and the release run were not run on
+  that commit.
 * ``check-route-reserve``: 26 gcell edges of the north-south corner turn's
   global route stay one track over the router's 25% reserve.
 * Only R0 of each variant was signed off.

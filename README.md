@@ -48,20 +48,29 @@ views of both variants were written, the north-south ones renamed and
 checked (`make handoff-ns`: 44 of 44, the merge of both GDS without a clash,
 and each check's self-test).
 
-Three items are open, and stand in `signoff/pending` with their figures:
+After the tag, commit 984a54e holds `reg_rst_n`'s port buffer in the
+north-south top's clock script. A build of it from an empty build folder
+(not a clean clone, and not built twice) gave the four partitions and the
+north-south top; sign-off of `xbar_top_ns` on that build passed its
+electrical check (no port meets logic without a buffer) and every other
+check but the static drop: SIGNOFF OPEN, setup +55.4 ps at SS, hold
++12.7 ps at FF, 141.70 mW. The partitions' sign-off figures on that build
+equal the release build's. The release run with the release bars, the second
+clean build and the north-south own checks other than flat timing (setup
++19.2 ps, hold +8.1 ps, passed) were not run on 984a54e. So release 4.0
+stays as tagged, and the north-south top is still not signed off.
+
+Two items are open, and stand in `signoff/pending` with their figures:
 
 - The north-south top is not signed off. Sign-off's static IR drop at the
-  corner turn's supply pins is 4.84% against the top's 1.5% share. The
-  corner turn's supply pins are eleven M6 pairs a net across its 48 um
-  height, against 56 in the east-west layout, and the analysis feeds its
-  107 mW through them. Denser M7 straps over it and the east-west M6 pitch
-  took the drop from 11.4%, and a twice denser M8 pattern failed routing
-  (run record *North-south top*).
-- The north-south top's `reg_rst_n` port has no buffer before its
-  synchronizers in the release layout: the repairs of the clock-tree stage
-  removed the port buffer that placement put there, which sign-off's
-  electrical check fails. Holding that buffer in the top's clock script is
-  the fix, not yet built.
+  corner turn's supply pins is 4.84% against the top's 1.5% share. Sign-off's
+  current file shows where the corner turn's 107 mW enter the top's grid: at
+  the middle of each of its supply pins, eleven M6 straps a net, each
+  194.67 um long, so in one column at the corner turn's centre (the east-west
+  corner turn has 56 pins a net, 48 um long, spread along its height).
+  Denser M7 straps over it and the east-west M6 pitch took the drop from
+  11.4%, and a twice denser M8 pattern failed routing (run record
+  *North-south top*).
 - The north-south corner turn passes sign-off, but the specification accepts
   its floorplan only with a global route that keeps the router's 25% reserve.
   26 gcell edges north of the middle band's inner macros stay one track over
