@@ -105,8 +105,10 @@ Open
   (``input2137``). Commit 984a54e holds that buffer and its nets in the
   north-south top's clock script. Its build from an empty build folder kept
   ``input2137`` (BUFx3), and sign-off's electrical check of the north-south
-  top passed (0 ports without a buffer); the top gave SIGNOFF OPEN, on the
-  static drop alone, with setup +55.4 ps, hold +12.7 ps and 141.70 mW. Flat
+  top's port-buffer item passed (0 ports without a buffer). That run was made
+  before the row was removed, so its verdict was SIGNOFF FAIL (27 passed,
+  ir open, electrical failed on the stale pending row alone); it was not run
+  again. Setup +55.4 ps, hold +12.7 ps, 141.70 mW. Flat
   timing of that build: setup +19.2 ps at SS, hold +8.1 ps at FF. The
   other own checks, the second build and the release run were not run on
   that commit.

@@ -51,10 +51,12 @@ and each check's self-test).
 After the tag, commit 984a54e holds `reg_rst_n`'s port buffer in the
 north-south top's clock script. A build of it from an empty build folder
 (not a clean clone, and not built twice) gave the four partitions and the
-north-south top; sign-off of `xbar_top_ns` on that build passed its
-electrical check (no port meets logic without a buffer) and every other
-check but the static drop: SIGNOFF OPEN, setup +55.4 ps at SS, hold
-+12.7 ps at FF, 141.70 mW. The partitions' sign-off figures on that build
+north-south top; sign-off of `xbar_top_ns` on that build (run before its
+pending row was removed) gave SIGNOFF FAIL with 27 checks passed, the
+static drop open, and electrical failed only on that row: its port-buffer
+item passed (no port meets logic without a buffer), and the check asks for
+the row to go, which 984a54e does. The verdict was not run again after.
+Setup +55.4 ps at SS, hold +12.7 ps at FF, 141.70 mW. The partitions' sign-off figures on that build
 equal the release build's. The release run with the release bars, the second
 clean build and the north-south own checks other than flat timing (setup
 +19.2 ps, hold +8.1 ps, passed) were not run on 984a54e. So release 4.0
