@@ -941,6 +941,51 @@ check-route-reserve-selftest: $(BUILD)/corner_turn_ns/$(RESERVE_STAGE).odb
 	       tail -3 $(BUILD)/corner_turn_ns/reports/route_reserve_selftest.log; exit 1; }
 	@echo "check-route-reserve-selftest: a 35% reserve failed as expected"
 
+# STATIC DROP OF THE TOP, STAND-IN
+# Sign-off feeds each partition's current into the top's grid at the middle
+# of each of its supply pins. The north-south corner turn's pins run its
+# whole width, so for that top this analysis stands in (signoff/pending): the
+# power of each instance from the top's sign-off run and of each partition
+# from its own, spread over its pins. It reads those runs, so it follows
+# them. The self-test gives the top's instances ten times their power, which
+# must fail.
+TOP_IR_DIR = $(BUILD)/xbar_top$(SUFFIX)/top_ir
+TOP_IR_POWER ?= $(BUILD)/signoff/xbar_top$(SUFFIX)/power/instances.tsv
+TOP_IR_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/xbar_top.limits.toml)
+top_ir = mkdir -p $(2) && test -n "$(TOP_IR_LIMIT)" && power="" && \
+  for partition in $(HARDENED); do \
+    milliwatts=$$($(PYTHON_EXE) scripts/report_figure.py $(BUILD)/signoff/$$partition$(SUFFIX)/report.json power_mw) \
+      || milliwatts=missing; \
+    power="$$power $$partition $$milliwatts"; \
+  done && \
+  $(STAGE_ENV_xbar_top$(SUFFIX)) BUILD=$(BUILD) SUFFIX=$(SUFFIX) POWER_FILE=$(1) PARTITION_POWER="$$power" \
+  LIMIT_PCT=$(TOP_IR_LIMIT) OUT_DIR=$(2) $(let THREADS,4,$(PNR_RUN)) scripts/check_top_ir.tcl > $(2)/check_top_ir.log 2>&1
+
+.PHONY: check-top-ir check-top-ir-selftest top-ir-ns
+check-top-ir: $(BUILD)/xbar_top$(SUFFIX)/6_final.odb
+	@status=0; $(call top_ir,$(TOP_IR_POWER),$(TOP_IR_DIR)) || status=$$?; \
+	  grep -E '^(pass|FAIL) ir |^power: |^[0-9]+ passed' $(TOP_IR_DIR)/check_top_ir.log \
+	    || echo "FAIL ir: no result, see $(TOP_IR_DIR)/check_top_ir.log"; \
+	  test $$status -eq 0
+
+check-top-ir-selftest: $(BUILD)/xbar_top$(SUFFIX)/6_final.odb
+	@mkdir -p $(TOP_IR_DIR)/selftest
+	awk 'BEGIN { FS = OFS = "\t" } NR == 1 { print; next } { $$NF = 10 * $$NF; print }' $(TOP_IR_POWER) \
+	  > $(TOP_IR_DIR)/selftest/instances.tsv
+	@if $(call top_ir,$(TOP_IR_DIR)/selftest/instances.tsv,$(TOP_IR_DIR)/selftest); then \
+	  echo "check-top-ir-selftest: ten times the power passed"; \
+	  exit 1; \
+	fi
+	@grep -qE '^FAIL ir xbar_top$(SUFFIX): VDD [0-9.]+% ' $(TOP_IR_DIR)/selftest/check_top_ir.log \
+	  || { echo "check-top-ir-selftest: ten times the power failed for another reason"; \
+	       tail -3 $(TOP_IR_DIR)/selftest/check_top_ir.log; exit 1; }
+	@grep -E '^(pass|FAIL) ir ' $(TOP_IR_DIR)/selftest/check_top_ir.log
+	@echo "check-top-ir-selftest: ten times the power failed as expected"
+
+# The north-south top's stand-in, after its sign-off run
+top-ir-ns:
+	@$(MAKE) --no-print-directory VARIANT=ns check-top-ir check-top-ir-selftest
+
 .PHONY: check-own check-own-selftest
 check-own: $(addprefix check-scan-,$(LEVELS)) check-four-state check-targets check-clock-tree check-leakage \
   check-gate-activity check-part-reset
@@ -951,7 +996,8 @@ check-own-selftest: check-scan-selftest check-four-state-selftest check-targets-
 # Every level of both variants from its RTL to GDS, then sign-off of one
 # variant after the other: both partitions side by side, then the top, whose
 # level check reads the partitions' runs, beside the project's own checks on
-# the final netlists and databases and the hand-off views. Two sign-off runs
+# the final netlists and databases and the hand-off views; last, the
+# north-south top's stand-in for its static drop, which reads its run. Two sign-off runs
 # of partitions take about 20 GB. Each step runs even
 # after a failure, so that one run lists every miss, and the target fails if
 # any step failed. Each step's output goes to build/signoff/STEP.log, and its
@@ -982,7 +1028,7 @@ signoff:
 	@echo "signoff: signoff-build"
 	@$(MAKE) --no-print-directory signoff-build || echo signoff-build >> $(BUILD)/signoff/failed.txt
 	@$(call signoff_steps,signoff-slice_group+signoff-corner_turn signoff-xbar_top+signoff-checks+handoff \
-	  signoff-slice_group_ns+signoff-corner_turn_ns signoff-xbar_top_ns+signoff-checks-ns+handoff-ns)
+	  signoff-slice_group_ns+signoff-corner_turn_ns signoff-xbar_top_ns+signoff-checks-ns+handoff-ns top-ir-ns)
 	@if grep -qE '^[a-z]' signoff/pending; then \
 	  echo "signoff: release 4.0 passed at every level of both variants, with open items in signoff/pending"; \
 	else \
