@@ -954,7 +954,7 @@ TOP_IR_POWER ?= $(BUILD)/signoff/xbar_top$(SUFFIX)/power/instances.tsv
 TOP_IR_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/xbar_top.limits.toml)
 top_ir = mkdir -p $(2) && test -n "$(TOP_IR_LIMIT)" && power="" && \
   for partition in $(HARDENED); do \
-    milliwatts=$$($(PYTHON_EXE) scripts/report_figure.py $(BUILD)/signoff/$$partition$(SUFFIX)/report.json power_mw) \
+    milliwatts=$$($(PYTHON_EXE) scripts/report_figure.py $(BUILD)/signoff/$${partition}$(SUFFIX)/report.json power_mw) \
       || milliwatts=missing; \
     power="$$power $$partition $$milliwatts"; \
   done && \
