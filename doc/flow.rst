@@ -802,7 +802,19 @@ variant (``make check-own VARIANT=ns``). The gate-activity count reads the
 RTL, which both variants share. ``make check-route-reserve`` routes the
 north-south corner turn's clock-tree database globally with its 25% reserve
 and fails on any gcell edge over the adjusted capacity (run record
-*North-south corner turn*), and its self-test asks for a 50% reserve.
+*North-south corner turn*), and its self-test asks for a 35% reserve.
+
+``make check-top-ir`` stands in for sign-off's static drop at a top, which
+feeds each partition's current in at the middle of each of its supply pins
+and so reads the north-south corner turn's 194.67 um pins as one column of
+feed points. It reads the top's final database, the power of each instance
+from the top's sign-off run and each partition's from its own, spreads each
+instance's current evenly over its supply pins' nodes, feeds the grid along
+the top's M9 pins, and fails when the worst drop of either rail is over the
+locked 1.5%. ``make signoff`` runs it on the north-south top after that
+top's sign-off (``top-ir-ns``), with its self-test, which gives the top's
+instances ten times their power and must fail (run record *North-south
+top*).
 
 Sign-off judges the north-south levels under the RTL's names from
 ``signoff/<level>_ns.toml``. Each includes the locked limits of its east-west

@@ -88,15 +88,15 @@ The insertion delay from each clock pin to the registers, measured on the
 final layouts with extracted parasitics (``make handoff``,
 ``build/handoff/reports``), is:
 
-=========================================  ========  ========  ========
-Path                                       SS        TT        FF
-=========================================  ========  ========  ========
-``adc_clk`` pin to the partitions' pins    126 to 132   --        --
-group pin to its registers (mean)          179.5     134.1     108.4
-corner-turn pin to its registers (mean)    173.6     130.3     106.1
-``adc_clk`` pin to the top's registers     316.8     228.6     178.1
-``reg_clk`` pin to its registers           79.5      57.8      45.8
-=========================================  ========  ========  ========
+=========================================  ==========  ========  ========
+Path                                       SS          TT        FF
+=========================================  ==========  ========  ========
+``adc_clk`` pin to the partitions' pins    126 to 132  --        --
+group pin to its registers (mean)          179.5       134.1     108.4
+corner-turn pin to its registers (mean)    173.6       130.3     106.1
+``adc_clk`` pin to the top's registers     316.8       228.6     178.1
+``reg_clk`` pin to its registers           79.5        57.8      45.8
+=========================================  ==========  ========  ========
 
 All figures are in ps. SS is 0.63 V and 100 C, FF the fast corner. The TT
 figures read the SS parasitics, since the kit has one set of extraction rules.
@@ -214,6 +214,13 @@ M9 straps. Because the drops of the levels add, the specification's 2.5% per
 rail is split into 1.5% for the top grid and 1.0% for each partition. The
 worst sum over the top and a partition is 1.84%, with the corner turn. The
 figures are the worse rail of each level.
+
+These are the east-west levels. The north-south levels read 0.10% in the
+group and 0.59% in the corner turn. At the north-south top sign-off reads
+4.84% (VDD) and 4.11% (VSS) at the corner turn's pins, because it feeds the
+corner turn's current in at the middle of its eleven 194.67 um M6 pins a net;
+the project's stand-in analysis, with that current spread along the pins,
+reads 0.72% and 1.12%. That top is not signed off (README, Status).
 
 The analysis feeds each rail over all of its M9 straps with an ideal supply,
 which assumes bumps on every strap along the block's height. Bumps that reach

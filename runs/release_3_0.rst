@@ -13,9 +13,9 @@ Earlier releases built again
 Releases 2.0 and 2.1 moved to ``make release``. Both were built once from
 their own commits into empty folders, on the checkout of this release:
 
-========  ==========================  ================================================
-Release   Command                     Result
-========  ==========================  ================================================
+========  ============================  ================================================
+Release   Command                       Result
+========  ============================  ================================================
 2.0       ``make release RELEASE=2.0``  SIGNOFF PASS at all three levels (27, 26 and 28
                                         checks passed), every own check passed, 19
                                         minutes
@@ -23,7 +23,7 @@ Release   Command                     Result
                                         ``xbar_top_v2_1`` (29 passed), the ECO's
                                         proof, its self-tests, masks and hand-off, 49
                                         minutes beside other runs
-========  ==========================  ================================================
+========  ============================  ================================================
 
 The lock check is not applicable in both, since no lock lies beside the
 release folders.

@@ -95,29 +95,99 @@ skew 67 ps over 23,798 sinks. Port budgets: 120 of 120. SLVT: 0.3% of
 97,677 cells. Power and IR figures rest on the register files'
 typical-only view and are estimates.
 
+Builds of commit 98c7e47
+------------------------
+
+After the tag, commit 984a54e held ``reg_rst_n``'s port buffer in the
+north-south top's clock script, and 98c7e47 added the stand-in for the
+north-south top's static drop (``make check-top-ir``, run last in ``make
+signoff``) and made that drop's pending row a tool row (run record
+*North-south top*, section *Static drop: sign-off's feed and the stand-in*).
+Two clean clones of 98c7e47 ran ``make signoff`` from empty build folders
+side by side, one with ``SIGNOFF_FLAGS=--release`` (C2) and one with the
+default ``--record`` (C1), in 166 minutes, with other runs on the machine.
+Their final DEF files of all six levels are equal byte for byte. A build of
+release 3.0's commit cea6844 from an empty folder (``make signoff-build``
+there) made beside them gave the same final DEF files of ``slice_group``,
+``corner_turn`` and ``xbar_top`` byte for byte (SHA-256 9decfe37...,
+3d9370d7..., 8e4081a5...). C1's recording left ``runs/signoff.csv`` as it
+was.
+
+===================  ============================================================================
+Level                Run C2, with the release bars
+===================  ============================================================================
+``slice_group``      SIGNOFF PASS, 28 passed
+``corner_turn``      SIGNOFF PASS, 29 passed
+``xbar_top``         SIGNOFF PASS, 30 passed
+``slice_group_ns``   SIGNOFF PASS, 28 passed
+``corner_turn_ns``   SIGNOFF PASS, 29 passed
+``xbar_top_ns``      SIGNOFF FAIL: 29 passed; ir (4.84%) is a tool row in pending but fails under the release bars
+===================  ============================================================================
+
+C1 gave the same verdicts at the five other levels and SIGNOFF OPEN at the
+north-south top (28 passed, ir open). Both wrote the hand-off views of both
+variants (``handoff-ns``: 44 of 44) and passed every own check of the
+east-west variant. Of the north-south own checks, ``check-route-reserve``
+stayed open as listed, and ``budget-table`` failed in both (below), since
+98c7e47 had no row for it. The stand-in step failed in both on a fault of
+its own: the Makefile's loop variable took the ``_ns`` suffix into its name,
+so the partitions' reports were not found and the check stopped ("the power
+of slice_group is no number"). Commit 65050d2 mends that and lists the
+budget miss; ``make top-ir-ns`` then ran on both builds:
+
+==================  ==============  ==============  ============================
+Top                 VDD             VSS             worst pin
+==================  ==============  ==============  ============================
+sign-off            4.84%           4.11%           corner turn
+stand-in            0.72%           1.12%           top's cells (VDD
+                                                    ``rebuffer1925``, VSS
+                                                    ``clkbuf_leaf_0_clock_leaf2272``)
+stand-in self-test  7.24%           11.15%          fails, as it must
+==================  ==============  ==============  ============================
+
+North-south figures of these builds that differ from the release build's:
+the top's setup +55.4 ps at SS and hold +12.7 ps at FF, 141.70 mW; flat
+timing setup +19.2 ps at SS and hold +8.1 ps at FF in both modes; clock
+tree taps within 4 ps, insertion 363 ps, skew 68 ps over 23,798 sinks;
+leakage at SS of the top 21.22 uW (-49%). The partitions' figures equal the
+release build's.
+
+Port budgets of the north-south top: 118 of 120. ``u_group0/slot_data``
+gives hold -26.6 ps at FF against the group's -24 ps, in both modes
+(groups 1 to 3: -16.5 to -15.3 ps; release build: -17.8 ps). The timer
+shows why on the top's final database with the FF views and extracted
+parasitics: station 0's slot registers are clocked at 203.1 ps, through
+``clkbuf_leaf_0_clock_leaf2272`` and ``clkbuf_leaf_5_clock_leaf2272``,
+and station 1's at 195.5 ps. The top's own hold slack on those paths is
++20.2 ps, and flat timing passes, so the layout works; but a group closed
+against its budget alone could miss there. No repair was tried.
+
 Open
 ----
 
-* ``xbar_top_ns:ir``: the static drop at the corner turn's supply pins is 4.84% of VDD and 4.11% of VSS against the top's 1.5%. The corner turn's pins are eleven M6 pairs a net across its 48 um height, where the east-west one has 56. Sign-off's current file of the run on commit 984a54e shows the corner turn's current entering each M6 pin at x 99.615 um, the middle of the corner turn, and the largest currents, 10 to 17 mA, in the top's M6 and M8 pieces beside that column. An analysis of the same layout with the place-and-route tool's own grid solver gave 0.73%, but its current file shows no current in the corner turn's pins at all, so it does not model the partition's current and does not stand in.
-* ``xbar_top_ns:electrical`` (closed after the tag): in the release layout
-  ``reg_rst_n`` reached its two synchronizer flops with no buffer between;
-  the clock-tree stage's repairs had removed placement's port buffer
-  (``input2137``). Commit 984a54e holds that buffer and its nets in the
-  north-south top's clock script. Its build from an empty build folder kept
-  ``input2137`` (BUFx3), and sign-off's electrical check of the north-south
-  top's port-buffer item passed (0 ports without a buffer). That run was made
-  before the row was removed, so its verdict was SIGNOFF FAIL (27 passed,
-  ir open, electrical failed on the stale pending row alone); it was not run
-  again. Setup +55.4 ps, hold +12.7 ps, 141.70 mW. Flat
-  timing of that build: setup +19.2 ps at SS, hold +8.1 ps at FF. The
-  other own checks, the second build and the release run were not run on
-  that commit.
+* ``xbar_top_ns:ir`` (tool row): sign-off reads 4.84% of VDD and 4.11% of VSS
+  at the corner turn's pins against the top's 1.5%, feeding the corner
+  turn's current in at the middle of its eleven 194.67 um pins a net. The
+  stand-in, with the same power spread over the pins, reads 0.72% and 1.12%.
+  The north-south top is not signed off.
+* ``budget-table``: ``u_group0/slot_data`` of the north-south top misses its
+  hold budget by 2.6 ps (above).
 * ``check-route-reserve``: 26 gcell edges of the north-south corner turn's
   global route stay one track over the router's 25% reserve.
 * Only R0 of each variant was signed off.
 * The scan paths of the north-south top into the partitions meet their
   budgets through the ECO's path-delay target, not through the partitions'
   views.
+* ``make release RELEASE=3.0`` was not run; release 3.0's commit was built
+  by hand (above), not signed off again.
 * The message of commit 6d6a5e4 quotes a top drop of 0.66% and 1.07% from a
   run of the IR check alone, which read the partitions' power as zero while
   their own runs were being redone. The whole runs read 4.84% and 4.11%.
+
+Before 98c7e47
+~~~~~~~~~~~~~~
+
+The release build's ``xbar_top_ns:electrical`` miss (``reg_rst_n`` reached
+its two synchronizer flops with no buffer, since the clock-tree stage's
+repairs removed placement's port buffer ``input2137``) was closed by commit
+984a54e; both builds of 98c7e47 passed sign-off's electrical check.

@@ -94,6 +94,13 @@ and eight rows of cuts in each stack to a group   --          1.6%
 and the group's M5 straps at 2.16 um              0.66%       1.07%
 ================================================  ==========  ==========
 
+The last row came from a run of the IR check alone that read the
+partitions' power as zero while their own runs were being redone (run record
+*Release 4.0*); whole sign-off runs of that grid, the release's, read 4.84%
+and 4.11%. The rows above it were taken in the same way while the
+partitions were being rebuilt, and whether those runs read the partitions'
+power is not recorded.
+
 The corner turn's supply pins are its M6 pairs, which run across its 48 um
 height: eleven a net at 4.32 um against 56 in the east-west layout. A group
 is half as wide as an east-west one, so each of its M5 straps carries twice
@@ -102,6 +109,64 @@ the denser M7 straps and the group's denser M5 straps, and goes back to four
 rows of cuts. Twice as dense an M8 pattern was tried as well: with 1.6 um
 straps it left four shorts in the route over the groups, and with 0.8 um
 ones the south band's own pair lost its connection.
+
+Static drop: sign-off's feed and the stand-in
+---------------------------------------------
+
+Sign-off's current files (``ir/VDD.current.csv``) show how its analysis
+feeds a partition: its whole current enters the top's grid at the middle of
+each of its supply pins. The east-west corner turn's pins are 56 short M6
+pairs a net, so its current enters along a column of 56 points, with at most
+2.65 mA in one M7 piece. The north-south corner turn's are eleven pairs a
+net, each 194.67 um long across its whole width, so its 107 mW enter at
+x = 99.615 um alone, eleven points a net. Physically the
+corner turn's cells draw along the whole width, through the M6 to M7 vias
+all along each pin. No layout of the top within the corner turn's M6 pin
+layer moves the point where sign-off feeds it, so the row in
+``signoff/pending`` is a tool row, and ``make check-top-ir`` stands in.
+
+The stand-in (``scripts/check_top_ir.tcl``) runs the place-and-route tool's
+grid solver on the final database. Each instance takes the power of
+sign-off's own runs: the top's table of instances, and each partition's
+``power_mw`` from its run, as sign-off adds it. The solver spreads an
+instance's current evenly over the nodes of its supply pins: for the
+north-south corner turn 6,080 sinks of 25.1 uA on VDD, about one each
+0.32 um along the pins (``write_pg_spice``, trial on a build of fe36b61 with
+106.93 mW). The net is fed along the top's M9 pins, a source point each pin
+width, as sign-off feeds a block over its pins. Layer and via resistances
+are the kit's, with M8 and M9 at the extraction rules' 8.4e-3 and 8.9e-3.
+
+Both tops of the clean build of commit 98c7e47 (run record *Release 4.0*),
+in percent of 0.7 V:
+
+===================  =========================  =========================
+Top                  Sign-off, VDD / VSS        Stand-in, VDD / VSS
+===================  =========================  =========================
+``xbar_top``         0.94 / 1.25 (corner turn)  0.82 / 0.60 (top's cells)
+``xbar_top_ns``      4.84 / 4.11 (corner turn)               0.72 / 1.12 (top's cells)
+===================  =========================  =========================
+
+At the corner turn's pins the stand-in reads 0.65% and 0.44% on the
+east-west top, against sign-off's 0.94% and 1.25% there, and 0.24% and
+0.21% on the north-south top, against sign-off's 4.84% and 4.11%. So the
+two analyses differ by a factor of about two where the pins are short, and
+of about twenty where they run the corner turn's whole width. The stand-in's
+worst pins on both tops are among the top's own cells: a buffer of the
+register port's tree (``rebuffer1925``, VDD) and a leaf buffer of the adc_clk
+tree (VSS) on the north-south one. The self-test gives the top's instances
+ten times their power and fails (east-west: 8.10% and 5.89%; north-south:
+7.24% and 11.15%).
+
+In sign-off's current file of the north-south top, the largest currents,
+14 to 17 mA, run in the top's M8 pieces at x = 96.2 to 97.5 um, beside the
+column at the corner turn's middle.
+
+Weaknesses of the stand-in: it spreads each partition's current evenly
+along its pins, as if its cells drew evenly along its width, where the
+corner turn's twelve register files draw most of it (92.4 mW) from their
+own places; it reads the M9 pins as ideal supplies, as sign-off does; and it
+rests, like sign-off, on the register files' typical-only view, so its
+figures are estimates.
 
 Not done
 --------

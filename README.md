@@ -29,50 +29,43 @@ from the release build named below.
 
 ## Status
 
-Release 4.0 is built by `make signoff` at commit 2a79a84. Two clean clones
-of that commit each ran it from an empty build folder, one with the release
-bars (`SIGNOFF_FLAGS=--release`) and one recording its figures, side by side
-in 94 minutes (run record *Release 4.0*). Tag `v4.0` marks the commit that
-records them, whose build inputs are those of 2a79a84. Their final DEF files of all
-six levels are equal byte for byte, and those of the east-west levels equal
-release 3.0's.
+Release 4.0 is tagged `v4.0` (commit e2a4307, built from 2a79a84; run record
+*Release 4.0*). The figures below come from the builds of commit 98c7e47,
+which holds `reg_rst_n`'s port buffer in the north-south top (984a54e) and
+adds the stand-in for that top's static drop. Two clean clones of 98c7e47
+each ran `make signoff` from an empty build folder, side by side, one with
+the release bars (`SIGNOFF_FLAGS=--release`) and one recording its figures,
+in 166 minutes. Their final DEF files of all six levels are equal byte for
+byte, and those of the east-west levels equal those of a build of release
+3.0's commit made beside them. The commits after 98c7e47 mend the stand-in's
+Makefile rule, list the budget miss below, and change documents and records.
 
-On the release run (clone A, with the release bars) sign-off gave SIGNOFF
-PASS for `slice_group` (28 checks), `corner_turn` (29) and `xbar_top` (30),
-the east-west variant, and for `slice_group_ns` (28) and `corner_turn_ns`
-(29). `xbar_top_ns` failed on its static IR drop and on one port without a
-buffer (below), and on its record, whose figures had been taken from an
-earlier trial layout and are now those of clone B. Every own check of both
-variants passed, apart from the open routing reserve below, and the hand-off
-views of both variants were written, the north-south ones renamed and
-checked (`make handoff-ns`: 44 of 44, the merge of both GDS without a clash,
-and each check's self-test).
+With the release bars, sign-off gave SIGNOFF PASS for `slice_group` (28
+checks), `corner_turn` (29) and `xbar_top` (30), the east-west variant, and
+for `slice_group_ns` (28) and `corner_turn_ns` (29). `xbar_top_ns` gave
+SIGNOFF FAIL on its static IR drop alone (29 passed), which the recording
+build reports as SIGNOFF OPEN: **the north-south top is not signed off.**
+Every own check of the east-west variant passed. Of the north-south ones,
+all passed but the two open below, and the hand-off views of both variants
+were written and checked (`make handoff-ns`: 44 of 44).
 
-After the tag, commit 984a54e holds `reg_rst_n`'s port buffer in the
-north-south top's clock script. A build of it from an empty build folder
-(not a clean clone, and not built twice) gave the four partitions and the
-north-south top; sign-off of `xbar_top_ns` on that build (run before its
-pending row was removed) gave SIGNOFF FAIL with 27 checks passed, the
-static drop open, and electrical failed only on that row: its port-buffer
-item passed (no port meets logic without a buffer), and the check asks for
-the row to go, which 984a54e does. The verdict was not run again after.
-Setup +55.4 ps at SS, hold +12.7 ps at FF, 141.70 mW. The partitions' sign-off figures on that build
-equal the release build's. The release run with the release bars, the second
-clean build and the north-south own checks other than flat timing (setup
-+19.2 ps, hold +8.1 ps, passed) were not run on 984a54e. So release 4.0
-stays as tagged, and the north-south top is still not signed off.
+Three items are open, and stand in `signoff/pending` with their figures:
 
-Two items are open, and stand in `signoff/pending` with their figures:
-
-- The north-south top is not signed off. Sign-off's static IR drop at the
-  corner turn's supply pins is 4.84% against the top's 1.5% share. Sign-off's
-  current file shows where the corner turn's 107 mW enter the top's grid: at
-  the middle of each of its supply pins, eleven M6 straps a net, each
-  194.67 um long, so in one column at the corner turn's centre (the east-west
-  corner turn has 56 pins a net, 48 um long, spread along its height).
-  Denser M7 straps over it and the east-west M6 pitch took the drop from
-  11.4%, and a twice denser M8 pattern failed routing (run record
-  *North-south top*).
+- The north-south top's static IR drop, a tool row. Sign-off reads 4.84% of
+  VDD and 4.11% of VSS at the corner turn's pins, against the top's 1.5%
+  share. Its current file shows that it feeds each partition's current in at
+  the middle of each of its supply pins: the north-south corner turn's are
+  eleven M6 straps a net, each 194.67 um long across its whole width, so its
+  107 mW enter the top's grid in one column. `make check-top-ir` stands in:
+  the place-and-route tool's grid solver with the same power, each
+  partition's spread evenly over its pins, reads 0.72% and 1.12% on the
+  same layout (0.82% and 0.60% on the east-west top, where sign-off reads
+  0.94% and 1.25%). Its weaknesses are in the run record *North-south top*.
+- The north-south top's port budgets: `u_group0/slot_data` gives hold
+  -26.6 ps at FF against the group's -24 ps (118 of 120 rows met). The top
+  clocks station 0's registers 7.6 ps after station 1's; the top's own hold
+  slack there is +20.2 ps, and flat timing passes. The release layout, before
+  984a54e, met it at -17.8 ps. No repair was tried yet.
 - The north-south corner turn passes sign-off, but the specification accepts
   its floorplan only with a global route that keeps the router's 25% reserve.
   26 gcell edges north of the middle band's inner macros stay one track over
@@ -87,18 +80,18 @@ specification's bounds:
 |---|---|---|---|
 | Die (um) | 148.824 x 246.780 | 199.260 x 183.060 | 36,727 um2 |
 | Group, corner turn dies (um) | 96.444 x 59.940, 38.988 x 244.350 | 48.060 x 119.880, 196.830 x 48.330 | 5,781 and 9,527 um2 |
-| Setup at SS, group / corner turn / top | +11.9 / +28.0 / +21.0 ps | +17.1 / +26.7 / +63.0 ps | met |
-| Hold at FF, group / corner turn / top | +9.1 / +7.8 / +11.9 ps | +8.1 / +11.0 / +12.4 ps | met |
-| Flat timing, setup / hold at FF | +27.2 / +8.4 ps | +28.4 ps setup, +8.1 ps hold | met, both modes |
+| Setup at SS, group / corner turn / top | +11.9 / +28.0 / +21.0 ps | +17.1 / +26.7 / +55.4 ps | met |
+| Hold at FF, group / corner turn / top | +9.1 / +7.8 / +11.9 ps | +8.1 / +11.0 / +12.7 ps | met |
+| Flat timing, setup / hold at FF | +27.2 / +8.4 ps | +19.2 ps setup, +8.1 ps hold | met, both modes |
 | Group power at TT (standard cells) | 7.23 mW | 7.44 mW | 8.85 mW |
 | Corner turn, standard cells at TT | 15.35 mW | 14.61 mW | 15.45 mW |
-| Whole block at TT | 141.88 mW | 141.74 mW | 149.3 mW |
-| Leakage at SS, group / corner turn / top | 61.8 / 53.3 / 21.4 uW | 61.9 / 53.2 / 21.9 uW | 25% under 2.0 |
-| Clock tree: tap spread, insertion, skew | 6, 346, 55 ps | 5, 362, 67 ps | 20, 600, 100 ps |
+| Whole block at TT | 141.88 mW | 141.70 mW | 149.3 mW |
+| Leakage at SS, group / corner turn / top | 61.8 / 53.3 / 21.4 uW | 61.9 / 53.2 / 21.2 uW | 25% under 2.0 |
+| Clock tree: tap spread, insertion, skew | 6, 346, 55 ps | 4, 363, 68 ps | 20, 600, 100 ps |
 | Hold cells, group / corner turn / top | 4.3% / 7.0% / 2.0% | 4.2% / 7.2% / 1.2% | under 8% |
 | SLVT cells | 0.4% | 0.3% | at most 35% |
-| Static IR, group / corner turn / top | 0.23% / 0.59% / 1.25% | 0.10% / 0.59% / 4.84% | 1.0% / 1.0% / 1.5% |
-| Port budgets | 120 of 120 | 120 of 120 | every one met |
+| Static IR, group / corner turn / top | 0.23% / 0.59% / 1.25% | 0.10% / 0.59% / 4.84% (stand-in 1.12%) | 1.0% / 1.0% / 1.5% |
+| Port budgets | 120 of 120 | 118 of 120 | every one met |
 | Routing reserve of the corner turn | (not asked) | 26 gcell edges one track over | none |
 | Latency, throughput | 47 cycles, 100 a cycle | 47 cycles, 100 a cycle | exactly 47, 100 |
 
@@ -138,24 +131,26 @@ Other known weaknesses, none of which fails a check:
 ## Targets and results
 
 Figures of the east-west variant are release 3.0's, which release 4.0 gives
-byte for byte, and the north-south ones come from the release build above.
+byte for byte, and the north-south ones come from the builds of 98c7e47
+above, apart from the hold cells and SLVT share, which are the release
+build's (the partitions' layouts are the same; the top's was not read again).
 Setup is at SS (0.63 V, 100 C), hold at FF, with extracted parasitics and 5%
 OCV. Figures on paths through the register-file macros, and every power and
 IR-drop figure, rest on the macros' typical-only view and are estimates.
 
 | Target | Specification | East-west | North-south | Source |
 |---|---|---|---|---|
-| Power at TT, workload run | group at most 8.85 mW, corner-turn cells at most 15.45 mW, block at most 149.3 mW | 7.23, 15.35 and 141.88 mW | 7.44, 14.61 and 141.74 mW | sign-off runs |
-| Leakage at SS | at least 25% under release 2.0 at every level | 61%, 41% and 48% under | 61%, 41% and 47% under | `make check-leakage` |
-| Main clock | 1.125 GHz, setup uncertainty 28 ps, hold 8 ps | setup +11.9 / +28.0 / +21.0 ps, hold +9.1 / +7.8 / +11.9 ps | setup +17.1 / +26.7 / +63.0 ps, hold +8.1 / +11.0 / +12.4 ps | sign-off runs |
-| Flat timing | met in both modes | +27.2 ps setup, +8.4 ps hold | +28.4 ps setup, +8.1 ps hold | `make flat-timing` |
-| Partition budgets | every port budgeted and met | 120 of 120 | 120 of 120 | `make budget-table` |
+| Power at TT, workload run | group at most 8.85 mW, corner-turn cells at most 15.45 mW, block at most 149.3 mW | 7.23, 15.35 and 141.88 mW | 7.44, 14.61 and 141.70 mW | sign-off runs |
+| Leakage at SS | at least 25% under release 2.0 at every level | 61%, 41% and 48% under | 61%, 41% and 49% under | `make check-leakage` |
+| Main clock | 1.125 GHz, setup uncertainty 28 ps, hold 8 ps | setup +11.9 / +28.0 / +21.0 ps, hold +9.1 / +7.8 / +11.9 ps | setup +17.1 / +26.7 / +55.4 ps, hold +8.1 / +11.0 / +12.7 ps | sign-off runs |
+| Flat timing | met in both modes | +27.2 ps setup, +8.4 ps hold | +19.2 ps setup, +8.1 ps hold | `make flat-timing` |
+| Partition budgets | every port budgeted and met | 120 of 120 | 118 of 120 (open) | `make budget-table` |
 | I/O budgets, register port, modes, full scan | as specified | met | met | sign-off runs, `make check-own` |
 | Utilization | 52% group, 50% corner turn | 52.7% and 52.6% placed | 53.3% and 51.8% placed | `make check-floorplan-*` |
 | SLVT share | at most 35% | 0.4% | 0.3% | `make check-targets` |
-| Tap arrivals, insertion, skew | 20 / 600 / 100 ps | 6, 346, 55 ps | 5, 362, 67 ps | `make check-clock-tree` |
+| Tap arrivals, insertion, skew | 20 / 600 / 100 ps | 6, 346, 55 ps | 4, 363, 68 ps | `make check-clock-tree` |
 | Hold cells | under 8% | 4.3% / 7.0% / 2.0% | 4.2% / 7.2% / 1.2% | `make check-targets` |
-| Static IR drop | 1.0% per partition, 1.5% top | 0.23% / 0.59% / 1.25% | 0.10% / 0.59% / 4.84% (open) | sign-off runs |
+| Static IR drop | 1.0% per partition, 1.5% top | 0.23% / 0.59% / 1.25% | 0.10% / 0.59% / 4.84% (open, tool row; stand-in 0.72% / 1.12%) | sign-off runs, `make check-top-ir` |
 | Routing reserve | north-south corner turn: no overflow, 25% reserve kept | | 26 edges one track over (open) | `make check-route-reserve` |
 | Latency, throughput | exactly 47 cycles, 100 samples a cycle | 47, 100 | 47, 100 | bench workload run |
 | Die area | 5,781 / 9,527 / 36,727 um2 | 5,781 / 9,527 / 36,727 | 5,761 / 9,513 / 36,477 | sign-off runs |
@@ -201,6 +196,7 @@ Other targets:
 | `make handoff-ns` | the north-south views, renamed and checked against the signed-off ones, in `build/handoff_ns/views` |
 | `make check-own` | scan flush through every chain, four-state run, targets, clock-tree figures, leakage at SS, gated-clock edges, part registers through reset; `VARIANT=ns` runs every own check on the north-south build |
 | `make check-route-reserve` | the north-south corner turn's global route against the router's 25% reserve |
+| `make check-top-ir` | stand-in for sign-off's static drop at the top, after the top's sign-off run (`VARIANT=ns` for the north-south top) |
 | `make mask-diff` | the layers on which the merged GDS differs from release 2.1's, after `make release RELEASE=2.1` |
 | `make flat-timing` | the whole block timed flat, each group copy with its own parasitics |
 | `make budget-table` | every partition budget against the top's use of it, into `doc/budgets.rst` (`doc/budgets_ns.rst` with `VARIANT=ns`) |
