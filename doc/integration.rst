@@ -82,7 +82,8 @@ Clocks
   mid-height and crosses the groups in the middle channel to the root of the
   block's H-tree in the strip between the groups and the corner turn.
 * ``reg_clk`` runs at 125 MHz and is asynchronous to ``adc_clk``.
-* Both clocks must run while either reset is asserted.
+* Both clocks must run while either reset is asserted. Outside a reset either
+  clock may stop, and an access under way completes when both run again.
 
 The insertion delay from each clock pin to the registers, measured on the
 final layouts with extracted parasitics (``make handoff``,

@@ -20,10 +20,11 @@ Signal         Direction  Description
 ``reg_rst_n``  in         Asynchronous reset of the ``reg_clk`` domain, active low.
 =============  =========  ================================================================
 
-Both clocks must run while their reset is asserted. A reset is asserted
-asynchronously and released through a two-flop synchronizer of its own domain.
-Logic is reset synchronously from the synchronizer, so a reset takes effect at
-the first edge of its clock after assertion.
+Both clocks must run while either reset is asserted. Outside a reset either
+clock may stop, and an access under way completes when both run again. A reset
+is asserted asynchronously and released through a two-flop synchronizer of its
+own domain. Logic is reset synchronously from the synchronizer, so a reset
+takes effect at the first edge of its clock after assertion.
 
 We count ``adc_clk`` edges from the release of ``adc_rst_n``. Let edge A be the
 first rising edge of ``adc_clk`` at which ``adc_rst_n`` is high. The synchronizer
@@ -131,10 +132,10 @@ Port                   Direction  Description
 All port signals are sampled and driven on the rising edge of ``reg_clk``. The
 host raises ``reg_req`` with the other inputs and holds all of them until it
 samples ``reg_ack`` high. In the next cycle it either lowers ``reg_req`` or
-presents the next access. An access takes about four ``reg_clk`` cycles. A new
-access is accepted only after the previous one's handshake with the ``adc_clk``
-domain has returned to idle, so back-to-back accesses are slower. A request
-held across a reset is served once both domains are out of it.
+presents the next access. An access takes about four ``reg_clk`` cycles.
+Outside the reset windows below, at the nominal clocks, the port accepts an
+access at the first ``reg_clk`` edge that samples it, but not before the second
+edge after the one that sampled the previous ``reg_ack`` high.
 
 ``reg_rdata`` is not reset. After a write it holds its previous value.
 
@@ -156,7 +157,10 @@ Resets and the register port
   performed exactly once if the reset falls later than one ``reg_clk`` cycle
   after the edge that accepted it, and at most once if earlier. Its address and
   data are held in registers that no reset clears, so it is never performed
-  with other values.
+  with other values. When ``reg_rst_n`` falls the host may lower ``reg_req``
+  without an acknowledge or keep it. A request kept across the reset is a new
+  access, performed and acknowledged after it, and the cut access may have
+  been performed as well.
 * An access presented in the first cycle after either reset ends is accepted
   once both domains are out of reset, and is performed and acknowledged
   normally.
@@ -181,9 +185,10 @@ Address            Name          Access  Reset        Description
                                                       made. [4] a map swap has been made. Bits 1
                                                       to 4 are sticky.
 0x003              ``COMMIT``    RW      0            Writing 1 to [0] requests a map swap in all
-                                                      groups at the next frame boundary. Reads
-                                                      the pending flag in [0].
-0x004              ``SNAPSHOT``  RO      0            Frame counter at the last snapshot.
+                                                      groups at a frame boundary. Reads the
+                                                      pending flag in [0].
+0x004              ``SNAPSHOT``  RO      0            [31:0] frame counter at the last snapshot.
+                                                      The counter is 32 bits wide and wraps to 0.
 0x100 + 0x80g + s  ``SHADOW``    RW      s            Shadow map entry of slot s (0 to 24) of
                                                       group g, in [4:0].
 0x120 + 0x80g + s  ``ACTIVE``    RO      s            Active map entry of slot s of group g.
@@ -192,15 +197,18 @@ Address            Name          Access  Reset        Description
 =================  ============  ======  ===========  ===========================================
 
 The ``ID`` reset value is 0x5842_030C for D = 12. The frame counter counts the
-frames started at the tap registers since the ``adc_clk`` reset. It reads 0
-until row 0 of frame 0 and 1 from then until row 0 of frame 1.
+frames started at the tap registers since the ``adc_clk`` reset. A snapshot
+performed at the edge that loads row 0 of frame 0 reads 0, and one performed
+after it, up to the edge that loads row 0 of frame 1, reads 1.
 
-``STATUS[4]`` is set at the ``adc_clk`` edge at which a swap is made, the edge
-at which ``STATUS[0]`` falls and the groups load the swap. Only an ``adc_clk``
-reset or a write of 1 to ``CONTROL[0]`` clears it, so a ``reg_clk`` reset alone
-leaves it as it was. Firmware needs it because a swap is made within 33 cycles,
-less than one register access, so a ``COMMIT[0]`` that reads 0 does not tell a
-made swap from a commit that a ``reg_clk`` reset cut short.
+``STATUS[4]`` is set at the ``adc_clk`` edge at which a swap is made. That is
+the edge at which the tap registers load row 29, ``STATUS[0]`` falls and the
+top loads ``map_swap``. The groups sample ``map_swap`` at the next edge. Only
+an ``adc_clk`` reset or a write of 1 to ``CONTROL[0]`` clears the flag, so a
+``reg_clk`` reset alone leaves it as it was. Firmware needs it because a swap
+is made within 33 cycles, less than one register access, so a ``COMMIT[0]``
+that reads 0 does not tell a made swap from a commit that a ``reg_clk`` reset
+cut short.
 
 This map is that of release 2.1. Releases 2.0 and 1.1 differ in two points:
 ``ID[15:8]`` reads 0x02 there, and ``STATUS[4]`` reads 0. Release 1.0 differs
@@ -210,6 +218,11 @@ In every release such a write changes nothing else and is acknowledged.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
+
+An access to ``ID``, ``CONTROL``, ``STATUS``, ``COMMIT`` or ``SNAPSHOT`` is
+performed at the edge at which the ``adc_clk`` domain completes it. Its write
+takes effect at that edge, and its read, or the copy of ``CONTROL[1]``, returns
+the values from before that edge.
 
 ===============================================================  ==================================================
 Case                                                             Outcome
@@ -231,26 +244,26 @@ Access to an unused address, or a write to a read-only register  A write does no
 ``DELAY`` write in mid-traffic                                   Takes effect at the next edge. Rows before it use
                                                                  the old code, so a changed slice may repeat or
                                                                  skip samples for one row.
-Swap request and frame boundary in the same cycle                A commit performed at or after the edge at which
-                                                                 the tap registers load row 30 of a frame waits for
-                                                                 the boundary after that frame.
+Swap request and frame boundary in the same cycle                A commit performed from the edge at which the tap
+                                                                 registers load row 30 of frame f - 1 up to the one
+                                                                 at which they load row 29 of frame f takes effect
+                                                                 at row 0 of frame f + 1.
 ``CONTROL[0]`` clear on the edge at which a swap is made         ``STATUS[4]`` is set, and bits 1 to 3 are cleared.
                                                                  A made swap is never lost.
-``STATUS`` read around a swap                                    A read performed before the edge that makes the
-                                                                 swap returns [0] = 1. A read performed at or after
+``STATUS`` read around a swap                                    A read performed at or before the edge that makes
+                                                                 the swap returns [0] = 1. A read performed after
                                                                  it returns [0] = 0 and [4] = 1. No read between a
                                                                  commit and the next clear or ``adc_clk`` reset
                                                                  shows [0] and [4] both at 0.
 ===============================================================  ==================================================
 
-A commit is performed at the edge at which the ``adc_clk`` domain completes the
-``COMMIT`` write. A pending swap is made within 33 ``adc_clk`` cycles (29 ns),
-and the next access needs at least five ``reg_clk`` cycles (40 ns) at 125 MHz.
-So at the nominal clocks a ``SHADOW`` write or a second ``COMMIT`` meets a
-pending swap only when a ``reg_clk`` reset has cut the commit's handshake short,
-or when ``reg_clk`` runs faster than specified. The outcomes above hold in
-every case. A ``SHADOW`` write with a value above 25 is refused at once, even
-while a swap is pending.
+A pending swap is made within 33 ``adc_clk`` cycles (29 ns), and the next
+access needs at least five ``reg_clk`` cycles (40 ns) at 125 MHz. So at the
+nominal clocks a ``SHADOW`` write or a second ``COMMIT`` meets a pending swap
+only when a ``reg_clk`` reset has cut the commit's handshake short, or when
+``reg_clk`` runs faster than specified. The outcomes above hold in every case.
+A ``SHADOW`` write with a value above 25 is refused at once, even while a swap
+is pending.
 
 Scan ports
 ----------

@@ -403,15 +403,18 @@ and the new checks sit inside four of them.
        0x0d3, 0x341, 0x3d8, 0x959, 0x6c7) each take a write with a new code,
        then a ``STATUS`` read (bit 3 set), a read of the address (0) and a
        read-back of the ``DELAY`` register it aliases (unchanged). Then the
-       bench learns from the port alone how long after acceptance a write
-       and a read are performed, from the frame that a commit reaches and from
-       the pending flag, and places accesses on chosen edges around a swap:
-       a ``STATUS`` read on every edge from three before to three after the
-       swap's edge, and clears one edge before, on (twice) and one after it.
-       A read before the edge must return 0x01 and one at or after it 0x10,
-       and the clears must leave bit 4 at 1, 1 and 0. Each placement is
-       counted and a missed one fails the run, which prints
-       ``reads at -3 to +3: 1 1 1 1 1 1 1; clears at -1, 0, +1: 1 2 1``.
+       bench learns from the port alone how long after acceptance a write and a
+       read are performed, from the frame that a commit reaches and from the
+       pending flag, and places accesses on chosen edges around a swap. A
+       ``STATUS`` read is performed at every edge from two before to four after
+       the edge that makes the swap, and a clear one edge before it, at it
+       (twice) and one edge after it. A read performed at or before the swap's
+       edge must return 0x01 and one after it 0x10, and the clears must leave
+       bit 4 at 1, 1 and 0. Each placement is counted and a missed one fails
+       the run, which prints
+       ``reads at -3 to +3: 1 1 1 1 1 1 1; clears at -1, 0, +1: 1 2 1``. The
+       bench numbers each read there by the edge whose state it returns, one
+       edge before the one that performs it.
 
 The patch also reads ``$realtime`` into a variable before scaling it, so
 that reset edges are kept clear of clock edges to the picosecond (see

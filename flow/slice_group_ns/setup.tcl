@@ -2,9 +2,9 @@ source flow/slice_group/setup.tcl
 
 # FLOORPLAN
 # The groups stand side by side along the south edge of the north-south die,
-# about 50 x 115.6 um at the east-west group's area, so that the corner turn
-# above them gets the height its macro row needs. The die, 50.004 x 115.56
-# um, stays within the specification's 5,781 um2.
+# narrow and tall, so that the corner turn above them gets the height its
+# macro row needs. The die, 48.060 x 119.880 um (5,761 um2), stays within the
+# specification's 5,781 um2.
 set core_size {852 436}       ;# sites and rows
 
 # PINS
