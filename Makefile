@@ -524,7 +524,8 @@ CI_STEPS := ci-tools ci-lock \
   place-selftest check-spares-selftest $(addprefix equiv-,$(LEVELS) slice_group_ns) equiv-selftest \
   check-floorplan-selftest $(addprefix check-floorplan-,$(CI_PLACED)) \
   check-scan-selftest $(addprefix check-scan-,$(CI_PLACED)) check-four-state-selftest \
-  check-gate-activity check-gate-activity-selftest check-part-reset check-part-reset-selftest check-leakage-selftest
+  check-gate-activity check-gate-activity-selftest check-part-reset check-part-reset-selftest check-leakage-selftest \
+  ci-port-edge check-port-edge-selftest
 
 # THREAD PLAN
 # A coverage run spends most of its time compiling one file of the testbench,
@@ -555,6 +556,7 @@ CI_NEEDS_check-scan-selftest += place-slice_group
 CI_NEEDS_check-floorplan-selftest += $(addprefix place-,$(CI_PLACED))
 CI_NEEDS_check-part-reset += place-slice_group
 CI_NEEDS_check-leakage-selftest += place-slice_group
+CI_NEEDS_ci-port-edge += $(call ci_last_stage,xbar_top)
 
 include tools/installed.mk
 
@@ -754,6 +756,57 @@ check-part-reset-selftest: $(CELL_MODELS)
 	    || { echo "check-part-reset-selftest: no line matches '$$pattern'"; cat $(PART_RESET_SELFTEST_DIR)/check_part_reset.txt; exit 1; }; \
 	done < tests/cases/part_reset_gate.expected
 	@echo "check-part-reset-selftest: the netlist whose part gates stay shut in reset failed as expected"
+
+# REGISTER PORT AT A RESET EDGE
+# The top's netlist of PORT_EDGE_STAGE runs with reg_rst_n falling through
+# unknown just before the edge that accepts a write and the edge that
+# completes a read. The partitions hold no part of the register port, so
+# they run as RTL. Where the request may be 1 after such an edge the held
+# access must be one access as a whole, and where reg_ack may be 1 reg_rdata
+# must be known.
+PORT_EDGE_STAGE ?= $(CHECK_STAGE)
+PORT_EDGE_DIR := $(BUILD)/xbar_top$(SUFFIX)/port_edge
+PORT_EDGE_ENV = WORK_DIR=$(1) NETLIST=$(2) RTL_DIR=$(3) CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)"
+
+# $(call port_edge,WORK FOLDER,NETLIST,RTL FOLDER)
+port_edge = $(SIM_READY) && mkdir -p $(1) && $(call PORT_EDGE_ENV,$(1),$(2),$(3)) tclsh scripts/check_port_edge.tcl files && \
+  { status=0; $(call sim_gate_run,port_edge_tb,$(1)/files.f) > $(1)/simulation.log 2>&1 || status=$$?; \
+    WORK_DIR=$(1) tclsh scripts/check_port_edge.tcl judge $(basename $(notdir $(2))) $(1)/simulation.log $$status; }
+
+.PHONY: check-port-edge check-port-edge-selftest ci-port-edge
+check-port-edge: $(CELL_MODELS)
+	@mkdir -p $(BUILD)/xbar_top$(SUFFIX)/reports
+	@{ $(call port_edge,$(PORT_EDGE_DIR)/$(PORT_EDGE_STAGE),$(BUILD)/xbar_top$(SUFFIX)/$(PORT_EDGE_STAGE).v,$(RTL_DIR)); } \
+	  | tee $(BUILD)/xbar_top$(SUFFIX)/reports/check_port_edge.txt
+
+# CI judges the top on the last netlist that it builds of it.
+ci-port-edge:
+	@$(MAKE) --no-print-directory PORT_EDGE_STAGE=$(basename $(notdir $(call CHECK_NETLIST,xbar_top))) check-port-edge
+
+# A scratch copy of the RTL whose held and read-data registers take their
+# enables through the reset term, synthesized in a scratch build, must fail
+# with the lines of the list.
+PORT_EDGE_SELFTEST_DIR := $(PORT_EDGE_DIR)/selftest
+
+check-port-edge-selftest: $(CELL_MODELS)
+	@rm -rf $(PORT_EDGE_SELFTEST_DIR)
+	@mkdir -p $(PORT_EDGE_SELFTEST_DIR)
+	@cp -r $(RTL_DIR) $(PORT_EDGE_SELFTEST_DIR)/rtl
+	patch -s --forward -d $(PORT_EDGE_SELFTEST_DIR)/rtl -p1 < tests/cases/port_edge_reset_enable.patch
+	$(MAKE) --no-print-directory BUILD=$(PORT_EDGE_SELFTEST_DIR)/build RTL_DIR=$(PORT_EDGE_SELFTEST_DIR)/rtl \
+	  synth-xbar_top > $(PORT_EDGE_SELFTEST_DIR)/build.log 2>&1 \
+	  || { echo "check-port-edge-selftest: the scratch build failed, see $(PORT_EDGE_SELFTEST_DIR)/build.log"; exit 1; }
+	@if { $(call port_edge,$(PORT_EDGE_SELFTEST_DIR)/work,$(PORT_EDGE_SELFTEST_DIR)/build/xbar_top/1_synth.v,$(PORT_EDGE_SELFTEST_DIR)/rtl); } \
+	    > $(PORT_EDGE_SELFTEST_DIR)/check_port_edge.txt 2>&1; then \
+	  echo "check-port-edge-selftest: the netlist whose held registers take the reset term passed"; \
+	  exit 1; \
+	fi
+	@while read -r pattern; do \
+	  grep -qE -- "$$pattern" $(PORT_EDGE_SELFTEST_DIR)/check_port_edge.txt \
+	    || { echo "check-port-edge-selftest: no line matches '$$pattern'"; cat $(PORT_EDGE_SELFTEST_DIR)/check_port_edge.txt; exit 1; }; \
+	done < tests/cases/port_edge_reset_enable.expected
+	@grep -E '^(pass|FAIL) ' $(PORT_EDGE_SELFTEST_DIR)/check_port_edge.txt
+	@echo "check-port-edge-selftest: the netlist whose held registers take the reset term failed as expected"
 
 # LEAKAGE AT SS
 # Each level's final netlist in a session of its own, against release 2.0's
@@ -988,9 +1041,10 @@ top-ir-ns:
 
 .PHONY: check-own check-own-selftest
 check-own: $(addprefix check-scan-,$(LEVELS)) check-four-state check-targets check-clock-tree check-leakage \
-  check-gate-activity check-part-reset
+  check-gate-activity check-part-reset check-port-edge
 check-own-selftest: check-scan-selftest check-four-state-selftest check-targets-selftest check-clock-tree-selftest \
-  budget-table-selftest check-spares-selftest check-leakage-selftest check-gate-activity-selftest check-part-reset-selftest
+  budget-table-selftest check-spares-selftest check-leakage-selftest check-gate-activity-selftest check-part-reset-selftest \
+  check-port-edge-selftest
 
 # SIGN-OFF
 # Every level of both variants from its RTL to GDS, then sign-off of one

@@ -531,8 +531,9 @@ Target                              Work
 ``make signoff-<level>``            the whole sign-off run of one level
 ``make flat-timing``                the whole block timed flat, as above
 ``make check-own``                  scan flush through every chain, four-state run after
-                                    reset, the targets that sign-off does not bound, and
-                                    the clock-tree targets across the hierarchy
+                                    reset, the targets that sign-off does not bound, the
+                                    clock-tree targets across the hierarchy, and the
+                                    register port at a reset edge
 ``make check-floorplan-<level>``    pins, order, the pin table, bands, macros, scan chains,
                                     layers and utilization on the placed DEF
 ``make signoff``                    all of the above, in order

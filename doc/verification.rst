@@ -535,6 +535,48 @@ proof and the merge of both variants' GDS each failing on a bad input: a
 moved shape, a moved pin, an inverted output and an unrenamed GDS with a
 moved shape.
 
+Register port at a reset edge
+-----------------------------
+
+``make check-port-edge`` runs ``tb/port_edge_tb.sv`` on the top's netlist of
+``PORT_EDGE_STAGE``, which is ``CHECK_STAGE`` unless given. CI runs it on
+``1_synth.v`` (``make ci-port-edge``) and sign-off on ``6_final.v``. The
+netlist runs four-state on the kit's cell models, and the partitions, which
+hold no part of the register port, run as RTL. A fall of ``reg_rst_n`` close
+to a ``reg_clk`` edge is made unknown from 30 ps before the edge and asserted
+30 ps after it, for four cycles. The RTL cannot show what such a fall does,
+because its reset synchronizer ignores an unknown reset and its flops load
+the new value on an unknown clock edge. In the netlist the synchronizer's
+flop goes unknown, the port's clock gates then pass an unknown clock, and a
+flop on that edge goes unknown wherever its input differs from its state.
+
+* Two write rounds. Access A completes, a ``SHADOW`` write in the first round
+  and an ``ID`` read in the second, so that the held write bit differs too.
+  A ``DELAY`` write B is then presented once the handshake is idle, and the
+  reset falls across the edge R that accepts it. At each of seven edges from
+  R on at which the request flop may be 1, the held write bit, address and
+  data must be known and either all A's or all B's.
+* One read. A ``DELAY`` read follows an ``ID`` read, and the reset falls
+  across the edge at which it completes, which the bench finds from the
+  port's request and synchronizer flops. At each edge from there on at which
+  ``reg_ack`` may be 1, ``reg_rdata`` must be known.
+* Both domains are reset after each round, since the unknown request also
+  leaves the ``adc_clk`` side's state machine unknown until its own reset.
+
+The check finds the port's flops by their instance names in the netlist and
+writes the bench's probes into ``port_probes.svh`` in its work folder. An
+edge item fails when the request or ``reg_ack`` is known 0 after the edge,
+since the reset then missed it and the data items would prove nothing. The
+self-test synthesizes a copy of the RTL whose held and read-data registers
+take the reset term in their clock enables, and must fail the three data
+items. A run takes a few seconds.
+
+The check places the fall at one distance from the edge and at one phase of
+``adc_clk`` against ``reg_clk``. It does not follow the cut access into the
+``adc_clk`` domain, so it does not show that the access is performed at most
+once. In the runs so far the request and ``reg_ack`` are known 0 from the
+edge after R or E on, so only that edge itself is judged.
+
 Running the bench
 -----------------
 

@@ -41,8 +41,13 @@ module reg_port (
 
   // HANDSHAKE
   // A new access waits until the acknowledge of the last one has been seen low again.
-  wire accept = rst_n && reg_req && !request && ready && !ack;
-  wire done = rst_n && request && ready && ack;
+  // The held and read-data registers have no reset, so their enables leave out rst_n, whose
+  // assertion is asynchronous. A fall at the edge that accepts or completes an access could
+  // otherwise load them with a mix of old and new bits.
+  wire can_accept = reg_req && !request && ready && !ack;
+  wire completing = request && ready && ack;
+  wire accept = rst_n && can_accept;
+  wire done = rst_n && completing;
 
   always @(posedge reg_clk) begin
     if (!rst_n)
@@ -61,10 +66,12 @@ module reg_port (
   end
 
   // HELD ACCESS
-  // No reset, so an access cut short by a reg_clk reset can only ever run with its own values.
+  // Loaded wherever an access could be accepted, also in reset, and never while the request
+  // is high. No reset, so an access cut short by a reg_clk reset can only ever run with its
+  // own values.
   clock_gate u_hold_gate (
     .clk         (reg_clk),
-    .enable      (accept),
+    .enable      (can_accept),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
@@ -76,7 +83,7 @@ module reg_port (
   end
 
   // READ DATA
-  wire take_read = done && !held_write;
+  wire take_read = completing && !held_write;
 
   clock_gate u_read_gate (
     .clk         (reg_clk),

@@ -67,7 +67,7 @@ reason = "the top's synchronized adc_clk reset clears the ready flag on its way 
 [[crossing]]
 scheme = "qualified"
 from = ["u_port.held_write", "u_port.held_wdata", "u_port.held_addr"]
-reason = "held in reg_clk registers that load only when a new access starts, and copied into adc_clk registers through a clock gate that the synchronized request enables"
+reason = "held in reg_clk registers that never load while the request is high, so they stand still from the edge that raises it until it falls, and copied into adc_clk registers through a clock gate that the synchronized request enables"
 
 [[crossing]]
 scheme = "qualified"

@@ -194,7 +194,7 @@ Other targets:
 | `make release RELEASE=3.0` | release 3.0, 2.1, 2.0, 1.1 or 1.0, built and signed off from its own commit in `build/release/<name>` (below) |
 | `make handoff` | the east-west views for chip integration, in `build/handoff` (below) |
 | `make handoff-ns` | the north-south views, renamed and checked against the signed-off ones, in `build/handoff_ns/views` |
-| `make check-own` | scan flush through every chain, four-state run, targets, clock-tree figures, leakage at SS, gated-clock edges, part registers through reset; `VARIANT=ns` runs every own check on the north-south build |
+| `make check-own` | scan flush through every chain, four-state run, targets, clock-tree figures, leakage at SS, gated-clock edges, part registers through reset, the register port at a reset edge; `VARIANT=ns` runs every own check on the north-south build |
 | `make check-route-reserve` | the north-south corner turn's global route against the router's 25% reserve |
 | `make check-top-ir` | stand-in for sign-off's static drop at the top, after the top's sign-off run (`VARIANT=ns` for the north-south top) |
 | `make mask-diff` | the layers on which the merged GDS differs from release 2.1's, after `make release RELEASE=2.1` |
