@@ -10,6 +10,13 @@ set strip_height 10.0         ;# between the group row and the corner turn, at m
 # shorts and spacing faults against its edge).
 set north_band_clearance 0.54
 
+# CLOCK TREE
+# The final layout's extracted routes read the top's leaf 2.5 to 6 ps later
+# against the partitions' registers than the tree's placement estimates do,
+# and a late top takes the corner turn's hold budget at the MLSE outputs. The
+# pads therefore stop at up to 6 ps of lead.
+set clock_leaf_lead 6
+
 # PINS
 set edge_pin_layer M5         ;# the partitions' own pin layer, so that edge pins line up
 set west_pin_layer M6
