@@ -7,6 +7,14 @@
 set top_scan_inputs [get_ports {scan_in[20] scan_in[21] scan_in[22]}]
 set_input_delay {*}[at_mean_arrival adc_clk] -min -15 $top_scan_inputs
 
+# The same context costs the scan outputs that top registers drive about 54
+# ps at SS, the top's later mean and the reconvergence pessimism that its own
+# registers share: one east-west layout met scan_out[22] by 25.2 ps at the top
+# and missed it by 28.8 ps flat. They are held to 60 ps less than the top's
+# constraints give.
+set top_scan_outputs [get_ports {scan_out[20] scan_out[21] scan_out[22]}]
+set_output_delay {*}[at_mean_arrival adc_clk] -max [expr {444 + 60}] $top_scan_outputs
+
 # SCAN INPUTS OF THE PARTITIONS
 # The partitions' timing views ask less of these paths than their budgets
 # (680 ps for a group, 660 ps for the corner turn) give the top, and the
