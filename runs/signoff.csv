@@ -61,19 +61,19 @@ slice_group_ns,timed_endpoints,20492
 slice_group_ns,wire_length_um,110458
 xbar_top,bench_latency_cycles,47
 xbar_top,bench_samples_per_cycle,100
-xbar_top,cell_area_um2,629.36
+xbar_top,cell_area_um2,629.331
 xbar_top,core_area_um2,35876.9
 xbar_top,die_area_um2,36726.8
 xbar_top,excepted_endpoints,228
 xbar_top,exceptions,18
-xbar_top,hold_slack_ns,0.011917
+xbar_top,hold_slack_ns,0.011672
 xbar_top,max_delays_ns,0.8888
 xbar_top,period_ns,0.8888
-xbar_top,power_mw,141.88
-xbar_top,setup_slack_ns,0.020956
-xbar_top,synth_cells,2021
+xbar_top,power_mw,141.866
+xbar_top,setup_slack_ns,0.046938
+xbar_top,synth_cells,2027
 xbar_top,timed_endpoints,8206
-xbar_top,wire_length_um,103501
+xbar_top,wire_length_um,104622
 xbar_top_ns,bench_latency_cycles,47
 xbar_top_ns,bench_samples_per_cycle,100
 xbar_top_ns,cell_area_um2,608.438
