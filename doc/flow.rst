@@ -116,10 +116,15 @@ The later stages do this:
   cells are legalized with every other cell locked, the nets on them are
   routed again, and the stage lists every changed cell. With nothing violated
   the routed database is saved unchanged. The top swaps thresholds at the end
-  of this stage. The
-  top's own ECO file asks for more hold on three scan inputs than its
-  constraints do (see Port budgets), and the stage pads them. Late misses are fixed here, not by running earlier stages with other
-  settings.
+  of this stage. The top's own ECO file asks more of its scan ports than its
+  constraints do, because flat timing counts from the block's mean arrival,
+  which lies ahead of the top's at SS (see Port budgets). The three scan
+  inputs that top registers capture get 15 ps more hold, the three scan
+  outputs that they drive 60 ps less delay, and the paths from the scan ports
+  to the partitions' scan inputs stay 32 ps (groups) and 40 ps (corner turn)
+  under the period, so that the threshold swap leaves them within the
+  partitions' budgets. Late misses are fixed here, not by running earlier
+  stages with other settings.
 * Final. The stage inserts fill without decap cells, extracts with the kit's
   rules and times the functional and shift modes. The kit has one set of
   extraction rules, so the SS and FF SPEF files hold the same values.
@@ -497,8 +502,8 @@ blocks whose LEF and timing views the make rules keep current. Its
   that pin, so its branch is as long as each group branch.
 * The top's own registers hang on a sixth leaf below a BUFx12f beside the
   root. BUFx2 pads go between the spine and that leaf until the top's
-  registers are no more than ``clock_leaf_lead`` (3 ps) ahead of the
-  partitions' at FF, and the last pad is trimmed with the fastest cell of
+  registers are no more than ``clock_leaf_lead`` (3 ps, 6 ps in the
+  north-south top) ahead of the partitions' at FF, and the last pad is trimmed with the fastest cell of
   ``clock_pad_trims`` that still keeps them there.
 
 The trunk, leaf and pad nets are marked as clock nets, so that the stage's own
@@ -789,13 +794,14 @@ Level               North-south settings and scripts
                     three rows with their own taps, M8 pairs and soft
                     placement blockages, the H-tree turned, the top's M5
                     straps kept off the partitions' edges, M7 straps over the
-                    corner turn at 2.7 um, scan paths into the partitions
-                    held within their budgets in the ECO, and the threshold
-                    swap undone where it broke the slew limit
+                    corner turn at 2.7 um, the leaf's pads stopping at up to
+                    6 ps of lead, and the threshold swap undone where it
+                    broke the slew limit
 ==================  ==========================================================
 
-The east-west flow gives release 3.0's final DEF files byte for byte, since
-every shared change leaves its behaviour as it was.
+The east-west partitions' final DEF files are release 3.0's byte for byte.
+The tops differ from release 4.0's, since the register port's change gave
+them a new netlist (run record *Register port at a reset edge*).
 
 Each own check takes one variant a run, the east-west one unless
 ``VARIANT=ns`` is given, and reads and writes the build folders of that

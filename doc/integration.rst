@@ -11,7 +11,18 @@ level, so every view is new and the chip takes all of them. Releases 2.x
 took the place of 1.0 and 1.1 (1.0625 GHz) and serve both lanes. Port
 behaviour, the register map and the latency are in the interface
 specification. Figures are from the sign-off build of release 3.0 (run
-record *Release 3.0*).
+record *Release 3.0*), apart from the top's, which are from the build of the
+head described in the README, section Status.
+
+After release 4.0 the register port's held access and read data load under
+clock enables without the reset term, so that a ``reg_rst_n`` fall at the
+edge that accepts an access or completes a read cannot mix old and new bits
+(run record *Register port at a reset edge*). Both tops were laid out again
+from placement. Their outlines, pins and pin order did not change, their
+LEF files equal those of a build of commit 98c7e47 byte for byte, and the
+partitions are unchanged. The tops' GDS,
+netlists, parasitics, timing views and written constraints are new, and the
+chip takes them.
 
 Variants and die edges
 ----------------------
@@ -33,9 +44,9 @@ inward. Only R0 of each variant was signed off. MY and MX mirror the layout,
 and the chip must repeat its own checks on the mirrored placement, where pin
 order along the edge runs the other way.
 
-The east-west variant is release 3.0 unchanged: its views are 3.0's, byte for
-byte in its final DEF files, and everything below that names an edge or a
-size describes it. The north-south variant turns every edge a quarter
+The east-west partitions are release 3.0's, byte for byte in their final
+DEF files, and everything below that names an edge or a size describes the
+east-west variant. The north-south variant turns every edge a quarter
 counter-clockwise:
 
 =====  ===================================================  ======================================
@@ -95,15 +106,15 @@ Path                                       SS          TT        FF
 ``adc_clk`` pin to the partitions' pins    126 to 132  --        --
 group pin to its registers (mean)          179.5       134.1     108.4
 corner-turn pin to its registers (mean)    173.6       130.3     106.1
-``adc_clk`` pin to the top's registers     316.8       228.6     178.1
-``reg_clk`` pin to its registers           79.5        57.8      45.8
+``adc_clk`` pin to the top's registers     324.1       233.7     182.2
+``reg_clk`` pin to its registers           80.3        57.7      45.0
 =========================================  ==========  ========  ========
 
 All figures are in ps. SS is 0.63 V and 100 C, FF the fast corner. The TT
 figures read the SS parasitics, since the kit has one set of extraction rules.
 The partitions' pins are measured at SS only, at the first tree cell inside
-each. The latest ``adc_clk`` sink lies 346 ps after the pin at SS, and the
-skew over all 23,798 sinks of the block is 55 ps. The group's registers,
+each. The latest ``adc_clk`` sink lies 353 ps after the pin at SS, and the
+skew over all 23,798 sinks of the block is 61 ps. The group's registers,
 those behind its clock gates among them, spread over 20 ps at SS. The spare
 flip-flops have their clock pins tied low and are not
 among the sinks.
@@ -234,13 +245,12 @@ typical-only view plus that 1.5 mW each, and 141.9 mW for the whole block at
 TT (155.7 mW in 2.1), of which 49.5 mW in standard cells (63.3 mW in 2.1).
 Both rest on the macros' view and are estimates, so the block's power and
 IR-drop figures are estimates as well. The standard cells' leakage at SS is
-61.8 uW a group, 53.3 uW in the corner turn and 21.4 uW at the top.
+61.8 uW a group, 53.3 uW in the corner turn and 21.9 uW at the top.
 
 Hand-off views
 --------------
 
-``make signoff`` writes the east-west views of release 4.0, which are release
-3.0's, into ``build/handoff``, and the north-south views under their own names
+``make signoff`` writes the east-west views into ``build/handoff``, and the north-south views under their own names
 into ``build/handoff_ns/views``, with the same files as the table below under
 the names ``xbar_top_ns``, ``slice_group_ns`` and ``corner_turn_ns``, a name
 map and the pin order tables. Before renaming, ``make handoff-ns`` keeps the
