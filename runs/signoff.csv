@@ -76,19 +76,19 @@ xbar_top,timed_endpoints,8206
 xbar_top,wire_length_um,104622
 xbar_top_ns,bench_latency_cycles,47
 xbar_top_ns,bench_samples_per_cycle,100
-xbar_top_ns,cell_area_um2,608.438
+xbar_top_ns,cell_area_um2,621.808
 xbar_top_ns,core_area_um2,35655.4
 xbar_top_ns,die_area_um2,36476.5
 xbar_top_ns,excepted_endpoints,228
 xbar_top_ns,exceptions,18
-xbar_top_ns,hold_slack_ns,0.012722
+xbar_top_ns,hold_slack_ns,0.012067
 xbar_top_ns,max_delays_ns,0.8888
 xbar_top_ns,period_ns,0.8888
-xbar_top_ns,power_mw,141.704
-xbar_top_ns,setup_slack_ns,0.055436
-xbar_top_ns,synth_cells,2021
+xbar_top_ns,power_mw,141.75
+xbar_top_ns,setup_slack_ns,0.056263
+xbar_top_ns,synth_cells,2027
 xbar_top_ns,timed_endpoints,8206
-xbar_top_ns,wire_length_um,113169
+xbar_top_ns,wire_length_um,112626
 xbar_top_v2_1,bench_latency_cycles,47
 xbar_top_v2_1,bench_samples_per_cycle,100
 xbar_top_v2_1,cell_area_um2,658.943
