@@ -95,6 +95,15 @@ release_4_0, release         slice_ns     sign-off  +17.1  0       +8.1   --    
 release_4_0, release         corner_ns    sign-off  +26.7  0       +11.0  0 (26)    0    1,893       7.2%
 release_4_0, release         top_ns       sign-off  +63.0  0       +12.4  --        0    608         1.2%
 release_4_0, release         all_ns       flat      +28.4  0       +8.1   --        --   --          --
+port_reset_edge, first run   xbar_top     6_final   +25.2  0       +12.1  --        --   629         2.1%
+port_reset_edge, first run   top_ns       6_final   +22.3  0       +12.5  --        --   631         3.7%
+port_reset_edge, lead 6      top_ns       6_final   +52.9  0       +12.4  --        --   622         3.0%
+port_reset_edge, limits      all          flat      -28.8  -28.8   +8.4   --        --   --          --
+port_reset_edge, scan outs   xbar_top     6_final   +49.4  0       +12.1  --        0    629         2.1%
+port_reset_edge, scan outs   all          flat      +37.8  0       +8.4   --        --   --          --
+port_reset_edge, scan outs   all_ns       flat      +28.4  0       +8.1   --        --   --          --
+port_reset_edge, sign-off    xbar_top     sign-off  +46.9  0       +11.7  --        0    629         2.1%
+port_reset_edge, sign-off    top_ns       sign-off  +56.3  0       +12.1  --        0    622         3.0%
 ===========================  ===========  ========  =====  ======  =====  ========  ===  ==========  ==========
 
 The areas of the two runs with a 10 ps margin were not kept. The second
@@ -121,5 +130,10 @@ The rows of the north-south variant name its levels ``slice_ns``,
 ``corner_ns``, ``top_ns`` and ``all_ns``. The first two rows are told in the
 run records *North-south corner turn* and *North-south top*, where the
 corner turn's attempts and the top's supply runs are in tables of their own,
-and the release rows in the run record *Release 4.0*.
+and the release rows in the run record *Release 4.0*. The port_reset_edge
+rows are the new top layouts after the register port's change (run record
+*Register port at a reset edge*), where "limits" is the east-west top
+with the scan-input limits in its ECO targets, "scan outs" both tops with
+the scan outputs held as well, and "sign-off" the sign-off runs of that
+build.
 
