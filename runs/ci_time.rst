@@ -101,6 +101,8 @@ commit 35d9c8f, loaded         35          15 in all    1,453 s, 3 failed
 commit ee81b50, idle           35          15 in all    1,120 s, all passed
 commit 7e91467, loaded         47          15 in all    1,091 s, all passed
 commit 2a79a84, loaded         47          15 in all    1,026 s, all passed
+commit 45a557d, loaded         49          15 in all    2,057 s, all passed
+commit 193effe, idle           49          15 in all    1,605 s, all passed
 =============================  ==========  ===========  ======================
 
 Release 4.0 adds ten steps for the north-south variant: synthesis of its
@@ -115,6 +117,15 @@ trial build and of a clean build, and ended with::
 in 18 minutes 11 seconds of wall time, from an empty home folder. At commit
 2a79a84, the last whose changes reach the build, it passed all 47 steps again
 in 17 minutes 6 seconds beside the two release builds.
+
+The register port's reset-edge check adds two short steps, the check on the
+top's synthesized netlist and its self-test, which synthesizes a scratch
+top. At commit 45a557d CI shared the machine with the north-south top's
+sign-off and a release run of the east-west top (2,057 s), and at commit
+193effe it ran on an otherwise idle machine in 1,605 s, over the 20-minute
+aim. There the mutant runs of the group (1,604 s) and the top (1,525 s) and
+the coverage runs (1,441 to 1,533 s) set the time, about twice their times
+at ee81b50, while the steps that the change added took seconds.
 
 The step times of the run at ee81b50, in seconds from its start:
 

@@ -66,8 +66,9 @@ passed, apart from the north-south corner turn's routing reserve, and so did
 the hand-off views of both (`make handoff-ns`: 44 of 44). `make check-port-edge`,
 the four-state run of the register port at a reset edge, fails on the
 netlists from before the change and passes on every netlist of the head. CI
-on a clean clone of 45a557d with an empty HOME: 49 steps passed, 0 failed, in
-2,057 s, beside the north-south top's sign-off.
+on a clean clone of 193effe with an empty HOME, on an otherwise idle machine:
+49 steps passed, 0 failed, in 1,605 s, over the 20-minute aim (the sign-off
+mutant and coverage runs set it).
 
 Two items are open, and stand in `signoff/pending` with their figures:
 
@@ -199,8 +200,8 @@ It runs these steps on a clean checkout:
   reset with theirs, the register port at a reset edge on the top's
   synthesized netlist with its self-test, and the leakage check's self-test
 
-The steps run side by side on 15 threads (at commit 2a79a84, beside two sign-off builds, its 47 steps passed in 1,026 s,
-[CI run time](runs/ci_time.rst)). A failed step does not
+The steps run side by side on 15 threads (at commit 193effe, on an idle
+machine, its 49 steps passed in 1,605 s, [CI run time](runs/ci_time.rst)). A failed step does not
 stop the others, and the steps that need its output are skipped. The log
 gives each step's start, end and seconds, and ends with a line `ci: N
 passed, N failed`, with the number skipped after a failure. CI calls it
