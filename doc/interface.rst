@@ -161,9 +161,11 @@ Resets and the register port
   without an acknowledge or keep it. A request kept across the reset is a new
   access, performed and acknowledged after it, and the cut access may have
   been performed as well.
-* An access presented in the first cycle after either reset ends is accepted
-  once both domains are out of reset, and is performed and acknowledged
-  normally.
+* An access presented while either reset is asserted, or in the first cycle
+  after either reset ends, is accepted once both domains are out of reset, and
+  is performed and acknowledged normally. One presented before the third
+  ``reg_clk`` edge after ``adc_rst_n`` falls may be accepted at once, and is
+  then performed and acknowledged after that reset ends.
 
 Registers
 ~~~~~~~~~
