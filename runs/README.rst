@@ -104,6 +104,8 @@ port_reset_edge, scan outs   all          flat      +37.8  0       +8.4   --    
 port_reset_edge, scan outs   all_ns       flat      +28.4  0       +8.1   --        --   --          --
 port_reset_edge, sign-off    xbar_top     sign-off  +46.9  0       +11.7  --        0    629         2.1%
 port_reset_edge, sign-off    top_ns       sign-off  +56.3  0       +12.1  --        0    622         3.0%
+corner_turn_ns_route, kept   corner_ns    4_cts     +28.3  0       +5.7   0 (26)    --   1,875       6.0%
+corner_turn_ns_route, place  corner_ns    4_cts     +14.8  0       +6.6   0 (47)    --   1,885       6.4%
 ===========================  ===========  ========  =====  ======  =====  ========  ===  ==========  ==========
 
 The areas of the two runs with a 10 ps margin were not kept. The second
@@ -135,5 +137,8 @@ rows are the new top layouts after the register port's change (run record
 *Register port at a reset edge*), where "limits" is the east-west top
 with the scan-input limits in its ECO targets, "scan outs" both tops with
 the scan outputs held as well, and "sign-off" the sign-off runs of that
-build.
+build. The last two corner_turn_ns_route rows are the clock-tree stage of
+that build ("kept") and the try with routability-driven placement
+("place"), told in section Placement and router settings of the run record
+*North-south corner turn*.
 

@@ -145,6 +145,29 @@ The cause is the engine order of the north pins, which the specification
 keeps, and which sends about 320 wires across the die's middle in the 12.8
 um north of the row.
 
+Placement and router settings
+-----------------------------
+
+Three later tries left the floorplan as released and changed the placement
+or the global route instead. Each ran in a scratch clone of commit 67344ae,
+whose corner-turn inputs are those of the release build, and none was kept.
+
+* Routability-driven global placement, with the 25% reserve set before it,
+  so that the placer spreads cells where the route runs short: 47 edges
+  over the adjusted capacity (48 tracks, none over the real capacity) after
+  the clock tree, with setup +14.8 ps and hold +6.6 ps, against 26 edges,
+  +28.3 ps and +5.7 ps in the release build. The edges carry wires that pass
+  through, which spreading the cells there does not remove.
+* 200 rounds of congestion repair in the global route instead of 50, on the
+  release build's clock-tree database: the router ended after its sixth
+  round with the same 26 edges, each with real tracks free, so more rounds
+  do not reach them.
+* A further region adjustment of 28%, 30% or 35% on M2, M4 and M6 over the
+  north strip from x = 80 to 112 um, to send the crossing wires through the
+  south strip: the router's M2 capacity fell from 159,248 to 154,735 tracks
+  or fewer, far more than the share asked, and 1,790 to 3,328 edges went
+  over the adjusted capacity.
+
 Reports
 -------
 
