@@ -103,6 +103,8 @@ commit 7e91467, loaded         47          15 in all    1,091 s, all passed
 commit 2a79a84, loaded         47          15 in all    1,026 s, all passed
 commit 45a557d, loaded         49          15 in all    2,057 s, all passed
 commit 193effe, idle           49          15 in all    1,605 s, all passed
+commit 67344ae, loaded         49          15 in all    1,103 s, all passed
+commit 16c928e, idle           49          15 in all    1,046 s, all passed
 =============================  ==========  ===========  ======================
 
 Release 4.0 adds ten steps for the north-south variant: synthesis of its
@@ -126,6 +128,16 @@ sign-off and a release run of the east-west top (2,057 s), and at commit
 aim. There the mutant runs of the group (1,604 s) and the top (1,525 s) and
 the coverage runs (1,441 to 1,533 s) set the time, about twice their times
 at ee81b50, while the steps that the change added took seconds.
+
+The same 49 steps ran again on clean clones with an empty home folder: at
+commit 67344ae beside a sign-off run of the north-south top's static drop
+and short layout runs of the north-south corner turn on four threads
+(1,103 s), and at commit 16c928e on an otherwise idle machine (1,046 s),
+within the 20-minute aim. The coverage runs (966 to 1,046 s) and the
+mutant runs of the group and the top (991 and 980 s) set the idle run's
+time. Between these runs and the one at 193effe neither the steps nor the
+sign-off command changed; the cause of the difference, in the machine's
+load or speed, was not measured.
 
 The step times of the run at ee81b50, in seconds from its start:
 

@@ -200,8 +200,8 @@ It runs these steps on a clean checkout:
   reset with theirs, the register port at a reset edge on the top's
   synthesized netlist with its self-test, and the leakage check's self-test
 
-The steps run side by side on 15 threads (at commit 193effe, on an idle
-machine, its 49 steps passed in 1,605 s, [CI run time](runs/ci_time.rst)). A failed step does not
+The steps run side by side on 15 threads (at commit 16c928e, on an idle
+machine, its 49 steps passed in 1,046 s, [CI run time](runs/ci_time.rst)). A failed step does not
 stop the others, and the steps that need its output are skipped. The log
 gives each step's start, end and seconds, and ends with a line `ci: N
 passed, N failed`, with the number skipped after a failure. CI calls it
